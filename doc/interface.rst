@@ -1,0 +1,377 @@
+kanun-DEMOD interface
+=====================
+
+This document gives what is seen at the ports and registers of ``kanun_demod``. The arithmetic behind the
+symbols is in the kanun-DEMOD specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - main clock, 80 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - clk-domain reset, active low
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - clk
+     - four samples, sample k in bits 16k+15:16k, Q in the high byte, I in the low byte, s8 each
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - clk
+     - beat valid; there is no tready
+   * - ``m_axis_tdata``
+     - out
+     - 48
+     - clk
+     - two symbols, symbol 0 (the earlier) in bits 23:0, each with Q in the high 12 bits and I in the low
+       12 bits, s12
+   * - ``m_axis_tuser``
+     - out
+     - 4
+     - clk
+     - flags (pilot1, frame1, pilot0, frame0), bit 0 is frame0
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - clk
+     - beat valid; there is no tready
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 25 MHz, asynchronous to clk
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - pclk-domain reset, active low
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - byte address; bits 1:0 are ignored
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - pclk
+     - APB3 control
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - pclk
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - pclk
+     - read data, zero outside a read's last access cycle
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - pclk
+     - APB3 completion and error
+   * - ``irq_lock``
+     - out
+     - 1
+     - pclk
+     - lock interrupt, active high, level
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - both 0 in functional use
+   * - ``scan_in``
+     - in
+     - 16
+     - clk, pclk
+     - scan chain inputs (chain 15 is on pclk)
+   * - ``scan_out``
+     - out
+     - 16
+     - clk, pclk
+     - scan chain outputs, low in the RTL
+
+Sample stream
+-------------
+
+Every cycle with ``s_axis_tvalid`` high delivers one beat of four samples, sample 0 first in time. Beats may
+come in any pattern of valid and invalid cycles. Beats are dropped while the clk domain is in reset, and
+after ``rst_n`` is released until the clk side has taken the configuration in the automatic load that
+follows every reset (see resets). The first beat accepted is the one in the cycle after that load, and
+``STATUS.CLK_RESET`` reads 1 until then.
+
+Symbol stream
+-------------
+
+Each cycle with ``m_axis_tvalid`` high carries one pair of symbols. Pairs leave in the order in which the
+packer formed them, each exactly once, delayed by ``DELAY_PAIRS`` pairs within a stream. After reset, and at
+the start of every stream, ``m_axis_tvalid`` stays low until ``DELAY_PAIRS`` pairs of that stream have
+entered the delay line. When no beat has arrived for ``DRAIN_TIMEOUT`` cycles the remaining pairs leave one
+a cycle (the drain), at most one cycle apart for each pair written by a new stream meanwhile. A stream's last
+odd symbol is paired with a zero symbol 24 cycles after the last beat. The frame flag marks the first
+PLHEADER symbol of a frame and the pilot flag each pilot symbol, both only while locked.
+
+Register map
+------------
+
+All registers are 32 bits wide and live in the pclk domain. Reserved bits read as zero and ignore writes.
+Configuration registers are held: a write changes only the pclk copy, and the clk side takes every
+configuration register at once when a load completes (see configuration loads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4B440004
+     - [31:16] 0x4B44, [7:0] LANES
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x00000000
+     - [0] RESTART (held), [8] LOAD (write 1 to start a load, reads 0)
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0x00000000
+     - [0] LOAD_BUSY, [1] CLK_RESET, [3:2] LOCK_STATE (0 search, 1 verify, 2 locked), [4] OUTPUT_ACTIVE
+       (fill complete), [5] DRAINING, [15:8] REF_COUNT (references since lock, mod 256)
+   * - 0x00C
+     - ``IRQ_STATUS``
+     - W1C
+     - 0x00000000
+     - [0] LOCK_GAINED, [1] LOCK_LOST
+   * - 0x010
+     - ``IRQ_ENABLE``
+     - RW
+     - 0x00000000
+     - [1:0] enables of IRQ_STATUS bits
+   * - 0x020
+     - ``NCO_FREQ_LO``
+     - RW
+     - 0
+     - F[31:0] loaded at restart
+   * - 0x024
+     - ``NCO_FREQ_HI``
+     - RW
+     - 0
+     - [15:0] F[47:32] loaded at restart
+   * - 0x028
+     - ``NCO_RATE``
+     - RW
+     - 0
+     - [23:0] R loaded at restart, s24
+   * - 0x02C
+     - ``STEP_NOM``
+     - RW
+     - 0x01800000
+     - [26:0] nominal interpolant step, u27 with 24 fractional bits, 1.0 to 8.0
+   * - 0x030
+     - ``TIMING_GAINS``
+     - RW
+     - 0x00001410
+     - [4:0] TIMING_KP, [12:8] TIMING_KI (shift amounts)
+   * - 0x034
+     - ``FRAME_SLOTS``
+     - RW
+     - 360
+     - [8:0] slots a frame, 17 to 511
+   * - 0x038
+     - ``SCRAMBLE_X0``
+     - RW
+     - 0x00001
+     - [17:0] x generator state at index n
+   * - 0x03C
+     - ``SCRAMBLE_X1``
+     - RW
+     - 0x01008
+     - [17:0] x generator state at index n + 131072
+   * - 0x040
+     - ``PLS_CODE_LO``
+     - RW
+     - 0
+     - PLS code bits 31:0
+   * - 0x044
+     - ``PLS_CODE_HI``
+     - RW
+     - 0
+     - PLS code bits 63:32 (bit 63 is sent first)
+   * - 0x048
+     - ``LOCK_CFG``
+     - RW
+     - 0x00030216
+     - [4:0] SOF_THRESHOLD (1 to 25), [11:8] LOCK_FRAMES (1 to 15), [19:16] UNLOCK_FRAMES (1 to 15)
+   * - 0x04C
+     - ``FLL_GAINS``
+     - RW
+     - 0x00000C04
+     - [5:0] FLL_KP, [13:8] FLL_KI (shift amounts, 0 to 47)
+   * - 0x050
+     - ``RECIP_HP``
+     - RW
+     - 0
+     - [23:0] u24
+   * - 0x054
+     - ``RECIP_PP``
+     - RW
+     - 0
+     - [23:0] u24
+   * - 0x058
+     - ``RECIP_PH``
+     - RW
+     - 0
+     - [23:0] u24
+   * - 0x05C
+     - ``OUT_RECIP_HP``
+     - RW
+     - 0
+     - [15:0] u16
+   * - 0x060
+     - ``OUT_RECIP_PP``
+     - RW
+     - 0
+     - [15:0] u16
+   * - 0x064
+     - ``OUT_RECIP_PH``
+     - RW
+     - 0
+     - [15:0] u16
+   * - 0x068
+     - ``RATE_SCALE``
+     - RW
+     - 0
+     - [15:0] u16
+   * - 0x06C
+     - ``DELAY_PAIRS``
+     - RW
+     - 801
+     - [9:0] D; bit 0 reads 1 and ignores writes, values below 801 act as 801, above 1,021 as 1,021
+   * - 0x070
+     - ``DRAIN_TIMEOUT``
+     - RW
+     - 256
+     - [15:0] cycles; values below 48 act as 48
+   * - 0x400 to 0x7FC
+     - ``HIST_CORR[k]``
+     - RO
+     - undefined
+     - correlation history word k = (offset - 0x400)/4
+   * - 0x800 to 0xBFC
+     - ``HIST_TRACK[k]``
+     - RO
+     - undefined
+     - track history word k = (offset - 0x800)/4
+
+Any other offset, a write to a read-only register and a read of ``CTRL[8]`` behave as the access rules say.
+
+Access rules
+~~~~~~~~~~~~
+
+An access completes in its first access cycle (``apb_penable`` high) with ``apb_pready`` high, except a
+history read, which holds ``apb_pready`` low until its data returns from the clk domain. ``apb_pslverr`` is
+high in the completing cycle, and the access has no effect, when:
+
+* the offset is not in the map, or a read-only register is written;
+* a configuration register or ``CTRL`` is written while ``LOAD_BUSY`` is 1;
+* a history read or a write of ``CTRL.LOAD = 1`` is made while the clk domain is in reset
+  (``CLK_RESET`` = 1);
+* a history read is pending when either reset is asserted (it completes in the first pclk cycle of
+  ``presetn`` release at the latest, or when ``CLK_RESET`` is seen).
+
+A read with ``apb_pslverr`` returns zero.
+
+Configuration loads
+~~~~~~~~~~~~~~~~~~~
+
+A write of ``CTRL.LOAD = 1`` sets ``LOAD_BUSY`` and sends a request to the clk domain with a four-phase
+handshake. The clk side takes every configuration register in one cycle, acknowledges, and ``LOAD_BUSY``
+clears when the handshake has returned to idle (a few pclk cycles). The values are stable throughout,
+because writes are refused while ``LOAD_BUSY`` is 1. If ``CTRL.RESTART`` is 1 at a load, the clk side also
+restarts the datapath in that cycle: the oscillator takes ``NCO_FREQ`` and ``NCO_RATE`` with phase 0, the
+timing loop takes ``STEP_NOM`` with its integrator, accumulator and strobe toggle cleared, the window's
+previous beat reads as zeros again, the packer drops a waiting symbol, every beat, interpolant and pair in
+flight ahead of the delay line is dropped, the frame tracker returns to SEARCH with its quadrant history
+cleared, and the FLL, predictor and pilot unit are cleared. The delay line and output derotator are not
+touched by a restart, and pairs already written leave as usual.
+
+The datapath uses the new values from the cycle after the load. A reference update in progress uses the
+values present in each of its cycles, so a load that lands during a pilot block or an update can change the
+gains or reciprocals for part of that update. Software that needs a clean change makes the load while the
+frame tracker is in SEARCH, or accepts that the reference being processed may mix old and new values.
+
+History reads
+~~~~~~~~~~~~~
+
+A read of ``HIST_CORR`` or ``HIST_TRACK`` is carried to the clk domain with a four-phase handshake, and the
+carrier-loop clock gate is held open until its data is registered. The clk side reads the macro in the
+first cycle in which the datapath does not use it. The datapath uses ``u_hist_corr`` in cycle c0+1 of each
+reference update and ``u_hist_track`` for one read while a block arrives and in cycles c0+10 and c0+14.
+When an APB read meets a datapath write to the same word, the write wins the cycle and the APB read returns
+the newly written value. Words never written since power-up return undefined data.
+
+Resets
+------
+
+``rst_n`` alone resets the clk domain: the datapath, the loops, the frame tracker, the delay line's indices
+and the clk end of both crossings. The macros keep their contents, and ``m_axis_tvalid`` stays low until a
+new stream has filled. Configuration registers in the pclk domain keep their values. ``STATUS.CLK_RESET``
+is 1 from the first pclk cycle that sees the reset until the clk side has come out of it. A history read
+pending when ``rst_n`` is asserted, and any history read or load request made while ``CLK_RESET`` is 1,
+completes with ``apb_pslverr``. When the clk domain leaves reset it takes every configuration register once
+with a restart (whatever ``CTRL.RESTART`` holds), ``LOAD_BUSY`` is 1 meanwhile, and the pclk side then
+receives the current status. Beats are accepted from the cycle after that load. After it, the datapath is
+in exactly the state of a restart with all indices of the delay line and the output derotator's phase,
+step and reference queue at zero, which is the starting state of the reference model.
+
+``presetn`` alone resets the pclk domain: every register of the map returns to its reset value,
+``irq_lock`` falls, and the pclk end of both crossings is reset. It is brought into the clk domain through
+the clk reset synchronizer, where it resets only the clk end of the crossings. After ``presetn`` ends, the
+clk side takes every configuration register once (the reset values, without a restart unless
+``CTRL.RESTART`` is 1, which its reset value is not), ``LOAD_BUSY`` is 1 meanwhile, and the status is sent
+again. The datapath keeps running through a ``presetn`` and takes the reset configuration values from that
+load on.
+
+The pclk domain leaves reset two pclk cycles after ``presetn`` rises. Until then ``apb_pready`` is low, so
+an access made meanwhile waits and is served in the first cycle out of reset. From that cycle ``LOAD_BUSY``
+is 1 for the automatic load, so a configuration or ``CTRL`` write there completes with ``apb_pslverr``,
+while reads are served normally.
+
+Status and interrupt
+~~~~~~~~~~~~~~~~~~~~
+
+The clk side sends ``LOCK_STATE``, ``OUTPUT_ACTIVE``, ``DRAINING``, ``REF_COUNT`` and counts of lock-gained
+and lock-lost events (mod 4) across a four-phase handshake, one snapshot after another. The pclk side
+updates ``STATUS`` with each snapshot and sets ``IRQ_STATUS.LOCK_GAINED`` or ``LOCK_LOST`` when the
+corresponding count differs from the previous snapshot. ``irq_lock`` is the OR of the enabled
+``IRQ_STATUS`` bits, registered in pclk. Lock changes are at least a frame apart, so a snapshot never misses
+one.
+
+Clock gating and idle
+---------------------
+
+With no beats, the lanes gate closes 36 cycles after the last beat, the back-end gate once the drain has
+finished, and the carrier-loop gate once the last reference update has landed. APB history reads and
+configuration loads open the gates they need while they are served. The idle power is measured with all
+three gates closed.
