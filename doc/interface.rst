@@ -27,9 +27,10 @@ Ports
      - clk-domain reset, active low
    * - ``s_axis_tdata``
      - in
-     - 64
+     - 48
      - clk
-     - four samples, sample k in bits 16k+15:16k, Q in the high byte, I in the low byte, s8 each
+     - three samples (``LANES``), sample k in bits 16k+15:16k, Q in the high byte, I in the low byte, s8
+       each
    * - ``s_axis_tvalid``
      - in
      - 1
@@ -110,7 +111,7 @@ Ports
 Sample stream
 -------------
 
-Every cycle with ``s_axis_tvalid`` high delivers one beat of four samples, sample 0 first in time. Beats may
+Every cycle with ``s_axis_tvalid`` high delivers one beat of ``LANES`` samples (three), sample 0 first in time. Beats may
 come in any pattern of valid and invalid cycles. Beats are dropped while the clk domain is in reset, and
 after ``rst_n`` is released until the clk side has taken the configuration in the automatic load that
 follows every reset (see resets). The first beat accepted is the one in the cycle after that load, and
@@ -145,7 +146,7 @@ configuration register at once when a load completes (see configuration loads).
    * - 0x000
      - ``ID``
      - RO
-     - 0x4B440004
+     - 0x4B440003
      - [31:16] 0x4B44, [7:0] LANES
    * - 0x004
      - ``CTRL``
@@ -155,7 +156,7 @@ configuration register at once when a load completes (see configuration loads).
    * - 0x008
      - ``STATUS``
      - RO
-     - 0x00000000
+     - 0x00000001 (load in progress)
      - [0] LOAD_BUSY, [1] CLK_RESET, [3:2] LOCK_STATE (0 search, 1 verify, 2 locked), [4] OUTPUT_ACTIVE
        (fill complete), [5] DRAINING, [15:8] REF_COUNT (references since lock, mod 256)
    * - 0x00C
@@ -187,7 +188,7 @@ configuration register at once when a load completes (see configuration loads).
      - ``STEP_NOM``
      - RW
      - 0x01800000
-     - [26:0] nominal interpolant step, u27 with 24 fractional bits, 1.0 to 8.0
+     - [28:0] nominal interpolant step, u29 with 24 fractional bits, 1.0 to 32.0
    * - 0x030
      - ``TIMING_GAINS``
      - RW
@@ -307,14 +308,20 @@ Configuration loads
 
 A write of ``CTRL.LOAD = 1`` sets ``LOAD_BUSY`` and sends a request to the clk domain with a four-phase
 handshake. The clk side takes every configuration register in one cycle, acknowledges, and ``LOAD_BUSY``
-clears when the handshake has returned to idle (a few pclk cycles). The values are stable throughout,
-because writes are refused while ``LOAD_BUSY`` is 1. If ``CTRL.RESTART`` is 1 at a load, the clk side also
-restarts the datapath in that cycle: the oscillator takes ``NCO_FREQ`` and ``NCO_RATE`` with phase 0, the
-timing loop takes ``STEP_NOM`` with its integrator, accumulator and strobe toggle cleared, the window's
-previous beat reads as zeros again, the packer drops a waiting symbol, every beat, interpolant and pair in
-flight ahead of the delay line is dropped, the frame tracker returns to SEARCH with its quadrant history
-cleared, and the FLL, predictor and pilot unit are cleared. The delay line and output derotator are not
-touched by a restart, and pairs already written leave as usual.
+clears when the handshake has returned to idle (about eight pclk cycles). The values are stable throughout,
+because writes are refused while ``LOAD_BUSY`` is 1. A write of ``CTRL`` with ``LOAD = 1`` also writes
+``RESTART``, and that load uses the new value. If ``CTRL.RESTART`` is 1 at a load, the datapath restarts in
+the first cycle that shows the new values: the oscillator takes ``NCO_FREQ`` and ``NCO_RATE`` with phase 0,
+the timing loop takes ``STEP_NOM`` with its integrator, accumulator and strobe toggle cleared, the frame
+tracker returns to SEARCH, and the FLL, predictor and pilot unit are cleared. Work already in the pipelines
+(decisions, interpolants and pairs) completes, and the delay line and output derotator are not touched. A
+restart is meant for a quiet datapath. After ``rst_n`` every pipeline is empty as well, which is the
+starting state of the reference model.
+
+The delay limits (801 to 1,021 pairs, and at least 48 idle cycles) are applied on the clk side, so a read of
+``DELAY_PAIRS`` or ``DRAIN_TIMEOUT`` returns the value written (with bit 0 of ``DELAY_PAIRS`` set). A change
+of ``DELAY_PAIRS`` within a stream never loses or repeats a pair: a smaller value keeps the old delay until
+the stream ends, and a larger one pauses the output until that many pairs are unread.
 
 The datapath uses the new values from the cycle after the load. A reference update in progress uses the
 values present in each of its cycles, so a load that lands during a pilot block or an update can change the
@@ -342,8 +349,12 @@ pending when ``rst_n`` is asserted, and any history read or load request made wh
 completes with ``apb_pslverr``. When the clk domain leaves reset it takes every configuration register once
 with a restart (whatever ``CTRL.RESTART`` holds), ``LOAD_BUSY`` is 1 meanwhile, and the pclk side then
 receives the current status. Beats are accepted from the cycle after that load. After it, the datapath is
-in exactly the state of a restart with all indices of the delay line and the output derotator's phase,
-step and reference queue at zero, which is the starting state of the reference model.
+in the state of a restart with empty pipelines, all indices of the delay line at zero and the output
+derotator's phase, step and reference queue at zero, which is the starting state of the reference model.
+While ``CLK_RESET`` is 1 the status fields read zero.
+
+A configuration write while ``CLK_RESET`` is 1 is accepted, and the automatic load takes it when the clk
+side leaves reset.
 
 ``presetn`` alone resets the pclk domain: every register of the map returns to its reset value,
 ``irq_lock`` falls, and the pclk end of both crossings is reset. It is brought into the clk domain through

@@ -1,13 +1,23 @@
 kanun-DEMOD specification
 =========================
 
-kanun-DEMOD is the wideband DVB-S2X tracking demodulator of the LEO terminal modem. It takes four complex
-8-bit samples a cycle at 80 MHz (320 MS/s), removes the carrier Doppler and its rate, recovers symbol
-timing with a Gardner loop, tracks the residual phase on the pilot blocks and on the PLHEADER, and delivers
-two phase-corrected 12-bit symbols a cycle at up to 145 MBd. It is one flat block, ``kanun_demod``, on
-sky130hd with six SRAM macros. The lane count ``LANES`` is 4. The ports and registers are given in the
-interface document (kanun-DEMOD interface). This document gives the arithmetic, the schedule and the
-physical plan, exactly enough for the reference model to be bit-true with the RTL.
+kanun-DEMOD is the wideband DVB-S2X tracking demodulator of the LEO terminal modem. It takes ``LANES``
+complex 8-bit samples a cycle at 80 MHz, removes the carrier Doppler and its rate, recovers symbol timing
+with a Gardner loop, tracks the residual phase on the pilot blocks and on the PLHEADER, and delivers
+phase-corrected 12-bit symbols in pairs, up to 36.25 MBd a lane. It is one flat block, ``kanun_demod``, on
+sky130hd with six SRAM macros. The ports and registers are given in the interface document (kanun-DEMOD
+interface). This document gives the arithmetic, the schedule and the physical plan, exactly enough for the
+reference model to be bit-true with the RTL.
+
+Lane count
+----------
+
+``LANES`` is 3, so the block takes 240 MS/s and delivers up to 108.75 MBd. The plan allowed 3 to 5 lanes
+and asked for the value whose first synthesis comes nearest the 39,000-cell estimate. The first synthesis
+(area mapping at the aged slow corner, before scan and repair) gave 70,987 cells with four lanes and 62,256
+with three. The whole design came out about 1.6 times the estimate, mostly in the multipliers of the lanes,
+the Gardner loop and the output derotator, so three lanes is the nearer value. Every formula below is
+written for ``LANES``, and the RTL takes it as a parameter.
 
 All arithmetic is two's complement. ``x >>> k`` is an arithmetic shift right (rounding toward minus
 infinity). ``sat_n(x)`` clamps x to the range of an n-bit signed number. A width written ``u32`` is
@@ -33,10 +43,10 @@ Data flow
      - sine and cosine of a lane phase, complex multiply of one sample
    * - interpolator control
      - ``interp_control``
-     - timing accumulator, base sample and fractional interval of up to four interpolants
+     - timing accumulator, base sample and fractional interval of up to ``LANES`` interpolants
    * - Farrow interpolator (x4)
      - ``farrow_lane``
-     - piecewise-parabolic interpolant from four samples of the eight-sample window
+     - piecewise-parabolic interpolant from four samples of the window of two beats
    * - Gardner loop
      - ``gardner_loop``
      - timing error, proportional-integral filter, interpolant step
@@ -74,7 +84,7 @@ Data flow
 Input samples
 -------------
 
-A beat is a cycle in which ``s_axis_tvalid`` is high at the input register. Sample k (0 to 3) of a beat is
+A beat is a cycle in which ``s_axis_tvalid`` is high at the input register. Sample k (0 to ``LANES`` - 1) of a beat is
 ``s_axis_tdata[16k+15:16k]``, with I in the low byte and Q in the high byte, each s8. Sample 0 is the
 earliest in time. Invalid cycles carry no samples and advance no sample-rate state.
 
@@ -94,17 +104,17 @@ bits of F, taken mod 2^32.
 
 For a beat at the oscillator stage in cycle t, the lane phases are
 
-``theta_k = P + k * f   (mod 2^32),   k = 0..3``
+``theta_k = P + k * f   (mod 2^32),   k = 0..LANES-1``
 
 with P and F as they stand in cycle t. They are formed in a register stage (loaded in cycle t), so the
-recurrence itself drives only the adders for ``P + 4f`` and ``F + R``, and the lane offsets follow the
+recurrence itself drives only the adders for ``P + LANES*f`` and ``F + R``, and the lane offsets follow the
 ramp.
 
 In every cycle, in this order of priority:
 
 1. Restart (a configuration load with restart, see the interface document, which lists everything a
    restart clears): P = 0, F = ``NCO_FREQ``, R = ``NCO_RATE``.
-2. Otherwise, with a beat in cycle t: P = P + 4f. F = F + R + delta if a frequency correction ``delta``
+2. Otherwise, with a beat in cycle t: P = P + LANES*f. F = F + R + delta if a frequency correction ``delta``
    lands in cycle t, else F = F + R.
 3. Without a beat: F = F + delta if a correction lands in cycle t, else F holds. P holds.
 
@@ -148,17 +158,17 @@ multipliers (two cycles). The same table serves the output derotator.
 Interpolator control
 --------------------
 
-The timing accumulator ``tau`` (u27: three integer bits, 24 fractional bits, in samples) and the step
-``mu_step`` (u27, samples between interpolants, half a symbol) define the interpolant positions. The
+The timing accumulator ``tau`` (u29: five integer bits, 24 fractional bits, in samples) and the step
+``mu_step`` (u29, samples between interpolants, half a symbol) define the interpolant positions. The
 control makes one decision per beat, in the beat's oscillator-stage cycle t, from the registered step
-multiples ``m_k = k * mu_step`` (k = 0..4) as they stand in cycle t:
+multiples ``m_k = k * mu_step`` (k = 0..LANES) as they stand in cycle t:
 
-``c_k = tau + m_k,   k = 0..4``
+``c_k = tau + m_k,   k = 0..LANES``
 
-``count`` is the number of k in 0..3 with ``c_k < 4.0``. Interpolant k (k < count) has base
-``b_k = floor(c_k)`` (0 to 3) and fractional interval ``mu_k = frac(c_k)`` (24 bits). Then
-``tau = c_count - 4.0``. Because the step lies in [1.0, 8.0), ``tau`` stays in [0, mu_step) and count is 0
-to 4.
+``count`` is the number of k in 0..LANES-1 with ``c_k < LANES``. Interpolant k (k < count) has base
+``b_k = floor(c_k)`` (0 to LANES-1) and fractional interval ``mu_k = frac(c_k)`` (24 bits). Then
+``tau = c_count - LANES``. Because the step lies in [1.0, 32.0), ``tau`` stays in [0, mu_step) and count is 0
+to LANES. A step of 32 samples gives the lowest symbol rate, 5 MBd.
 
 Interpolants alternate between strobe (symbol) and midpoint. A toggle ``s`` (0 after reset and restart)
 gives interpolant k of a decision the strobe flag ``(s + k) mod 2 == 0``, and ``s ^= count[0]``.
@@ -169,8 +179,8 @@ decisions from cycle u+2 on. After reset and restart ``tau = 0`` and the step is
 Farrow interpolators
 --------------------
 
-The derotated beats form an eight-sample window ``w[0..7]``: the previous beat's four derotated samples in
-``w[0..3]`` and this beat's in ``w[4..7]``, sample 0 first. Before the first beat after reset the previous
+The derotated beats form a window ``w[0..2*LANES-1]``: the previous beat's derotated samples in
+``w[0..LANES-1]`` and this beat's in ``w[LANES..2*LANES-1]``, sample 0 first. Before the first beat after reset the previous
 beat reads as zeros. The decision for a beat applies to the window in which that beat is the newer half.
 
 Interpolant k takes ``x0 = w[b_k]``, ``x1 = w[b_k+1]``, ``x2 = w[b_k+2]``, ``x3 = w[b_k+3]`` and lies between
@@ -202,7 +212,7 @@ The loop filter, with power-of-two gains ``TIMING_KP`` and ``TIMING_KI`` (shift 
 
 ``integ = integ + (E >>> TIMING_KI)``  (s32)
 
-``mu_step = clamp(STEP_NOM - (E >>> TIMING_KP) - integ, 1.0, 8.0 - 2^-24)``
+``mu_step = clamp(STEP_NOM - (E >>> TIMING_KP) - integ, 1.0, 32.0 - 2^-24)``
 
 evaluated with the new integ, in s34 before the clamp. A late midpoint gives a positive error and a
 shorter step, which brings the next interpolants earlier.
@@ -226,7 +236,7 @@ Relative to the oscillator-stage cycle t of the beat whose decision produced the
    * - t+4
      - derotated beat formed and loaded
    * - t+5
-     - window read, four samples a lane selected by b_k and loaded
+     - window read, four samples an interpolant selected by b_k and loaded
    * - t+6
      - A, B and x1 loaded
    * - t+7, t+8
@@ -285,18 +295,24 @@ symbols.
 SOF detection
 ~~~~~~~~~~~~~
 
-Each symbol gets a hard quadrant ``q`` (0: I >= 0 and Q >= 0, 1: I < 0 and Q >= 0, 2: I < 0 and Q < 0,
-3: I >= 0 and Q < 0) and a differential ``dq(n) = (q(n) - q(n-1)) mod 4``. For a symbol n,
+The SOF is found by the direction in which each symbol turns from the one before, which does not depend
+on the residual carrier phase. pi/2-BPSK turns by +90 or -90 degrees from symbol to symbol. With
+``Ih = I[11:6]`` and ``Qh = Q[11:6]`` (s6, the top six bits), the turn of symbol n is
 
-``matches(n) = sum over i = 1..25 of [dq(n-25+i) == E_i]``
+``cross(n) = Qh(n)*Ih(n-1) - Ih(n)*Qh(n-1)``  (s13)
 
-with the expected differentials of the SOF (0x18D2E82, sent MSB first in pi/2-BPSK)
+and for a symbol n,
 
-``E_1..E_25 = 3 3 3 3 1 1 1 1 3 1 1 1 3 1 1 3 3 1 3 3 1 3 1 1 3``
+``matches(n) = sum over i = 1..25 of [cross(n-25+i) * E_i > 0]``
 
-A *hit* at n is ``matches(n) >= SOF_THRESHOLD``, which marks n as header index 25. Before 26 symbols have
-passed since reset, dq of the missing symbols reads as never matching. The quadrant of the symbol before
-the first is taken as 0.
+with the expected turns of the SOF (0x18D2E82, sent MSB first in pi/2-BPSK), +1 for +90 degrees and -1 for
+-90 degrees,
+
+``E_1..E_25 = - - - - + + + + - + + + - + + - - + - - + - + + -``
+
+A zero cross product matches neither. A *hit* at n is ``matches(n) >= SOF_THRESHOLD``, which marks n as
+header index 25. Before 26 symbols have passed since reset, the cross products of the missing symbols read as
+zero, and the symbol before the first reads as zero.
 
 Lock state
 ~~~~~~~~~~
@@ -333,7 +349,9 @@ Pilot unit
 ----------
 
 A *reference block* is a whole PLHEADER (90 symbols) or a whole pilot block (36 symbols) whose symbols all
-carry the LOCKED state and belong to one stream (see the delay line). A block that loses lock part way, or
+carry the LOCKED state with a miss count of zero and belong to one stream (see the delay line). After a
+missed SOF the blocks are not used, so a signal that has gone does not steer the loops while lock is still
+held. A block that loses lock part way, or
 in which a drain starts, is dropped. The references are numbered m = 0, 1, 2
 ... from the lock-gained event.
 
@@ -549,7 +567,8 @@ The symbol is then derotated with ``p = phi[31:22]`` through the table of the de
 
 ``oI = sat_12((I*cos + Q*sin) >>> 11),   oQ = sat_12((Q*cos - I*sin) >>> 11)``
 
-Reference m+1 is known if its block has been completed. Within a stream this is
+Reference m+1 is known from cycle c0+13 of its own update, when its ramp step can be formed, and the
+output side checks this when the anchor's pair reaches it. Within a stream this is
 always true at anchor m (see the delay line). At the end of a stream the last reference has no successor,
 so its symbols leave with the last angle and step, as a drain requires. Flags pass unchanged.
 

@@ -1,0 +1,222 @@
+import math
+import os
+import random
+import sys
+import tempfile
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import gen_cases
+import kanun_model
+
+
+def test_sincos_table():
+    for phase in range(1024):
+        angle = 2 * math.pi * (phase + 0.5) / 1024
+        assert kanun_model.COS_TABLE[phase] == round(2047 * math.cos(angle)), phase
+        assert kanun_model.SIN_TABLE[phase] == round(2047 * math.sin(angle)), phase
+
+
+def test_derotator_range():
+    worst = max(abs(128 * c) + abs(128 * s) for c, s in zip(kanun_model.COS_TABLE, kanun_model.SIN_TABLE))
+    assert worst >> 8 < 2048
+
+
+def test_scrambler_registers_code_0():
+    assert kanun_model.scramble_registers(0) == (0x00001, 0x01008)
+    state = 0x3FFFF
+    for _ in range(kanun_model.SCRAMBLE_SHIFT):
+        state = kanun_model.step_y(state)
+    assert state == 0x2FAA8
+
+
+def parity(value):
+    return bin(value).count("1") & 1
+
+
+def test_scrambler_against_standard_generator():
+    # the generator drawn in ETSI EN 302 307-1, section 5.5.4, takes the shifted sequences from x taps
+    # 4, 6 and 15 and y taps 5, 6 and 8 to 15, so it shares no state with the four-register form
+    x, y = 0x00001, 0x3FFFF
+    expected = []
+    for _ in range(2000):
+        low = (x ^ y) & 1
+        high = parity(x & 0x08050) ^ parity(y & 0x0FF60)
+        expected.append(2 * high + low)
+        x, y = kanun_model.step_x(x), kanun_model.step_y(y)
+    assert kanun_model.scramble_values(0x00001, 0x01008, 2000) == expected
+
+
+def test_scrambler_code_against_definition():
+    for code in (1, 77, 5001, 262000):
+        x0, x1 = kanun_model.scramble_registers(code)
+        assert kanun_model.scramble_values(x0, x1, 600) == list(gen_cases.scrambling_sequence(code, 600)), code
+
+
+def test_sof_turns():
+    header = gen_cases.header_symbols(0)[:26]
+    turns = [int(round((header[i] * header[i - 1].conjugate()).imag)) for i in range(1, 26)]
+    assert turns == kanun_model.SOF_TURNS
+
+
+def locked_model(**values):
+    model = kanun_model.Model(kanun_model.Config(**values))
+    model.state = kanun_model.LOCKED
+    return model
+
+
+def test_sof_detection_any_carrier_phase():
+    generator = random.Random(3)
+    header = gen_cases.header_symbols(0)[:26]
+    for degrees in range(0, 360, 15):
+        rotation = complex(math.cos(math.radians(degrees)), math.sin(math.radians(degrees)))
+        model = kanun_model.Model(kanun_model.Config(lock_cfg=0x00030119))
+        symbols = [complex(generator.choice((-1, 1)), generator.choice((-1, 1))) / math.sqrt(2)
+                   for _ in range(40)]
+        symbols += list(header)
+        states = []
+        for index, value in enumerate(symbols):
+            value *= 400 * rotation
+            model.track(0, index, (int(value.real), int(value.imag)))
+            states.append(model.state)
+        assert states.index(kanun_model.VERIFY) == 40 + 25, degrees
+        assert model.position == 25, degrees
+
+
+def test_blocks_need_zero_misses():
+    layout = kanun_model.FrameLayout(kanun_model.Config(frame_slots=20))
+    first_pilot = layout.kind.index(kanun_model.PILOT)
+    for misses, expected in ((0, 1), (1, 0)):
+        model = locked_model(frame_slots=20)
+        model.misses = misses
+        model.position = first_pilot - 1
+        for index in range(36):
+            model.track(0, index, (300, 300))
+        assert len(model.references) == expected, misses
+
+
+def test_cordic_against_atan2():
+    generator = random.Random(5)
+    worst = 0
+    for _ in range(20000):
+        magnitude = generator.uniform(8000, 360000)
+        angle = generator.uniform(-math.pi, math.pi)
+        ci = int(magnitude * math.cos(angle))
+        cq = int(magnitude * math.sin(angle))
+        exact = math.atan2(cq, ci) / (2 * math.pi) * 65536
+        error = (kanun_model.cordic_angle(ci, cq) - exact + 32768) % 65536 - 32768
+        worst = max(worst, abs(error))
+    # the rounded angle table adds up to 2.7 units and the last step leaves 1.3
+    assert worst < 6, worst
+
+
+def test_frame_layouts():
+    for slots, pilots, length in ((360, 22, 33282), (240, 14, 22194), (20, 1, 1926)):
+        layout = kanun_model.FrameLayout(kanun_model.Config(frame_slots=slots))
+        assert (layout.pilot_blocks, layout.length) == (pilots, length)
+        assert layout.kind.count(kanun_model.PILOT) == 36 * pilots
+        first_pilot = layout.kind.index(kanun_model.PILOT)
+        assert first_pilot + 18 - 45 == 1503
+        last_pilot = length - 1 - layout.kind[::-1].index(kanun_model.PILOT) - 35
+        assert length + 45 - (last_pilot + 18) == 63 + 90 * (slots - 16 * pilots)
+
+
+def test_farrow_constant_and_ramp():
+    window = [(100, -50)] * 8
+    for mu in (0, 1 << 22, 1 << 23, (1 << 24) - 1):
+        assert kanun_model.Model.farrow(window, (1 << 24) + mu) == (100, -50)
+    ramp = [(64 * k, -64 * k) for k in range(8)]
+    for base in range(4):
+        value = kanun_model.Model.farrow(ramp, (base << 24) + (1 << 23))
+        assert abs(value[0] - 64 * (base + 1.5)) <= 1 and abs(value[1] + 64 * (base + 1.5)) <= 1
+
+
+def test_oscillator_tone():
+    # a tone at the oscillator frequency leaves a constant phase after derotation
+    frequency = round(0.0123 * 2 ** 48)
+    config = kanun_model.Config(nco_freq_lo=frequency & kanun_model.MASK32, nco_freq_hi=frequency >> 32)
+    for lanes in (3, 4):
+        model = kanun_model.Model(config, lanes)
+        angles = []
+        for beat in range(200):
+            samples = []
+            for lane in range(lanes):
+                phase = 2 * math.pi * 0.0123 * (lanes * beat + lane)
+                samples.append((round(100 * math.cos(phase)), round(100 * math.sin(phase))))
+            derotated = model.derotate(samples)
+            angles += [math.atan2(q, i) for i, q in derotated]
+            model.oscillator_update(beat, True)
+        assert max(angles) - min(angles) < 0.05, lanes
+
+
+def test_interpolant_positions():
+    generator = random.Random(9)
+    one = kanun_model.ONE_SAMPLE
+    for lanes in (3, 4):
+        for _ in range(200):
+            step = generator.randrange(one, 32 * one)
+            model = kanun_model.Model(kanun_model.Config(step_nom=step), lanes)
+            for cycle in range(50):
+                tau = model.tau
+                positions = model.decide(cycle)
+                assert positions == [tau + k * step for k in range(len(positions))]
+                assert all(position < lanes * one for position in positions)
+                assert model.tau == tau + len(positions) * step - lanes * one
+                assert 0 <= model.tau < step
+
+
+def test_gardner_clamp():
+    one = kanun_model.ONE_SAMPLE
+    model = kanun_model.Model(kanun_model.Config(step_nom=32 * one - 1, timing_gains=0x1F00))
+    model.gardner(0, [((0, 0), True), ((-500, 0), False), ((1000, 0), True)])
+    assert model.mu_step == 32 * one - 1
+    model = kanun_model.Model(kanun_model.Config(step_nom=one, timing_gains=0x1F00))
+    model.gardner(0, [((0, 0), True), ((500, 0), False), ((1000, 0), True)])
+    assert model.mu_step == one
+
+
+def test_gardner_schedule():
+    model = kanun_model.Model(kanun_model.Config())
+    model.gardner(100, [((0, 0), True), ((500, 0), False), ((1000, 0), True)])
+    model.gardner(101, [((0, 0), False), ((0, 0), True)])
+    assert model.pending_step[0][0] == 116
+    nominal = model.config.registers["step_nom"]
+    model.decide(115)
+    assert model.multiples_step == nominal
+    model.decide(116)
+    assert model.multiples_step != nominal
+
+
+def test_case_regenerates():
+    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "idle")
+    if not os.path.isdir(folder):
+        return
+    with open(os.path.join(folder, "meta.hex")) as handle:
+        words = [line for line in handle.read().splitlines() if not line.startswith("//")]
+    lanes = int(words[3], 16)
+    config, records, truth, model = gen_cases.prepare("idle", lanes)
+    with tempfile.TemporaryDirectory() as scratch:
+        gen_cases.write_case(scratch, model, config, records)
+        for name in sorted(os.listdir(folder)):
+            with open(os.path.join(folder, name)) as committed, open(os.path.join(scratch, name)) as fresh:
+                assert committed.read() == fresh.read(), name
+
+
+def main():
+    passed = failed = 0
+    for name, test in sorted(globals().items()):
+        if not name.startswith("test_") or not callable(test):
+            continue
+        try:
+            test()
+            passed += 1
+            print("pass", name)
+        except AssertionError as error:
+            failed += 1
+            print("FAIL", name, error)
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

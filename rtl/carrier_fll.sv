@@ -1,0 +1,99 @@
+module carrier_fll (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               restart,
+  input  logic        [23:0] recip_hp,
+  input  logic        [23:0] recip_pp,
+  input  logic        [23:0] recip_ph,
+  input  logic        [5:0]  fll_kp,
+  input  logic        [5:0]  fll_ki,
+  input  logic               block_done,
+  input  logic               ref_valid,
+  input  logic               ref_first,
+  input  logic signed [15:0] ref_step,
+  input  logic        [1:0]  ref_kind,
+  output logic               correction_valid,
+  output logic               correction_first,
+  output logic signed [47:0] correction,
+  output logic               busy
+);
+
+  localparam logic [1:0] KIND_HP = 2'd0;
+  localparam logic [1:0] KIND_PP = 2'd1;
+
+  // multiplier operands (c0+10)
+  logic               operand_valid;
+  logic               operand_first;
+  logic signed [15:0] operand_step;
+  logic        [23:0] operand_recip;
+
+  always_ff @(posedge clk) begin
+    if (ref_valid) begin
+      operand_first <= ref_first;
+      operand_step <= ref_step;
+      case (ref_kind)
+        KIND_HP: operand_recip <= recip_hp;
+        KIND_PP: operand_recip <= recip_pp;
+        default: operand_recip <= recip_ph;
+      endcase
+    end
+  end
+
+  // frequency error (c0+11)
+  logic               error_valid;
+  logic               error_first;
+  logic signed [39:0] error;
+  logic signed [39:0] product;
+
+  assign product = operand_step * $signed({1'b0, operand_recip});
+
+  always_ff @(posedge clk) begin
+    if (operand_valid) begin
+      error_first <= operand_first;
+      error <= product;
+    end
+  end
+
+  // loop filter (c0+12)
+  logic signed [47:0] integ;
+  logic signed [47:0] integ_base;
+  logic signed [47:0] error_wide;
+  logic signed [47:0] error_ki;
+  logic signed [47:0] error_kp;
+
+  // the first reference after lock gained starts from a clear integrator
+  assign integ_base = error_first ? 48'sd0 : integ;
+  assign error_wide = 48'(error);
+  assign error_ki = error_wide >>> fll_ki;
+  assign error_kp = error_wide >>> fll_kp;
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      integ <= 48'sd0;
+    end else if (error_valid) begin
+      integ <= integ_base + error_ki;
+    end
+    if (error_valid) begin
+      correction_first <= error_first;
+      correction <= error_kp + integ_base + error_ki;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+      error_valid <= 1'b0;
+      correction_valid <= 1'b0;
+    end else begin
+      operand_valid <= ref_valid;
+      error_valid <= operand_valid;
+      correction_valid <= error_valid;
+    end
+  end
+
+  assign busy = ref_valid || operand_valid || error_valid || correction_valid;
+
+  // block_done is high in c0+1, so the correction lands 13 cycles after c0
+  correction_latency: assert property (@(posedge clk) !correction_valid || $past($past(block_done, 6), 6));
+
+endmodule

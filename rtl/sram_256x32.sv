@@ -1,0 +1,33 @@
+module sram_256x32 (
+  input  logic        clk,
+  input  logic        csb,
+  input  logic        web,
+  input  logic [7:0]  addr,
+  input  logic [31:0] din,
+  output logic [31:0] dout
+);
+
+  logic [31:0] macro_dout;
+  logic [31:0] unused_read_port;
+
+  // port 1 stays deselected
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+    .clk0   (clk),
+    .csb0   (csb),
+    .web0   (web),
+    .wmask0 (4'hF),
+    .addr0  (addr),
+    .din0   (din),
+    .dout0  (macro_dout),
+    .clk1   (1'b0),
+    .csb1   (1'b1),
+    .addr1  (8'd0),
+    .dout1  (unused_read_port)
+  );
+
+  // the macro drives dout0 after the falling edge, so take it at the next rising edge
+  always_ff @(posedge clk) begin
+    dout <= macro_dout;
+  end
+
+endmodule

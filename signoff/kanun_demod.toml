@@ -1,0 +1,50 @@
+include = "signoff/kanun_demod.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/kanun_demod/synth.v"
+odb = "build/kanun_demod/final.odb"
+gds = "build/kanun_demod/final.gds"
+
+# the aged setup corner is not a kit corner: its Liberty is derived at build time
+[[corner]]
+name = "ss_100C_1v60_aged"
+lib = "build/views/sky130_fd_sc_hd__ss_100C_1v60_aged.lib"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kanun_demod_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kanun_demod_shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { ss_100C_1v60_aged = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_aged.lib", ss_100C_1v60 = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", tt_025C_1v80 = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", ff_n40C_1v95 = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = { ss_100C_1v60_aged = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C_aged.lib", ss_100C_1v60 = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", tt_025C_1v80 = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", ff_n40C_1v95 = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
+
+# the SRAM views set a 0.04 ns transition limit on address and mask pins that no kit cell meets
+[[timing.macro_pin]]
+name = ["u_delay.u_ram*.u_macro/addr0*", "u_delay.u_ram*.u_macro/wmask0*", "u_hist_*.u_macro/addr0*", "u_hist_*.u_macro/wmask0*"]
+reason = "the SRAM Liberty limits address and mask transition to 0.04 ns, which no standard cell can drive; the SDC's 1.0 ns limit holds instead"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the functional ones after floorplan and the chains are stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB addresses are word aligned, so the byte-offset bits are ignored"
+
+[power]
+workload = "test=workload"
