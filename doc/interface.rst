@@ -290,8 +290,9 @@ Any other offset, a write to a read-only register and a read of ``CTRL[8]`` beha
 Access rules
 ~~~~~~~~~~~~
 
-An access completes in its first access cycle (``apb_penable`` high) with ``apb_pready`` high, except a
-history read, which holds ``apb_pready`` low until its data returns from the clk domain. ``apb_pslverr`` is
+The response is registered. An access is judged in its setup cycle and completes in its first access cycle
+(``apb_penable`` high) with ``apb_pready`` high, except a history read, which holds ``apb_pready`` low until
+its data returns from the clk domain (or for one cycle when it is refused). ``apb_pslverr`` is
 high in the completing cycle, and the access has no effect, when:
 
 * the offset is not in the map, or a read-only register is written;
@@ -365,9 +366,9 @@ again. The datapath keeps running through a ``presetn`` and takes the reset conf
 load on.
 
 The pclk domain leaves reset two pclk cycles after ``presetn`` rises. Until then ``apb_pready`` is low, so
-an access made meanwhile waits and is served in the first cycle out of reset. From that cycle ``LOAD_BUSY``
-is 1 for the automatic load, so a configuration or ``CTRL`` write there completes with ``apb_pslverr``,
-while reads are served normally.
+an access made meanwhile waits, is judged in the first cycle out of reset and completes in the cycle after.
+From that first cycle ``LOAD_BUSY`` is 1 for the automatic load, so a configuration or ``CTRL`` write
+judged there completes with ``apb_pslverr``, while reads are served normally.
 
 Status and interrupt
 ~~~~~~~~~~~~~~~~~~~~

@@ -191,13 +191,31 @@ module apb_regs #(
                         || (apb_pwrite && is_ctrl && apb_pwdata[8] && clk_reset)
                         || (history_access && (clk_reset || first_cycle));
 
-  // held low while the pclk domain is in reset, so an access waits for the first cycle out of it
-  assign apb_pready = presetn && access && (!history_access || access_error || history_ready);
-  assign apb_pslverr = apb_pready && access_error;
-  assign apb_prdata = apb_pready && !apb_pwrite && !access_error ? (history_area ? history_value : register_value)
-                                                                  : 32'd0;
+  // registered response
+  // the APB budgets leave no time for a path from an APB input to an APB output, so the response is
+  // decided in the setup phase (or in each waiting cycle) and registered; it is held low in reset
+  logic respond;
+  logic response_error;
 
-  assign write_done = apb_pready && apb_pwrite && !access_error;
+  assign respond = apb_psel && !(apb_penable && apb_pready)
+                   && (!(history_area && !apb_pwrite) || access_error || history_ready);
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      apb_pready <= 1'b0;
+      response_error <= 1'b0;
+      apb_prdata <= 32'd0;
+    end else begin
+      apb_pready <= respond;
+      response_error <= respond && access_error;
+      apb_prdata <= respond && !apb_pwrite && !access_error ? (history_area ? history_value : register_value)
+                                                            : 32'd0;
+    end
+  end
+
+  assign apb_pslverr = apb_pready && response_error;
+
+  assign write_done = apb_pready && apb_penable && apb_pwrite && !response_error;
   assign load_write = write_done && is_ctrl && apb_pwdata[8];
 
   // register writes

@@ -72,18 +72,24 @@ module doppler_predictor (
   // rate multiply (c0+16, c0+17)
   logic               slope_24_valid;
   logic               product_valid;
+  logic signed [32:0] partial_low;
+  logic signed [32:0] partial_high;
   logic signed [39:0] product;
-  logic signed [23:0] product_high;
 
-  // |slope_24 * rate_scale| stays below 2^39, so the shifted product already fits s24
-  assign product = slope_24 * $signed({1'b0, rate_scale});
-
+  // the product is split by halves of rate_scale, so each cycle holds one 24x8 multiply or one add
   always_ff @(posedge clk) begin
     if (slope_24_valid) begin
-      product_high <= 24'(product >>> 16);
+      partial_low <= slope_24 * $signed({1'b0, rate_scale[7:0]});
+      partial_high <= slope_24 * $signed({1'b0, rate_scale[15:8]});
     end
+  end
+
+  // |slope_24 * rate_scale| stays below 2^39, so the shifted product already fits s24
+  assign product = (40'(partial_high) <<< 8) + 40'(partial_low);
+
+  always_ff @(posedge clk) begin
     if (product_valid) begin
-      rate <= product_high;
+      rate <= 24'(product >>> 16);
     end
   end
 

@@ -74,6 +74,37 @@ module pilot_unit (
     shift_right = value >>> amount;
   endfunction
 
+  // two vectoring iterations, at shifts first and first + 1
+  function automatic logic [63:0] cordic_pair(input logic signed [23:0] x_in, input logic signed [23:0] y_in,
+                                              input logic [15:0] z_in, input logic [3:0] first);
+    logic signed [23:0] x_value;
+    logic signed [23:0] y_value;
+    logic        [15:0] z_value;
+    logic signed [23:0] x_next;
+    logic signed [23:0] y_next;
+    logic        [15:0] z_next;
+    logic        [3:0]  amount;
+    x_value = x_in;
+    y_value = y_in;
+    z_value = z_in;
+    for (int iteration = 0; iteration < 2; iteration++) begin
+      amount = first + 4'(iteration);
+      if (!y_value[23]) begin
+        x_next = x_value + shift_right(y_value, amount);
+        y_next = y_value - shift_right(x_value, amount);
+        z_next = z_value + ARCTAN[16*amount +: 16];
+      end else begin
+        x_next = x_value - shift_right(y_value, amount);
+        y_next = y_value + shift_right(x_value, amount);
+        z_next = z_value - ARCTAN[16*amount +: 16];
+      end
+      x_value = x_next;
+      y_value = y_next;
+      z_value = z_next;
+    end
+    cordic_pair = {x_value, y_value, z_value};
+  endfunction
+
   // correlation terms (t+15)
   logic               term_valid;
   logic signed [13:0] term0_i;
@@ -207,63 +238,41 @@ module pilot_unit (
     end
   end
 
-  // vectoring cordic, two iterations a cycle (c0+1 to c0+8)
-  logic signed [23:0] cordic_x;
-  logic signed [23:0] cordic_y;
+  // vectoring cordic, two iterations a stage, seven stages (c0+1 to c0+8)
+  logic signed [23:0] stage_x [8];
+  logic signed [23:0] stage_y [8];
+  logic        [15:0] stage_z [8];
   logic        [15:0] cordic_z;
   logic        [2:0]  cordic_step;
   logic               cordic_active;
   logic               angle_ready;
-  logic        [3:0]  shift_even;
-  logic        [3:0]  shift_odd;
-  logic signed [23:0] half_x;
-  logic signed [23:0] half_y;
-  logic        [15:0] half_z;
-  logic signed [23:0] next_x;
-  logic signed [23:0] next_y;
-  logic        [15:0] next_z;
 
-  assign shift_even = {cordic_step, 1'b0};
-  assign shift_odd = {cordic_step, 1'b1};
-
-  always_comb begin
-    if (!cordic_y[23]) begin
-      half_x = cordic_x + shift_right(cordic_y, shift_even);
-      half_y = cordic_y - shift_right(cordic_x, shift_even);
-      half_z = cordic_z + ARCTAN[16*shift_even +: 16];
-    end else begin
-      half_x = cordic_x - shift_right(cordic_y, shift_even);
-      half_y = cordic_y + shift_right(cordic_x, shift_even);
-      half_z = cordic_z - ARCTAN[16*shift_even +: 16];
+  // the stages run at fixed shifts, so no variable shifter sits in the two chained adds
+  always_ff @(posedge clk) begin
+    if (block_done) begin
+      if (correlation_i < 0) begin
+        stage_x[0] <= -24'(correlation_i);
+        stage_y[0] <= -24'(correlation_q);
+        stage_z[0] <= 16'h8000;
+      end else begin
+        stage_x[0] <= 24'(correlation_i);
+        stage_y[0] <= 24'(correlation_q);
+        stage_z[0] <= 16'h0000;
+      end
     end
-    if (!half_y[23]) begin
-      next_x = half_x + shift_right(half_y, shift_odd);
-      next_y = half_y - shift_right(half_x, shift_odd);
-      next_z = half_z + ARCTAN[16*shift_odd +: 16];
-    end else begin
-      next_x = half_x - shift_right(half_y, shift_odd);
-      next_y = half_y + shift_right(half_x, shift_odd);
-      next_z = half_z - ARCTAN[16*shift_odd +: 16];
+    for (int stage = 1; stage < 8; stage++) begin
+      {stage_x[stage], stage_y[stage], stage_z[stage]} <= cordic_pair(stage_x[stage-1], stage_y[stage-1],
+                                                                      stage_z[stage-1], 4'(2 * stage - 2));
     end
   end
+
+  assign cordic_z = stage_z[7];
 
   always_ff @(posedge clk) begin
     if (block_done) begin
       cordic_step <= 3'd0;
-      if (correlation_i < 0) begin
-        cordic_x <= -24'(correlation_i);
-        cordic_y <= -24'(correlation_q);
-        cordic_z <= 16'h8000;
-      end else begin
-        cordic_x <= 24'(correlation_i);
-        cordic_y <= 24'(correlation_q);
-        cordic_z <= 16'h0000;
-      end
     end else if (cordic_active) begin
       cordic_step <= cordic_step + 3'd1;
-      cordic_x <= next_x;
-      cordic_y <= next_y;
-      cordic_z <= next_z;
     end
   end
 
