@@ -34,15 +34,15 @@ CASES = {
     "fll_step": dict(
         symbol_rate=145e6, modulation="8psk", frame_slots=240, symbols=68340, lead=150,
         carrier=-260e3, carrier_error=-2e3, ramp=0.0, code=2468, seed=14, step_at=0.4, step_size=8e3,
-        headers_locked=2),
+        headers_locked=2, overload_beats=400, saturations=True),
     "lockloss": dict(
         symbol_rate=72.5e6, modulation="qpsk", frame_slots=20, symbols=24000, lead=700,
         carrier=150e3, carrier_error=1.5e3, ramp=0.0, code=909, seed=27, noise_from=0.3, noise_to=0.55,
-        events=(GAINED, LOST, GAINED)),
+        events=(GAINED, LOST, GAINED), lock_frames=2, lock_symbols=(1, 1, 0)),
     "drain": dict(
         symbol_rate=72.5e6, modulation="qpsk", frame_slots=20, symbols=9000, lead=700,
         carrier=200e3, carrier_error=1e3, ramp=0.0, code=31, seed=16, drain_timeout=64,
-        streams=(0.0, 0.55, 0.8), stream_gaps=(1000, 80), padded_stream=2),
+        streams=(0.0, 0.48, 0.7, 0.85), stream_gaps=(80, 80, 1000), padded_stream=3, crossed_references=2),
     "idle": dict(
         symbol_rate=72.5e6, modulation="qpsk", frame_slots=20, symbols=9000, lead=700,
         carrier=-120e3, carrier_error=1e3, ramp=0.0, code=4242, seed=17),
@@ -52,7 +52,8 @@ COMMON = dict(
     timing_offset=0.37, clock_ppm=15.0, snr_db=28.0, level=0.4, timing_kp=1, timing_ki=8, fll_kp=1, fll_ki=2,
     drain_timeout=256, delay_pairs=801, pls_code=0x4FE1B2C36D079A58, gaps=0.0, step_at=None, step_size=0.0,
     noise_from=None, noise_to=None, streams=None, stream_gaps=None, padded_stream=None, events=(GAINED,),
-    headers_predicted=0, headers_locked=0, references=1)
+    headers_predicted=0, headers_locked=0, references=1, lock_frames=1, lock_symbols=None, saturations=False,
+    crossed_references=0, overload_beats=0)
 
 
 # transmitted symbols
@@ -174,6 +175,13 @@ def build(name, lanes, end_shift=0):
     words = (((sample_q & 0xFF) << 8) | (sample_i & 0xFF)).reshape(-1, lanes)
     beats = [sum(int(word) << (16 * lane) for lane, word in enumerate(row)) for row in words]
 
+    # Append a full-scale square wave at a quarter of the sample rate to drive the interpolants and the
+    # output derotator into saturation. A band-limited signal never gets there, because the derotated
+    # samples stay below 1449 and the parabola overshoots only between steps.
+    overload = np.where(np.arange(case["overload_beats"] * lanes) // 2 % 2 == 0, 127, -128) & 0xFF
+    for row in ((overload << 8) | overload).reshape(-1, lanes):
+        beats.append(sum(int(word) << (16 * lane) for lane, word in enumerate(row)))
+
     # valid pattern
     records = []
     if case["streams"] is not None:
@@ -216,7 +224,7 @@ def configure(case, sps, lanes):
         scramble_x1=x1,
         pls_code_lo=case["pls_code"] & kanun_model.MASK32,
         pls_code_hi=case["pls_code"] >> 32,
-        lock_cfg=22 | (1 << 8) | (2 << 16),
+        lock_cfg=22 | (case["lock_frames"] << 8) | (2 << 16),
         fll_gains=case["fll_kp"] | (case["fll_ki"] << 8),
         recip_hp=round(2 ** 32 / (spacings[0] * sps)),
         recip_pp=round(2 ** 32 / (spacings[1] * sps)),
@@ -298,6 +306,15 @@ def figures(name, model, truth, records):
                      model.dropped_blocks + model.drain_dropped_blocks, model.pads, model.drains,
                      model.drain_waits))
 
+    # saturations, pair symbol of each lock event, references across a drain
+    lane_counts = [0] * lanes
+    for (lane, _, _), count in model.farrow_saturations.items():
+        lane_counts[lane] += count
+    lines.append("farrow saturations %s by lane, output saturations %d, lock events on pair symbols %s, "
+                 "references known across a drain %d" % (
+                     "/".join(str(n) for n in lane_counts), model.output_saturations,
+                     [index & 1 for index in model.event_symbols], model.crossed_references))
+
     # frequency and rate against the carrier
     valid = np.cumsum([v for v, _ in records])
     if model.references:
@@ -376,6 +393,14 @@ def figures(name, model, truth, records):
         problems.append("references late or dropped by a drain")
     if case["padded_stream"] is not None and not padded(model, case["padded_stream"]):
         problems.append("padding")
+    if case["lock_symbols"] is not None and tuple(index & 1 for index in model.event_symbols) != case["lock_symbols"]:
+        problems.append("pair symbols of the lock events")
+    if case["saturations"]:
+        kinds = {(lane, part, negative) for lane in range(lanes) for part in (0, 1) for negative in (False, True)}
+        if not kinds <= set(model.farrow_saturations) or not model.output_saturations:
+            problems.append("saturations")
+    if model.crossed_references < case["crossed_references"]:
+        problems.append("references across a drain")
     lines.append("checks %s" % ("FAILED: " + ", ".join(problems) if problems else "ok"))
     print("\n".join("%-9s %s" % (name, line) for line in lines), flush=True)
     return not problems
@@ -403,13 +428,16 @@ def write_case(folder, model, config, records):
 
     # meta words: input cycles, expected beats, lanes, symbols, interpolants, references, lock events,
     # final lock state, padding symbols, drains, cycle of the last pair's read, cycle after which no
-    # reference update or delay-line read is left, DELAY_PAIRS and DRAIN_TIMEOUT as used
+    # reference update or delay-line read is left, DELAY_PAIRS and DRAIN_TIMEOUT as used, pairs read
+    # before the last drain started
     last_read = model.read_order[-1]["read"] if model.read_order else 0
     quiet = max([last_read] + [r["c0"] + 18 for r in model.references])
+    last_drain = model.drain_starts[-1] if model.drain_starts else quiet + 1
+    flow_reads = sum(entry["read"] < last_drain for entry in model.read_order)
     write_file(folder, "meta.hex", 8, [
         len(records), len(model.beats), model.lanes, model.symbol_index, model.interpolants,
         len(model.references), len(model.events), model.state, model.pads, model.drains, last_read, quiet,
-        config.delay_pairs, config.drain_timeout,
+        config.delay_pairs, config.drain_timeout, flow_reads,
     ])
 
 

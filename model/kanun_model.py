@@ -282,6 +282,7 @@ class Model:
         self.last_strobe = None
         self.last_midpoint = None
         self.interpolants = 0
+        self.farrow_saturations = collections.Counter()
 
         # packer
         self.waiting = None
@@ -299,6 +300,7 @@ class Model:
         self.sof_positive = sum(1 << (25 - i) for i, turn in enumerate(SOF_TURNS, 1) if turn > 0)
         self.sof_negative = sum(1 << (25 - i) for i, turn in enumerate(SOF_TURNS, 1) if turn < 0)
         self.events = []
+        self.event_symbols = []
         self.lock_period = 0
         self.locked_symbols = []
 
@@ -325,6 +327,7 @@ class Model:
         self.bank_writes = {}
         self.draining = False
         self.drains = 0
+        self.drain_starts = []
         self.pairs = []
         self.read_order = []
         self.last_beat = None
@@ -373,6 +376,11 @@ class Model:
 
     @staticmethod
     def farrow(window, position):
+        unclamped = Model.farrow_sums(window, position)
+        return saturate(unclamped[0], 12), saturate(unclamped[1], 12)
+
+    @staticmethod
+    def farrow_sums(window, position):
         base = position >> 24
         u = (position & (ONE_SAMPLE - 1)) >> 14
         u2 = (u * u) >> 10
@@ -384,7 +392,7 @@ class Model:
             x3 = window[base + 3][part]
             a = x3 - x2 - x1 + x0
             b = -x3 + 3 * x2 - x1 - x0
-            result.append(saturate(x1 + ((a * u2 + b * u) >> 11), 12))
+            result.append(x1 + ((a * u2 + b * u) >> 11))
         return result[0], result[1]
 
     def gardner(self, cycle, interpolants):
@@ -419,7 +427,12 @@ class Model:
         interpolants = []
         for k, position in enumerate(positions):
             strobe = ((self.strobe_toggle + k) & 1) == 0
-            interpolants.append((self.farrow(window, position), strobe))
+            unclamped = self.farrow_sums(window, position)
+            value = (saturate(unclamped[0], 12), saturate(unclamped[1], 12))
+            for part in (0, 1):
+                if value[part] != unclamped[part]:
+                    self.farrow_saturations[(k, part, value[part] < 0)] += 1
+            interpolants.append((value, strobe))
         self.strobe_toggle ^= len(positions) & 1
         self.interpolants += len(positions)
         self.gardner(cycle, interpolants)
@@ -482,7 +495,7 @@ class Model:
                         if self.confirmations >= self.config.lock_frames:
                             self.state = LOCKED
                             self.misses = 0
-                            self.lock_gained(lock_cycle)
+                            self.lock_gained(lock_cycle, index)
                     else:
                         self.state = SEARCH
                 else:
@@ -493,6 +506,7 @@ class Model:
                         if self.misses >= self.config.unlock_frames:
                             self.state = SEARCH
                             self.events.append((LOCK_LOST, lock_cycle))
+                            self.event_symbols.append(index)
 
         frame_flag = 0
         pilot_flag = 0
@@ -504,8 +518,9 @@ class Model:
         self.locked_symbols.append(locked)
         return frame_flag, pilot_flag
 
-    def lock_gained(self, cycle):
+    def lock_gained(self, cycle, index):
         self.events.append((LOCK_GAINED, cycle))
+        self.event_symbols.append(index)
         self.lock_period += 1
         self.reference_count = 0
         self.previous_type = None
@@ -635,6 +650,7 @@ class Model:
         self.stream_read = 0
         self.stream += 1
         self.drains += 1
+        self.drain_starts.append(cycle)
         self.draining = bool(self.old_pairs)
         self.drain_start_cycle = cycle
         if self.block is not None:
@@ -702,6 +718,8 @@ class Model:
         phase = 0
         step = 0
         self.late_references = 0
+        self.crossed_references = 0
+        self.output_saturations = 0
         self.output = []
         self.beats = []
         for previous, entry in zip([None] + self.read_order, self.read_order):
@@ -728,13 +746,18 @@ class Model:
                             step = wrap((difference * self.config.out_recip(kind)) >> 8, 32)
                         elif following["stream"] == current["stream"] and following["period"] == current["period"]:
                             self.late_references += 1
+                        elif known:
+                            self.crossed_references += 1
                 else:
                     phase = (phase + step) & MASK32
                 in_phase, quadrature = entry["symbols"][offset]
                 cosine = COS_TABLE[phase >> 22]
                 sine = SIN_TABLE[phase >> 22]
-                out_i = saturate((in_phase * cosine + quadrature * sine) >> 11, 12)
-                out_q = saturate((quadrature * cosine - in_phase * sine) >> 11, 12)
+                unclamped_i = (in_phase * cosine + quadrature * sine) >> 11
+                unclamped_q = (quadrature * cosine - in_phase * sine) >> 11
+                out_i = saturate(unclamped_i, 12)
+                out_q = saturate(unclamped_q, 12)
+                self.output_saturations += (out_i != unclamped_i) + (out_q != unclamped_q)
                 frame_flag, pilot_flag = entry["flags"][offset]
                 symbols.append((out_i, out_q, frame_flag, pilot_flag))
                 self.output.append((index, out_i, out_q, frame_flag, pilot_flag))

@@ -118,6 +118,8 @@ module kanun_demod_tb;
   int meta_count;
   int input_beats;
   int case_drain_timeout;
+  int case_delay_pairs;
+  int case_flow_beats;
 
   // run state
   real clk_period;
@@ -147,6 +149,10 @@ module kanun_demod_tb;
   int beats_before_run;
   real last_ns_before_run;
   bit draining_seen;
+  bit input_paused;
+  bit status_watch;
+  bit status_watch_running;
+  int status_reads;
 
   bit irq_service_on;
   int irq_count;
@@ -329,7 +335,7 @@ module kanun_demod_tb;
     meta_count = int'(meta_words[0]);
     if (config_count < 0 || config_count >= CONFIG_DEPTH || input_count <= 0 || input_count >= INPUT_DEPTH
         || expect_count < 0 || expect_count >= EXPECT_DEPTH || ref_count < 0 || ref_count >= REF_DEPTH
-        || event_count < 0 || event_count >= EVENT_DEPTH || meta_count < 5 || meta_count >= META_DEPTH)
+        || event_count < 0 || event_count >= EVENT_DEPTH || meta_count < 15 || meta_count >= META_DEPTH)
       fatal($sformatf("case %s has a record count out of range", name));
 
     if (meta_words[1] != 32'(input_count) || meta_words[2] != 32'(expect_count))
@@ -350,8 +356,13 @@ module kanun_demod_tb;
 
     $display("case %s: %0d input cycles (%0d beats), %0d output beats, %0d references, %0d lock events",
              name, input_count, input_beats, expect_count, ref_count, event_count);
+    case_delay_pairs = int'(meta_words[13]);
+    case_flow_beats = int'(meta_words[15]);
+
     $display("case %s: the model counted %0d symbols and %0d interpolants on %0d lanes",
              name, meta_words[4], meta_words[5], meta_words[3]);
+    $display("case %s: %0d output beats leave before the last drain starts, DELAY_PAIRS %0d", name, case_flow_beats,
+             case_delay_pairs);
   endtask
 
   function automatic int effective_drain_timeout(input int value);
@@ -386,6 +397,7 @@ module kanun_demod_tb;
   task automatic drive_stream();
     beats_sent = 0;
     last_beat_cycle = -1;
+    input_paused = 1'b0;
     for (int i = 0; i < input_count; i++) begin
       @(negedge clk);
       if (stream_stop)
@@ -402,6 +414,8 @@ module kanun_demod_tb;
         beats_sent++;
         last_beat_ns = $realtime;
         last_beat_cycle = i;
+      end else if (beats_sent > 0 && i - last_beat_cycle >= 48) begin
+        input_paused = 1'b1;
       end
     end
     if (!stream_stop)
@@ -425,7 +439,12 @@ module kanun_demod_tb;
       drive_stream();
     join_none
     wait (stream_started);
-    if (mode == OUTPUT_CHECK) begin
+    if (mode == OUTPUT_CHECK && status_watch) begin
+      status_watch_running = 1'b1;
+      fork
+        status_monitor();
+      join_none
+    end else if (mode == OUTPUT_CHECK) begin
       fork
         status_probe();
       join_none
@@ -453,6 +472,47 @@ module kanun_demod_tb;
       if (status[3:2] == 2'd2 && (gained < 0 || case_cycle() < event_cycle(gained)))
         fail($sformatf("STATUS %h: LOCK_STATE locked before the model gains lock", status));
     end
+  endtask
+
+  // status through a whole stream
+  task automatic status_monitor();
+    logic [31:0] status;
+    logic [31:0] previous;
+    bit error;
+    bit flowing;
+    int unsigned waits;
+    int gained;
+    previous = 32'h0;
+    status_reads = 0;
+    gained = first_event(LOCK_GAINED);
+    while (status_watch) begin
+      // Any access waiting for this edge takes the bus first, so the interrupt service and the checks of the run
+      // wait for one STATUS read at most.
+      @(negedge pclk);
+      #2;
+      if (u_apb.busy)
+        continue;
+      flowing = stream_running && !input_paused && out_index >= 100 && case_cycle() - last_beat_cycle < 40;
+      u_apb.transfer(ADDR_STATUS, 1'b0, 32'h0, 1'b1, status, error, waits);
+      status_reads++;
+      if (error)
+        fail("STATUS read ended with apb_pslverr");
+      if (status[1:0] != 2'b00)
+        fail($sformatf("STATUS %h during a stream: LOAD_BUSY or CLK_RESET set", status));
+      if (status[4] && status[5])
+        fail($sformatf("STATUS %h: OUTPUT_ACTIVE and DRAINING set together", status));
+      if (previous[4] && !status[4] && !status[5])
+        fail($sformatf("STATUS %h after %h: OUTPUT_ACTIVE fell without DRAINING", status, previous));
+      if (status[4] && stream_running && case_cycle() < case_delay_pairs)
+        fail($sformatf("STATUS %h in case cycle %0d: OUTPUT_ACTIVE before %0d pairs can have been written", status,
+                       case_cycle(), case_delay_pairs));
+      if (flowing && (!status[4] || status[5]))
+        fail($sformatf("STATUS %h while beats flow: OUTPUT_ACTIVE clear or DRAINING set", status));
+      if (status[3:2] == 2'd2 && (gained < 0 || case_cycle() < event_cycle(gained)))
+        fail($sformatf("STATUS %h: LOCK_STATE locked before the model gains lock", status));
+      previous = status;
+    end
+    status_watch_running = 1'b0;
   endtask
 
   task automatic stop_traffic();
@@ -551,6 +611,31 @@ module kanun_demod_tb;
     apb_write(address, data, error);
     if (!error)
       fail($sformatf("write of %h to %h (%s) completed without apb_pslverr", data, address, why));
+  endtask
+
+  // The access starts at the falling edge after the load request, and a STATUS read right behind it shows that
+  // LOAD_BUSY was still set.
+  task automatic access_while_loading(input logic [11:0] address, input bit write, input logic [31:0] data,
+                                      input bit refused, input string what);
+    logic [31:0] read_data;
+    logic [31:0] status;
+    bit error;
+    bit status_error;
+    int unsigned waits;
+    write_register(ADDR_CTRL, CTRL_LOAD);
+    @(negedge pclk);
+    u_apb.transfer(address, write, data, 1'b1, read_data, error, waits);
+    @(negedge pclk);
+    u_apb.transfer(ADDR_STATUS, 1'b0, 32'h0, 1'b1, status, status_error, waits);
+    if (status_error || !status[0])
+      fail($sformatf("%s: STATUS %h right after it, LOAD_BUSY already clear", what, status));
+    if (error != refused)
+      fail($sformatf("%s to %h while LOAD_BUSY: apb_pslverr is %b, expected %b", what, address, error, refused));
+    if (!write && !error && read_data !== register_shadow[address[6:2]])
+      fail($sformatf("%s while LOAD_BUSY returned %h, expected %h", what, read_data, register_shadow[address[6:2]]));
+    if (write && !error && is_read_write(address))
+      register_shadow[address[6:2]] = readback(address, data);
+    wait_ready(what);
   endtask
 
   task automatic check_register_map(input string what);
@@ -667,6 +752,25 @@ module kanun_demod_tb;
     wait_ready("case load");
   endtask
 
+  // The clk side must keep the loaded values while the pclk copies differ, so every field is inverted, and
+  // DELAY_PAIRS, whose inverse would act as 801, moves to the other end of its range.
+  function automatic logic [31:0] other_value(input logic [11:0] address, input logic [31:0] value);
+    if (address == ADDR_DELAY_PAIRS)
+      return (value < 32'd901) ? 32'd1001 : 32'd801;
+    return ~value & field_mask(address);
+  endfunction
+
+  task automatic hold_other_values();
+    for (int i = 1; i <= config_count; i++)
+      write_register(config_words[i][43:32], other_value(config_words[i][43:32], config_words[i][31:0]));
+    check_register_map("values held without a load");
+  endtask
+
+  task automatic restore_case_values();
+    for (int i = 1; i <= config_count; i++)
+      write_register(config_words[i][43:32], config_words[i][31:0]);
+  endtask
+
   task automatic launch_pending_read(input logic [11:0] address);
     wait (!u_apb.busy);
     pending_done = 1'b0;
@@ -777,15 +881,22 @@ module kanun_demod_tb;
       fail($sformatf("only %0d of %0d output beats arrived", out_index, expect_count));
   endtask
 
-  task automatic check_drain(input int drain_timeout);
+  task automatic check_drain(input int drain_timeout, input int delay_pairs);
     longint latency;
     int timeout;
+    int flow_beats;
     timeout = effective_drain_timeout(drain_timeout);
     if (run_length < 64 || last_beat_cycle < 0)
       return;
     latency = run_start_cycle - last_beat_cycle;
     $display("final drain: %0d beats, starting %0d cycles after the last input beat (DRAIN_TIMEOUT %0d)", run_length,
              latency, timeout);
+
+    // beats that leave while samples flow
+    flow_beats = case_flow_beats - (delay_pairs - case_delay_pairs);
+    if (beats_before_run != flow_beats)
+      fail($sformatf("%0d output beats left before the final drain with DELAY_PAIRS %0d, the model gives %0d",
+                     beats_before_run, delay_pairs, flow_beats));
     if (latency < timeout || latency > timeout + 64)
       fail($sformatf("final drain started %0d cycles after the last input beat with DRAIN_TIMEOUT %0d", latency,
                      timeout));
@@ -803,6 +914,8 @@ module kanun_demod_tb;
       fail($sformatf("STATUS %h after the case: LOAD_BUSY or CLK_RESET set", status));
     if (status[5])
       fail($sformatf("STATUS %h after the case: DRAINING still set", status));
+    if (status[4])
+      fail($sformatf("STATUS %h after the case: OUTPUT_ACTIVE set with no stream filled", status));
 
     last_gained = -1;
     for (int i = 0; i < event_count; i++) begin
@@ -825,13 +938,17 @@ module kanun_demod_tb;
     end
   endtask
 
-  task automatic complete_case(input bit events, input bit history, input int drain_timeout);
+  task automatic complete_case(input bit events, input bit history, input int drain_timeout, input int delay_pairs);
     wait (!stream_running);
     wait_for_outputs(drain_timeout);
     repeat (300)
       @(negedge clk);
+    status_watch = 1'b0;
+    wait (!status_watch_running);
+    if (status_reads > 0)
+      $display("status: %0d STATUS reads during the stream", status_reads);
     $display("output: %0d of %0d beats checked, %0d differ", out_index, expect_count, beat_errors);
-    check_drain(drain_timeout);
+    check_drain(drain_timeout, delay_pairs);
     check_final_status();
     if (events)
       check_events();
@@ -843,9 +960,12 @@ module kanun_demod_tb;
   task automatic run_case(input bit history);
     power_up();
     program_case();
+    hold_other_values();
     prepare_irq(1'b1, 32'h3);
+    status_watch = 1'b1;
     start_traffic(OUTPUT_CHECK);
-    complete_case(1'b1, history, case_drain_timeout);
+    complete_case(1'b1, history, case_drain_timeout, case_delay_pairs);
+    restore_case_values();
   endtask
 
   task automatic run_workload();
@@ -885,6 +1005,7 @@ module kanun_demod_tb;
   task automatic run_reset_clk();
     for (int pass = 1; pass <= 2; pass++) begin
       int timeout;
+      int delay;
       int prefix;
       real reset_fell_ns;
       logic [31:0] data;
@@ -898,10 +1019,12 @@ module kanun_demod_tb;
 
       if (pass == 1) begin
         timeout = 160;
+        delay = case_delay_pairs;
         write_register(ADDR_DRAIN_TIMEOUT, 32'(timeout));
       end else begin
         timeout = 112;
-        write_register(ADDR_DELAY_PAIRS, 32'd901);
+        delay = 901;
+        write_register(ADDR_DELAY_PAIRS, 32'(delay));
         write_register(ADDR_DRAIN_TIMEOUT, 32'd200);
       end
       irq_service_on = 1'b0;
@@ -966,8 +1089,9 @@ module kanun_demod_tb;
       check_register_map("after rst_n");
       expect_register(ADDR_IRQ_STATUS, 32'h0, "after rst_n");
       prepare_irq(1'b1, 32'h3);
+      status_watch = 1'b1;
       start_traffic(OUTPUT_CHECK);
-      complete_case(1'b1, 1'b1, timeout);
+      complete_case(1'b1, 1'b1, timeout, delay);
     end
   endtask
 
@@ -1055,8 +1179,9 @@ module kanun_demod_tb;
     wait_ready("clk reset");
     check_register_map("after reprogramming and rst_n");
     prepare_irq(1'b1, 32'h3);
+    status_watch = 1'b1;
     start_traffic(OUTPUT_CHECK);
-    complete_case(1'b1, 1'b1, case_drain_timeout);
+    complete_case(1'b1, 1'b1, case_drain_timeout, case_delay_pairs);
   endtask
 
   // An APB read of a history word that the datapath rewrites. The clk-side read cycle is not visible at the ports,
@@ -1186,11 +1311,23 @@ module kanun_demod_tb;
     expect_register(ADDR_CTRL, 32'h0, "CTRL after a load");
     expect_register(ADDR_DRAIN_TIMEOUT, 32'd256, "configuration write refused while LOAD_BUSY");
 
+    // other offsets while LOAD_BUSY
+    access_while_loading(ADDR_IRQ_ENABLE, 1'b1, 32'h2, 1'b0, "IRQ_ENABLE write");
+    expect_register(ADDR_IRQ_ENABLE, 32'h2, "IRQ_ENABLE written while LOAD_BUSY");
+    access_while_loading(ADDR_IRQ_STATUS, 1'b1, 32'h3, 1'b0, "IRQ_STATUS write");
+    access_while_loading(ADDR_ID, 1'b0, 32'h0, 1'b0, "ID read");
+    access_while_loading(ADDR_IRQ_ENABLE, 1'b0, 32'h0, 1'b0, "IRQ_ENABLE read");
+    access_while_loading(12'h014, 1'b1, 32'hFFFF_FFFF, 1'b1, "write of an unmapped offset");
+    access_while_loading(12'h01C, 1'b0, 32'h0, 1'b1, "read of an unmapped offset");
+    access_while_loading(12'h074, 1'b1, 32'hFFFF_FFFF, 1'b1, "write of an unmapped offset");
+    write_register(ADDR_IRQ_ENABLE, 32'h0);
+
     // unmapped and read-only offsets
     begin
-      logic [11:0] unmapped [0:8];
-      unmapped = '{12'h014, 12'h018, 12'h01C, 12'h074, 12'h078, 12'h100, 12'h3FC, 12'hC00, 12'hFFC};
-      for (int i = 0; i < 9; i++) begin
+      logic [11:0] unmapped [0:15];
+      unmapped = '{12'h014, 12'h018, 12'h01C, 12'h074, 12'h078, 12'h07C, 12'h080, 12'h0F0, 12'h100, 12'h204,
+                   12'h3F8, 12'h3FC, 12'hC00, 12'hC04, 12'hE40, 12'hFFC};
+      for (int i = 0; i < 16; i++) begin
         expect_read_refused(unmapped[i], "unmapped");
         expect_write_refused(unmapped[i], 32'hFFFF_FFFF, "unmapped");
       end
@@ -1228,7 +1365,7 @@ module kanun_demod_tb;
     prepare_irq(1'b0, 32'h0);
     start_traffic(OUTPUT_CHECK);
     history_race_reads();
-    complete_case(1'b0, 1'b1, case_drain_timeout);
+    complete_case(1'b0, 1'b1, case_drain_timeout, case_delay_pairs);
 
     // W1C and enables
     kinds = 32'h0;
@@ -1296,6 +1433,10 @@ module kanun_demod_tb;
     first_check_ns = 0.0;
     last_check_ns = 0.0;
     draining_seen = 1'b0;
+    input_paused = 1'b0;
+    status_watch = 1'b0;
+    status_watch_running = 1'b0;
+    status_reads = 0;
     pending_done = 1'b0;
     pending_error = 1'b0;
     pending_data = '0;
