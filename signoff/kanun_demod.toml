@@ -35,6 +35,61 @@ lib = { ss_100C_1v60_aged = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p
 name = ["u_delay.u_ram*.u_macro/addr0*", "u_delay.u_ram*.u_macro/wmask0*", "u_hist_*.u_macro/addr0*", "u_hist_*.u_macro/wmask0*"]
 reason = "the SRAM Liberty limits address and mask transition to 0.04 ns, which no standard cell can drive; the SDC's 1.0 ns limit holds instead"
 
+# shift mode keeps the functional port budgets of the mission mode
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.5, 5.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+output_ns = [0.0, 6.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.5, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "irq_lock"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 15
+
+# scan ports get a fifth of their chain clock's period
+[[timing.port]]
+name = "scan_*[15]"
+modes = ["func"]
+input_ns = [0.5, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.5, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.5, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 15
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

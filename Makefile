@@ -1,0 +1,33 @@
+SIGNOFF := signoff run signoff/kanun_demod.toml
+
+all: place
+
+include flow.mk
+
+# verification
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only mutants --out build/signoff/mutants
+
+coverage:
+	$(SIGNOFF) --only coverage --out build/signoff/coverage
+
+cases:
+	python3 model/gen_cases.py --lanes 3 --jobs 4
+
+model-check:
+	python3 model/test_model.py
+
+# continuous integration
+early: global_place
+	$(SIGNOFF) --early $(FLOW_BUILD)/global_place.odb --out build/signoff/early
+
+ci: check-aging-fails
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci
+	$(MAKE) flow-ci
+	$(MAKE) early
+	$(MAKE) check-floorplan-fails
+
+.PHONY: all bench mutants coverage cases model-check early ci

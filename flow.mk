@@ -1,0 +1,111 @@
+FLOW_BUILD := build/kanun_demod
+FLOW_VIEWS := build/views
+FLOW_STAMPS := build/stamps
+FLOW_LOGS := $(FLOW_BUILD)/logs
+FLOW_KIT := $(PDK_ROOT)/sky130A/libs.ref
+
+THREADS ?= 8
+export THREADS
+ifdef CORE_WIDTH
+export CORE_WIDTH
+endif
+
+OPENROAD := openroad -exit -no_init
+YOSYS := TMPDIR=/tmp yosys
+
+FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+# stage inputs
+FLOW_KIT_VIEWS := $(FLOW_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(wildcard $(FLOW_KIT)/sky130_sram_macros/lib/*32x512*TT*.lib $(FLOW_KIT)/sky130_sram_macros/lib/*32x256*TT*.lib) \
+	$(wildcard $(FLOW_KIT)/sky130_sram_macros/lef/*32x512*.lef $(FLOW_KIT)/sky130_sram_macros/lef/*32x256*.lef)
+FLOW_VIEW_FILE := $(FLOW_VIEWS)/sky130_fd_sc_hd__ss_100C_1v60_aged.lib
+FLOW_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+FLOW_VIEW_FILES := $(FLOW_VIEW_FILE) \
+	$(foreach macro,$(FLOW_MACROS),$(FLOW_VIEWS)/$(macro).lef $(FLOW_VIEWS)/$(macro)_TT_1p8V_25C_aged.lib \
+		$(FLOW_VIEWS)/flow/$(macro)_TT_1p8V_25C.lib $(FLOW_VIEWS)/flow/$(macro)_TT_1p8V_25C_aged.lib)
+FLOW_SDC := constraints/kanun_demod_flow.sdc constraints/kanun_demod_common.sdc
+FLOW_TIMING := flow/settings.tcl flow/libraries.tcl flow/timing.tcl flow/report.tcl $(FLOW_SDC) $(FLOW_VIEW_FILES)
+
+FLOW_INPUTS_views := scripts/age_liberty.py $(FLOW_KIT_VIEWS)
+FLOW_INPUTS_synth := flow/synth.tcl flow/settings.tcl design.json $(FLOW_RTL) $(FLOW_VIEW_FILES)
+FLOW_INPUTS_floorplan := flow/floorplan.tcl $(FLOW_TIMING) $(FLOW_BUILD)/synth.v
+FLOW_INPUTS_pdn := flow/pdn.tcl $(FLOW_TIMING) $(FLOW_BUILD)/floorplan.odb
+FLOW_INPUTS_scan := flow/scan.tcl $(FLOW_TIMING) $(FLOW_BUILD)/pdn.odb
+FLOW_INPUTS_global_place := flow/global_place.tcl $(FLOW_TIMING) $(FLOW_BUILD)/scan.odb
+FLOW_INPUTS_place := flow/place.tcl $(FLOW_TIMING) $(FLOW_BUILD)/global_place.odb
+FLOW_SETTING_floorplan := core width $(CORE_WIDTH)
+
+# A stage reruns when the content of its inputs changes. Each stamp holds their hashes and is only
+# rewritten when they differ, so that a touched but unchanged file starts nothing.
+$(FLOW_STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(FLOW_INPUTS_$*) && echo "$(FLOW_SETTING_$*)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(FLOW_STAMPS)/synth.sum: | $(FLOW_VIEW_FILE)
+$(FLOW_STAMPS)/floorplan.sum: | $(FLOW_BUILD)/synth.v
+$(FLOW_STAMPS)/pdn.sum: | $(FLOW_BUILD)/floorplan.odb
+$(FLOW_STAMPS)/scan.sum: | $(FLOW_BUILD)/pdn.odb
+$(FLOW_STAMPS)/global_place.sum: | $(FLOW_BUILD)/scan.odb
+$(FLOW_STAMPS)/place.sum: | $(FLOW_BUILD)/global_place.odb
+
+# stages
+$(FLOW_VIEW_FILE): $(FLOW_STAMPS)/views.sum
+	python3 scripts/age_liberty.py --out $(FLOW_VIEWS)
+
+$(FLOW_BUILD)/synth.v: $(FLOW_STAMPS)/synth.sum
+	@mkdir -p $(FLOW_LOGS)
+	$(YOSYS) -q -l $(FLOW_LOGS)/synth.log -c flow/synth.tcl
+	@tail -n 4 $(FLOW_BUILD)/reports/synth_stat.txt
+
+$(FLOW_BUILD)/%.odb: $(FLOW_STAMPS)/%.sum
+	@mkdir -p $(FLOW_LOGS)
+	$(OPENROAD) flow/$*.tcl > $(FLOW_LOGS)/$*.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/$*.log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/$*.txt
+
+.PRECIOUS: $(FLOW_BUILD)/%.odb $(FLOW_STAMPS)/%.sum
+
+views: $(FLOW_VIEW_FILE)
+synth: $(FLOW_BUILD)/synth.v
+floorplan: $(FLOW_BUILD)/floorplan.odb
+pdn: $(FLOW_BUILD)/pdn.odb
+scan: $(FLOW_BUILD)/scan.odb
+global_place: $(FLOW_BUILD)/global_place.odb
+place: $(FLOW_BUILD)/place.odb
+
+# checks
+flow-ci: global_place
+	$(OPENROAD) flow/ci_checks.tcl > $(FLOW_LOGS)/ci_flow.log 2>&1 || { tail -n 40 $(FLOW_LOGS)/ci_flow.log; exit 1; }
+	@tail -n 1 $(FLOW_LOGS)/ci_flow.log
+	for mode in func shift; do \
+		SDC_FILE=constraints/kanun_demod_$$mode.sdc ENDPOINT_LIST=$(FLOW_LOGS)/untimed_$$mode.txt \
+			$(OPENROAD) flow/ci_checks.tcl > $(FLOW_LOGS)/ci_$$mode.log 2>&1 || { tail -n 40 $(FLOW_LOGS)/ci_$$mode.log; exit 1; }; \
+		tail -n 1 $(FLOW_LOGS)/ci_$$mode.log; \
+	done
+	LC_ALL=C comm -12 $(FLOW_LOGS)/untimed_func.txt $(FLOW_LOGS)/untimed_shift.txt > $(FLOW_LOGS)/untimed.txt
+	@if [ -s $(FLOW_LOGS)/untimed.txt ]; then echo "endpoints untimed in both modes:"; head -n 20 $(FLOW_LOGS)/untimed.txt; exit 1; fi
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan: global_place
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-fails: global_place
+	$(OPENROAD) tests/cases/break_floorplan.tcl > $(FLOW_LOGS)/break_floorplan.log 2>&1
+	! FLOORPLAN_DB=$(FLOW_BUILD)/broken_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_broken.log
+	grep -q 'expected R180' $(FLOW_LOGS)/check_broken.log
+	grep -q 'm_axis_tvalid is on the west side, expected east' $(FLOW_LOGS)/check_broken.log
+	grep -q 'has no soft placement blockage' $(FLOW_LOGS)/check_broken.log
+	@echo "check-floorplan-fails: the broken floorplan was rejected"
+
+check-aging-fails:
+	@mkdir -p build/tests
+	! python3 scripts/age_liberty.py --age tests/cases/aging_bad_row.lib build/tests/aging_bad_row.lib 2> build/tests/aging_bad_row.err
+	grep -q 'cannot parse table row' build/tests/aging_bad_row.err
+	! python3 scripts/age_liberty.py --age tests/cases/aging_no_tables.lib build/tests/aging_no_tables.lib 2> build/tests/aging_no_tables.err
+	grep -q 'no delay or transition table found' build/tests/aging_no_tables.err
+	@echo "check-aging-fails: both bad inputs were rejected"
+
+FORCE:
+
+.PHONY: views synth floorplan pdn scan global_place place flow-ci check-floorplan check-floorplan-fails check-aging-fails FORCE

@@ -1,0 +1,41 @@
+source flow/settings.tcl
+source flow/report.tcl
+set_thread_count $threads
+
+read_db $build_dir/scan.odb
+source flow/timing.tcl
+read_sdc constraints/kanun_demod_flow.sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# density
+# The target density must stay above the utilization of the free rows, or the placer stops.
+set block [ord::get_db_block]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set density [expr {max($place_density, $cell_area / $row_area + 0.05)}]
+
+# Routability mode stays off. It inflates cells by the router's layer adjustments, which overflowed
+# on this kind of flat block with six SRAMs.
+# Timing-driven mode stays off as well. Its in-loop repair took about 45 minutes on this block, while
+# plain placement takes under two minutes and the place stage repairs timing afterwards.
+set_placement_padding -masters $tie_cell -left 1 -right 1
+tee -variable placement_log [list global_placement -density $density]
+set overflow ""
+foreach {row value} [regexp -all -inline -line {^\s*\d+\s*\|\s*([0-9.]+)\s*\|} $placement_log] {
+    set overflow $value
+}
+
+global_connect
+estimate_parasitics -placement
+write_stage_report global_place $overflow
+write_db $build_dir/global_place.odb

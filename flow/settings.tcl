@@ -1,0 +1,59 @@
+set design_top kanun_demod
+set build_dir build/kanun_demod
+set views_dir build/views
+set report_dir $build_dir/reports
+
+set threads 8
+if {[info exists ::env(THREADS)]} {
+    set threads $::env(THREADS)
+}
+
+# views
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set kit_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set delay_master sky130_sram_2kbyte_1rw1r_32x512_8
+set history_master sky130_sram_1kbyte_1rw1r_32x256_8
+set macro_lefs [list $views_dir/$delay_master.lef $views_dir/$history_master.lef]
+
+# synthesis
+set slow_cell_lib $views_dir/sky130_fd_sc_hd__ss_100C_1v60_aged.lib
+set dont_use_cells {
+    sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1 sky130_fd_sc_hd__sedfxtp_* sky130_fd_sc_hd__sedfxbp_*
+}
+set tie_cell sky130_fd_sc_hd__conb_1
+set port_buffer {sky130_fd_sc_hd__buf_4 A X}
+
+# floorplan
+set site_name unithd
+set core_width 2165.0
+if {[info exists ::env(CORE_WIDTH)]} {
+    set core_width $::env(CORE_WIDTH)
+}
+set core_aspect 1.5
+set die_margin 20.0
+set macro_halo 20.0
+set macro_gap 60.0
+set gcell_size 6.9
+set macro_edge_cut 0.8
+set pin_hor_layer met3
+set pin_ver_layer met2
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# power grid
+set rail_width 0.48
+set strap_width 1.6
+set strap_pitch 54.4
+set strap_offset 13.6
+
+# scan
+set scan_chains 16
+
+# placement
+set place_density 0.55
+set signal_layers met1-met4
+set clock_layers met3-met4
+set max_utilization 0.60

@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run of the flow or of a trial step. Timing is the worst setup slack (WNS) and total
+negative slack (TNS) at the aged slow corner, ss_100C_1v60_aged, with OCV derates and 0.4 ns uncertainty,
+on wires estimated from placement and before the clock tree (ideal clocks). Hold is at the fast corner.
+Area is standard-cell area with taps. Records of the runs that decided something are linked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - design
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-l4, synth-l3
+     - area mapping, 4 and 3 lanes
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 577,301 and 507,820
+     - :doc:`lanes_synthesis`
+   * - gp-l4
+     - kogge-stone mapping, 4 lanes
+     - global placement (timing-driven)
+     - -17.9
+     - -668
+     - 0.060
+     - 0.195
+     - not routed
+     - 718,877
+     - :doc:`placement_timing`
+   * - place-l3
+     - 3 lanes, before the APB and CORDIC fixes
+     - detailed placement
+     - -13.6
+     - -544
+     - 0.076
+     - 0.099
+     - not routed
+     - 660,845
+     - :doc:`placement_timing`
+   * - place-l3b
+     - 3 lanes, fixed RTL, plain global placement
+     - detailed placement
+     - -0.062
+     - -0.07
+     - 0.154
+     - 0.099
+     - not routed
+     - 684,595
+     - :doc:`placement_timing`
