@@ -5,13 +5,13 @@ all: place
 include flow.mk
 
 # verification
-bench:
+bench: views
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
-mutants:
+mutants: views
 	$(SIGNOFF) --only mutants --out build/signoff/mutants
 
-coverage:
+coverage: views
 	$(SIGNOFF) --only coverage --out build/signoff/coverage
 
 cases:
@@ -24,7 +24,7 @@ model-check:
 early: global_place
 	$(SIGNOFF) --early $(FLOW_BUILD)/global_place.odb --out build/signoff/early
 
-ci: check-aging-fails
+ci: check-aging-fails views
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci
 	$(MAKE) flow-ci
 	$(MAKE) early
