@@ -38,8 +38,9 @@ layout run that covers the finding.
      - serious
      - ``m_axis_tvalid`` stays low until D pairs of a stream are written. The predictor counts entries and
        subtracts none before 16 are in.
-     - ``reset_clk`` (reset in mid-traffic, no beat before the fill, rates against the model); gate-level
-       simulation from random memory contents
+     - ``reset_clk`` and ``reset_apb`` (reset in mid-traffic, no beat before the fill, the predictor past
+       16 references against the model); gate-level simulation from random memory contents is not run
+       yet
    * - R4
      - Toggle crossings lost or replayed state when one domain was reset alone, and a read pending at a
        short ``rst_n`` pulse could hang the bus.
@@ -54,15 +55,17 @@ layout run that covers the finding.
      - serious
      - A pending history read holds the carrier-loop gate open, and a pending oscillator update holds the
        lanes gate open.
-     - ``idle`` (history reads after the gates close) and ``drain`` (stream stop right after a reference
-       block, oscillator state seen through the next stream's output)
+     - ``idle`` (history reads after the gates close) and ``drain`` (four streams, the oscillator state
+       seen through each next stream's output); no case yet stops a stream in the cycles right after a
+       reference block
    * - R6
      - With the history macros at the west end over the lanes, the pilot unit and loops were 1.3 to 1.8 mm
        from the history pins read inside the 26-cycle update.
      - serious
      - Each macro row holds two delay-line macros and then a history macro, over the pilot unit and loops.
        The delay-line buses get a register stage at their macros.
-     - first placed run: layout picture and placed distances in runs/
+     - placed run place-l3b: layout picture and placed distances (track history 270 to 340 um from the
+       FLL and predictor)
    * - R7
      - Programmable Gardner gain multipliers and a two-cycle mu squared gave 13 to 14 cycles against the
        12-cycle budget.
@@ -93,7 +96,7 @@ layout run that covers the finding.
      - The unit table summed to 40,700 cells, not the total stated.
      - minor
      - Total corrected, outline about 2.08 x 1.39 mm.
-     - first synthesis count in runs/
+     - first synthesis counts in the runs (70,987 cells at four lanes, 62,256 at three)
    * - R12
      - The 46% starting utilization differs from the sign-off figure utilisation_pct, which counts macros
        over the core (about 72% here).
