@@ -21,27 +21,21 @@ module carrier_fll (
   localparam logic [1:0] KIND_HP = 2'd0;
   localparam logic [1:0] KIND_PP = 2'd1;
 
-  // partial products (c0+10)
-  // the 16x24 product is split by halves of the reciprocal, so each cycle holds one 16x12 multiply or one add
+  // multiplier operands (c0+10)
   logic               operand_valid;
   logic               operand_first;
-  logic        [23:0] selected_recip;
-  logic signed [28:0] partial_low;
-  logic signed [28:0] partial_high;
-
-  always_comb begin
-    case (ref_kind)
-      KIND_HP: selected_recip = recip_hp;
-      KIND_PP: selected_recip = recip_pp;
-      default: selected_recip = recip_ph;
-    endcase
-  end
+  logic signed [15:0] operand_step;
+  logic        [23:0] operand_recip;
 
   always_ff @(posedge clk) begin
     if (ref_valid) begin
       operand_first <= ref_first;
-      partial_low <= ref_step * $signed({1'b0, selected_recip[11:0]});
-      partial_high <= ref_step * $signed({1'b0, selected_recip[23:12]});
+      operand_step <= ref_step;
+      case (ref_kind)
+        KIND_HP: operand_recip <= recip_hp;
+        KIND_PP: operand_recip <= recip_pp;
+        default: operand_recip <= recip_ph;
+      endcase
     end
   end
 
@@ -51,7 +45,7 @@ module carrier_fll (
   logic signed [39:0] error;
   logic signed [39:0] product;
 
-  assign product = (40'(partial_high) <<< 12) + 40'(partial_low);
+  assign product = operand_step * $signed({1'b0, operand_recip});
 
   always_ff @(posedge clk) begin
     if (operand_valid) begin
