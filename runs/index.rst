@@ -59,3 +59,23 @@ Area is standard-cell area with taps. Records of the runs that decided something
      - not routed
      - 684,595
      - :doc:`placement_timing`
+   * - place-l3c
+     - place-l3b at the 2,135 um core
+     - detailed placement
+     - -0.160
+     - -0.18
+     - 0.094
+     - 0.099
+     - not routed
+     - 685,575
+     - :doc:`placement_timing`
+   * - place-l3d
+     - place-l3c with the FLL product split (reverted)
+     - detailed placement
+     - -0.197
+     - -0.33
+     - 0.154
+     - 0.099
+     - not routed
+     - 694,600
+     - :doc:`placement_timing`

@@ -78,6 +78,29 @@ threads.
      - -0.07
      - 8 minutes
 
+Core width and the FLL product
+------------------------------
+
+The plan starts at 46% utilization. The floorplan script sets the core height from the row that puts each
+macro's channel-facing edge about 0.8 um into its routing cell, so the core area moves in steps: 2,125 um
+gave 47.7%, 2,135 um 47.3%, 2,140 um 42.8% and 2,165 um 41.0%. The core is 2,135 um wide (run
+place-l3c), which placed at -0.160 ns with two failing endpoints, both in the FLL's 16x24 error product:
+
+::
+
+    u_fll.error[39]$_DFFE_PP_/D (sky130_fd_sc_hd__sdfxtp_1)   11.61   11.77   -0.16 (VIOLATED)
+    u_fll.error[38]$_DFFE_PP_/D (sky130_fd_sc_hd__sdfxtp_1)   11.60   11.62   -0.02 (VIOLATED)
+
+Splitting the product into two 16x12 products formed from the pilot unit's outputs in c0+10 (run
+place-l3d) added 3,600 cells and moved the miss to the new operand path, which starts at the pilot unit:
+
+::
+
+    u_fll.partial_high[27]$_DFFE_PP_/D (sky130_fd_sc_hd__sdfxtp_1)   11.59   11.79   -0.20 (VIOLATED)
+
+The split was reverted. The remaining 0.16 ns is left for repair after the clock tree, where the FLL can
+also be placed nearer the pilot unit.
+
 History macros and the reference update
 ---------------------------------------
 

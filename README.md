@@ -8,7 +8,7 @@ blocks and PLHEADERs, and delivers phase-corrected 12-bit symbols in pairs at up
 
 ![placed kanun_demod](runs/place.png)
 
-The picture shows the placement at 2.08 x 1.39 mm: four delay-line macros and two history macros (grey)
+The picture shows the placement (run place-l3c) of the 2.135 x 1.393 mm core: four delay-line macros and two history macros (grey)
 in rows on the north and south edges, and the logic between them in data-flow order, from the lanes
 (blue, west) through the Gardner loop (green), frame tracker (orange), pilot unit (red) and carrier loops
 (pink, purple) to the output derotator (olive, east). The register file (gold) sits in the gap of the
@@ -19,10 +19,36 @@ placement; clock tree, routing and sign-off are the next work.
 
 ## Targets and results
 
-Figures come from commit COMMIT unless a row says otherwise.
+The layout figures come from run place-l3c, made on the tree of commit b98f6bb (the flow and RTL are
+unchanged since), and the verification figures from `signoff` runs on the same commit. The run names
+are those of `runs/index.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
+| lane count | 3 to 5, nearest 39,000 cells at first synthesis | 3 (62,256 cells; 70,987 at four lanes) | synth-l3, synth-l4 |
+| sample throughput a lane | at least 80 MS/s | 80 (240 MS/s on three lanes) | bench `workload` |
+| symbol rate a lane | at least 36.2 MBd | 36.25 (108.75 MBd) | bench `workload` |
+| bench | every run passes, bit for bit against the model | 10 of 10 pass | `make bench` |
+| coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | `signoff --only coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 80% (24 of 30), 85% (17 of 20) | `make mutants`; open, see below |
+| Gardner loop | at most 12 cycles | 11 (assertion in every run) | bench |
+| reference update | at most 26 cycles | 19 (assertion in every run) | bench |
+| setup at ss_100C_1v60_aged, 12.5 ns | WNS at least 0 at sign-off | -0.160 ns, TNS -0.18 ns after placement, ideal clocks | place-l3c |
+| trial timing after placement | within 5% of the period (-0.63 ns) | -0.160 ns | place-l3c |
+| hold at ff and unaged ss | at least 0 | not measured: no clock tree yet | |
+| starting utilization | 46% (cells and taps over free rows) | 47.3% at the floorplan (72% as utilisation_pct) | place-l3c |
+| outline | about 3:2 | 2,135 x 1,393 um core (1.53) | place-l3c |
+| signoff `--early` | lock, sdc, constrained, exceptions, taps | pass | `make early` |
+| transition, fanout | 1.0 ns data, 0.5 ns clocks, 16 | not judged yet (after routing) | |
+| clock skew and insertion | 0.6 ns, 3.5 ns | not measured: no clock tree yet | |
+| idle power | at most 15% of full load | not measured | |
+| static IR drop | at most 2% a rail | not measured | |
+| trunk on met3/met4 at double width | clean report | not built yet | |
+
+Open items are in `signoff/pending`. The mutant bar misses by two: the six survivors change no port
+value in any run (two clock-gate enables and a clock gate's test pin held open, two registers whose reset
+value is reloaded before use, and an off-by-one in the delay line's count of unread pairs that moves no
+output beat). The locked planned size of 78,000 cells is twice the requirements' estimate of about 39,000.
 
 ## Layout of the repository
 
