@@ -20,6 +20,14 @@ cases:
 model-check:
 	python3 model/test_model.py
 
+# records of a placed run
+picture: place
+	PICTURE_DB=$(FLOW_BUILD)/place.odb PICTURE_BOXES=$(FLOW_BUILD)/picture_boxes.txt $(OPENROAD) scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_BUILD)/picture_boxes.txt runs/place.png
+
+distances: place
+	DISTANCE_DB=$(FLOW_BUILD)/place.odb $(OPENROAD) scripts/history_distance.tcl
+
 # continuous integration
 early: global_place
 	$(SIGNOFF) --early $(FLOW_BUILD)/global_place.odb --out build/signoff/early
@@ -30,4 +38,4 @@ ci: check-aging-fails views
 	$(MAKE) early
 	$(MAKE) check-floorplan-fails
 
-.PHONY: all bench mutants coverage cases model-check early ci
+.PHONY: all bench mutants coverage cases model-check picture distances early ci

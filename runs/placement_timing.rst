@@ -118,7 +118,8 @@ reference update.
     u_hist_track.u_macro u_predictor    174 registers    289.2 um
 
 The track history, which holds the one read inside the update, is 290 to 300 um from the FLL and
-predictor. The correlation history is only written by the pilot unit, 630 um away. The picture of this run
-is ``runs/place.png``.
+predictor. The correlation history is only written by the pilot unit, 630 um away. The picture of this run,
+``runs/place.png``, is drawn by ``make picture`` (``scripts/layout_picture.tcl`` and
+``scripts/layout_picture.py``), and the distances come from ``make distances``.
 
 Not checked in these runs: hold (no clock tree yet), routing, and the shift mode's own timing.
