@@ -661,11 +661,12 @@ area (taps included) over the row area left after macros and their halos, and st
 core is near 2.08 x 1.39 mm. The sign-off figure utilisation_pct counts macros over the whole core and reads
 about 72% for this outline. The outline is set from the measured cell area at RTL freeze.
 
-The three-lane netlist has 0.59 mm2 of cells before scan, so the trial floorplan uses a core 2,135 um wide
+The three-lane netlist has 0.59 mm2 of cells before scan, so the trial floorplan uses a core 2,125 um wide
 and 1,393 um high. The height is not free: the channel-facing edge of each macro must enter its 6.9 um
 routing cell by about 0.8 um, so the floorplan script picks the row count near the 3:2 height that meets
-this, and the core area moves in steps. At 2,135 um the utilization is 47.3% (72% for utilisation_pct),
-and the next step, at 2,140 um, gives 42.8%.
+this, and the core area moves in steps. At 2,125 um the utilization is 47.7% (72% for utilisation_pct) and
+the aspect ratio 1.53. At 2,135 um the height stays, the ratio reaches 1.533 and leaves the 3% band that
+the floorplan check holds, and the next step, at 2,140 um, gives 42.8%.
 
 The macros stand in two rows on the north and south core edges with their port-0 faces (bottom and left in
 the macro's own frame) toward the centre: R0 in the north row and MX in the south row. Each row holds, from

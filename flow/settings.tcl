@@ -28,7 +28,7 @@ set port_buffer {sky130_fd_sc_hd__buf_4 A X}
 
 # floorplan
 set site_name unithd
-set core_width 2135.0
+set core_width 2125.0
 if {[info exists ::env(CORE_WIDTH)]} {
     set core_width $::env(CORE_WIDTH)
 }
