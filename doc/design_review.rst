@@ -64,7 +64,7 @@ layout run that covers the finding.
      - serious
      - Each macro row holds two delay-line macros and then a history macro, over the pilot unit and loops.
        The delay-line buses get a register stage at their macros.
-     - placed run place-l3c: layout picture and placed distances (track history 290 to 300 um from the
+     - placed run place-l3e: layout picture and placed distances (track history 270 to 340 um from the
        FLL and predictor)
    * - R7
      - Programmable Gardner gain multipliers and a two-cycle mu squared gave 13 to 14 cycles against the

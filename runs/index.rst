@@ -79,3 +79,13 @@ Area is standard-cell area with taps. Records of the runs that decided something
      - not routed
      - 694,600
      - :doc:`placement_timing`
+   * - place-l3e
+     - place-l3b repeated at eight threads, the trial's final placement
+     - detailed placement
+     - -0.062
+     - -0.07
+     - 0.154
+     - 0.099
+     - not routed
+     - 684,595
+     - :doc:`placement_timing`

@@ -108,22 +108,25 @@ ratio is 1.533, outside the check's 3% band around 1.5. The core went back to 2,
 History macros and the reference update
 ---------------------------------------
 
-``scripts/history_distance.tcl`` measures, on the placed database of run place-l3c, the Manhattan
+``scripts/history_distance.tcl`` measures, on the placed database of run place-l3e, the Manhattan
 distance from the centre of each history macro's port-0 pins to the register centroid of each unit in the
 reference update.
 
 ::
 
-    u_hist_corr.u_macro u_pilot        536 registers    626.0 um
-    u_hist_corr.u_macro u_fll          130 registers    644.2 um
-    u_hist_corr.u_macro u_predictor    174 registers    828.9 um
-    u_hist_track.u_macro u_pilot        536 registers    868.4 um
-    u_hist_track.u_macro u_fll          130 registers    300.5 um
-    u_hist_track.u_macro u_predictor    174 registers    289.2 um
+    u_hist_corr.u_macro u_pilot        536 registers    621.8 um
+    u_hist_corr.u_macro u_fll          130 registers    651.5 um
+    u_hist_corr.u_macro u_predictor    174 registers    818.0 um
+    u_hist_track.u_macro u_pilot        536 registers    859.3 um
+    u_hist_track.u_macro u_fll          130 registers    335.4 um
+    u_hist_track.u_macro u_predictor    174 registers    268.1 um
 
-The track history, which holds the one read inside the update, is 290 to 300 um from the FLL and
-predictor. The correlation history is only written by the pilot unit, 630 um away. The picture of this run,
+The track history, which holds the one read inside the update, is 270 to 340 um from the FLL and
+predictor. The correlation history is only written by the pilot unit, 620 um away. The picture of this run,
 ``runs/place.png``, is drawn by ``make picture`` (``scripts/layout_picture.tcl`` and
 ``scripts/layout_picture.py``), and the distances come from ``make distances``.
+
+Run place-l3e repeated run place-l3b exactly at eight threads (place-l3b ran at six): -0.062 ns WNS and
+-0.07 ns TNS, with the same two endpoints in the FLL error product.
 
 Not checked in these runs: hold (no clock tree yet), routing, and the shift mode's own timing.

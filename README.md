@@ -8,7 +8,7 @@ blocks and PLHEADERs, and delivers phase-corrected 12-bit symbols in pairs at up
 
 ![placed kanun_demod](runs/place.png)
 
-The picture shows the placement (run place-l3c) of the 2.135 x 1.393 mm core: four delay-line macros and two history macros (grey)
+The picture shows the placement (run place-l3e) of the 2.125 x 1.393 mm core: four delay-line macros and two history macros (grey)
 in rows on the north and south edges, and the logic between them in data-flow order, from the lanes
 (blue, west) through the Gardner loop (green), frame tracker (orange), pilot unit (red) and carrier loops
 (pink, purple) to the output derotator (olive, east). The register file (gold) sits in the gap of the
@@ -19,8 +19,8 @@ placement; clock tree, routing and sign-off are the next work.
 
 ## Targets and results
 
-The layout figures come from run place-l3c, made on the tree of commit b98f6bb (the flow and RTL are
-unchanged since), and the verification figures from `signoff` runs on the same commit. The run names
+The layout figures come from run place-l3e, made on the tree of commit 5e37262 (the flow and RTL are
+unchanged since), and the verification figures from `signoff` runs on the same RTL and bench. The run names
 are those of `runs/index.rst`.
 
 | target | specification | measured | run |
@@ -33,11 +33,11 @@ are those of `runs/index.rst`.
 | mutants | 85% of 30, 70% of 20 in control | 80% (24 of 30), 85% (17 of 20) | `make mutants`; open, see below |
 | Gardner loop | at most 12 cycles | 11 (assertion in every run) | bench |
 | reference update | at most 26 cycles | 19 (assertion in every run) | bench |
-| setup at ss_100C_1v60_aged, 12.5 ns | WNS at least 0 at sign-off | -0.160 ns, TNS -0.18 ns after placement, ideal clocks | place-l3c |
-| trial timing after placement | within 5% of the period (-0.63 ns) | -0.160 ns | place-l3c |
+| setup at ss_100C_1v60_aged, 12.5 ns | WNS at least 0 at sign-off | -0.062 ns, TNS -0.07 ns after placement, ideal clocks | place-l3e |
+| trial timing after placement | within 5% of the period (-0.63 ns) | -0.062 ns | place-l3e |
 | hold at ff and unaged ss | at least 0 | not measured: no clock tree yet | |
-| starting utilization | 46% (cells and taps over free rows) | 47.3% at the floorplan (72% as utilisation_pct) | place-l3c |
-| outline | about 3:2 | 2,135 x 1,393 um core (1.53) | place-l3c |
+| starting utilization | 46% (cells and taps over free rows) | 47.7% at the floorplan (72.0% as utilisation_pct) | place-l3e |
+| outline | about 3:2 | 2,125 x 1,393 um core (1.53) | place-l3e |
 | signoff `--early` | lock, sdc, constrained, exceptions, taps | pass | `make early` |
 | transition, fanout | 1.0 ns data, 0.5 ns clocks, 16 | not judged yet (after routing) | |
 | clock skew and insertion | 0.6 ns, 3.5 ns | not measured: no clock tree yet | |
