@@ -68,8 +68,8 @@ output beat). The locked planned size of 78,000 cells is twice the requirements'
 ## Use
 
 The tools are those installed on the machine: Yosys (with read_slang), OpenROAD, Verilator, Python 3 and
-the `signoff` command, which is the project's sign-off and is needed for `make bench`, `make ci` and
-`make signoff`. The PDK is sky130A in `$PDK_ROOT`.
+the `signoff` command, which is the project's sign-off and is needed for `make bench`, `make mutants` and
+`make ci`. The PDK is sky130A in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
