@@ -8,7 +8,8 @@ module axis_input #(
   output logic                  beat_valid,
   output logic [16*LANES-1:0]   beat_samples,
   output logic [15:0]           idle_count,
-  output logic                  lanes_active
+  output logic                  lanes_active,
+  output logic                  active_next
 );
 
   localparam int ACTIVE_CYCLES = 36;
@@ -45,8 +46,10 @@ module axis_input #(
       lanes_active <= 1'b0;
     end else begin
       idle_count <= idle_next;
-      lanes_active <= idle_next < 16'(ACTIVE_CYCLES);
+      lanes_active <= active_next;
     end
   end
+
+  assign active_next = idle_next < 16'(ACTIVE_CYCLES);
 
 endmodule

@@ -127,30 +127,53 @@ module kanun_demod #(
   end
 
   // a restart needs every clock in its own cycle and the next
-  assign config_window = load_pending | load | load_delayed;
+  assign config_window = load | load_delayed;
 
   assign lanes_enable = lanes_active | config_window | interp_busy | gardner_busy | packer_busy
                       | pilot_loop_busy | fll_busy | predictor_busy;
   assign back_enable = lanes_enable | frame_busy | pilot_busy | delay_busy | derotator_busy | output_busy;
-  assign loops_enable = back_enable | fll_busy | predictor_busy | history_busy | history_pending;
+  assign loops_enable = back_enable | fll_busy | predictor_busy | history_busy;
+
+  // registered gate enables
+  // Each enable is taken one cycle ahead into a flop beside its gate, so no enable path crosses the
+  // channel, and a busy flag holds its gate open one cycle longer. Gated logic wakes only from the
+  // ungated side. The next beat's activity is taken from the input, and load_pending and
+  // history_pending, which no gated register reads, announce the load and the history request a cycle
+  // before the gated logic acts on them.
+  logic lanes_active_next;
+  logic lanes_gate_enable;
+  logic back_gate_enable;
+  logic loops_gate_enable;
+
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      lanes_gate_enable <= 1'b0;
+      back_gate_enable <= 1'b0;
+      loops_gate_enable <= 1'b0;
+    end else begin
+      lanes_gate_enable <= lanes_enable | lanes_active_next | load_pending;
+      back_gate_enable <= back_enable | lanes_active_next | load_pending;
+      loops_gate_enable <= loops_enable | lanes_active_next | load_pending | history_pending;
+    end
+  end
 
   clock_gate u_gate_lanes (
     .clk         (clk),
-    .enable      (lanes_enable),
+    .enable      (lanes_gate_enable),
     .test_enable (test_enable),
     .gated_clk   (clk_lanes)
   );
 
   clock_gate u_gate_back (
     .clk         (clk),
-    .enable      (back_enable),
+    .enable      (back_gate_enable),
     .test_enable (test_enable),
     .gated_clk   (clk_back)
   );
 
   clock_gate u_gate_loops (
     .clk         (clk),
-    .enable      (loops_enable),
+    .enable      (loops_gate_enable),
     .test_enable (test_enable),
     .gated_clk   (clk_loops)
   );
@@ -173,7 +196,8 @@ module kanun_demod #(
     .beat_valid    (beat_valid),
     .beat_samples  (beat_samples),
     .idle_count    (idle_count),
-    .lanes_active  (lanes_active)
+    .lanes_active  (lanes_active),
+    .active_next   (lanes_active_next)
   );
 
   // oscillator
@@ -501,21 +525,23 @@ module kanun_demod #(
   );
 
   sram_256x32 u_hist_corr (
-    .clk  (clk_loops),
-    .csb  (corr_csb),
-    .web  (corr_web),
-    .addr (corr_addr),
-    .din  (corr_din),
-    .dout (corr_dout)
+    .clk     (clk_loops),
+    .scan_en (scan_en),
+    .csb     (corr_csb),
+    .web     (corr_web),
+    .addr    (corr_addr),
+    .din     (corr_din),
+    .dout    (corr_dout)
   );
 
   sram_256x32 u_hist_track (
-    .clk  (clk_loops),
-    .csb  (track_csb),
-    .web  (track_web),
-    .addr (track_addr),
-    .din  (track_din),
-    .dout (track_dout)
+    .clk     (clk_loops),
+    .scan_en (scan_en),
+    .csb     (track_csb),
+    .web     (track_web),
+    .addr    (track_addr),
+    .din     (track_din),
+    .dout    (track_dout)
   );
 
   // delay line
@@ -529,6 +555,7 @@ module kanun_demod #(
   symbol_delay u_delay (
     .clk           (clk_back),
     .rst_n         (clk_rst_n),
+    .scan_en       (scan_en),
     .idle_count    (idle_count),
     .delay_pairs   (delay_pairs),
     .drain_timeout (drain_timeout),
@@ -645,5 +672,19 @@ module kanun_demod #(
     .draining            (draining),
     .ref_count           (ref_count)
   );
+
+  // every edge that the busy flags ask for passes its gate
+  lanes_gate_covers: assert property (@(posedge clk) disable iff (!clk_rst_n) !lanes_enable || lanes_gate_enable);
+  back_gate_covers: assert property (@(posedge clk) disable iff (!clk_rst_n) !back_enable || back_gate_enable);
+  loops_gate_covers: assert property (@(posedge clk) disable iff (!clk_rst_n) !loops_enable || loops_gate_enable);
+
+  // hold-open cases
+  load_opens_gates: assert property (@(posedge clk) disable iff (!clk_rst_n)
+    $past(load_pending) |-> lanes_gate_enable && back_gate_enable && loops_gate_enable);
+  history_holds_loops: assert property (@(posedge clk) disable iff (!clk_rst_n)
+    !(history_request && !history_done) || loops_gate_enable);
+  update_holds_lanes: assert property (@(posedge clk) disable iff (!clk_rst_n)
+    !(correction_valid || rate_valid) || lanes_gate_enable);
+  drain_holds_back: assert property (@(posedge clk) disable iff (!clk_rst_n) !draining || back_gate_enable);
 
 endmodule

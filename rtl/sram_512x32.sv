@@ -1,5 +1,6 @@
 module sram_512x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        csb,
   input  logic        web,
   input  logic [8:0]  addr,
@@ -10,10 +11,10 @@ module sram_512x32 (
   logic [31:0] macro_dout;
   logic [31:0] unused_read_port;
 
-  // port 1 stays deselected
+  // port 0 is deselected during scan shift, so the contents survive a scan test, and port 1 stays deselected
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
     .clk0   (clk),
-    .csb0   (csb),
+    .csb0   (csb | scan_en),
     .web0   (web),
     .wmask0 (4'hF),
     .addr0  (addr),

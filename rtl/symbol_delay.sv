@@ -1,6 +1,7 @@
 module symbol_delay (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [15:0] idle_count,
   input  logic [9:0]  delay_pairs,
   input  logic [15:0] drain_timeout,
@@ -116,39 +117,43 @@ module symbol_delay (
   end
 
   sram_512x32 u_ram0 (
-    .clk  (clk),
-    .csb  (ram_csb[0]),
-    .web  (ram_web[0]),
-    .addr (ram_addr[0]),
-    .din  ({6'd0, ram_din[0]}),
-    .dout (ram_dout[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .csb     (ram_csb[0]),
+    .web     (ram_web[0]),
+    .addr    (ram_addr[0]),
+    .din     ({6'd0, ram_din[0]}),
+    .dout    (ram_dout[0])
   );
 
   sram_512x32 u_ram1 (
-    .clk  (clk),
-    .csb  (ram_csb[1]),
-    .web  (ram_web[1]),
-    .addr (ram_addr[1]),
-    .din  ({6'd0, ram_din[1]}),
-    .dout (ram_dout[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .csb     (ram_csb[1]),
+    .web     (ram_web[1]),
+    .addr    (ram_addr[1]),
+    .din     ({6'd0, ram_din[1]}),
+    .dout    (ram_dout[1])
   );
 
   sram_512x32 u_ram2 (
-    .clk  (clk),
-    .csb  (ram_csb[2]),
-    .web  (ram_web[2]),
-    .addr (ram_addr[2]),
-    .din  ({6'd0, ram_din[2]}),
-    .dout (ram_dout[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .csb     (ram_csb[2]),
+    .web     (ram_web[2]),
+    .addr    (ram_addr[2]),
+    .din     ({6'd0, ram_din[2]}),
+    .dout    (ram_dout[2])
   );
 
   sram_512x32 u_ram3 (
-    .clk  (clk),
-    .csb  (ram_csb[3]),
-    .web  (ram_web[3]),
-    .addr (ram_addr[3]),
-    .din  ({6'd0, ram_din[3]}),
-    .dout (ram_dout[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .csb     (ram_csb[3]),
+    .web     (ram_web[3]),
+    .addr    (ram_addr[3]),
+    .din     ({6'd0, ram_din[3]}),
+    .dout    (ram_dout[3])
   );
 
   // read data

@@ -99,3 +99,14 @@ min = 80.0
 figure = "symbol_rate_per_lane_mbd"
 value = "bench_output_mbd / bench_lanes"
 min = 36.2
+
+# outline at the 46% starting utilization of the frozen design (cells and taps over free rows), about 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 3150000.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.45
+max = 1.55
