@@ -19,6 +19,10 @@ with three. The whole design came out about 1.6 times the estimate, mostly in th
 the Gardner loop and the output derotator, so three lanes is the nearer value. Every formula below is
 written for ``LANES``, and the RTL takes it as a parameter.
 
+The planned size is therefore about 62,000 cells at three lanes, before scan and repair. The cell
+ceiling of the sign-off limits (78,000) is twice the first estimate and stays as the bound on the
+planned size, not as a target.
+
 All arithmetic is two's complement. ``x >>> k`` is an arithmetic shift right (rounding toward minus
 infinity). ``sat_n(x)`` clamps x to the range of an n-bit signed number. A width written ``u32`` is
 unsigned and ``s24`` signed. Sums wrap at the width of their result unless saturation is stated.
@@ -658,9 +662,21 @@ test enable on ``scan_en`` or ``test_mode``):
      - a reference block or update is in progress, an APB history access is pending until its data is
        registered, a configuration load is pending
 
-Each enable is a registered flag in the ungated logic. Only the input stage, the gate enables, the reset
-synchronizers and the crossing synchronizers are ungated. With no beats the gates close once the pipelines
-and the drain have finished, which sets the idle power.
+The busy flags of the units are registered, and each gate's enable is the OR of its flags taken one cycle
+ahead into a flop that stands beside the gate and runs on the ungated clock. A flag therefore holds its
+gate open one cycle after it falls. That extra edge finds the gated logic idle, and the bench passes bit
+for bit with it. Gated logic wakes only from the ungated side, so every wake-up term is taken a cycle
+ahead:
+
+* the input beat, through the activity flag's next value (``s_axis_tvalid`` at the input register),
+* a configuration load, through ``load_pending``, which precedes the take by one cycle,
+* an APB history access, through ``history_pending``, which precedes ``history_request`` by one cycle.
+
+Only the input stage, the gate enables and their flops, the reset synchronizers and the crossing
+synchronizers are ungated. With no beats the gates close once the pipelines and the drain have finished,
+which sets the idle power. Assertions in the RTL check in every bench run that each gate passes every edge
+that its busy flags ask for, and that a history access, an oscillator update, a drain and a configuration
+load hold their gates open.
 
 The modes are ``func`` (scan_en = 0, test_mode = 0) and ``shift`` (scan_en = 1, test_mode = 1, both clocks
 at 50 ns). In test_mode the reset synchronizers pass the raw reset and the clock gates pass the clock. There
@@ -689,8 +705,9 @@ Memories
 
 Each macro stands behind a wrapper (``sram_512x32``, ``sram_256x32``) that registers the read data at the
 next rising edge, since the macro gives it after the falling edge. Only port 0 is used. Port 1 is tied
-inactive in the wrapper (``csb1`` high, ``clk1`` low, address low). SRAM contents survive reset and are
-never read before they are written.
+inactive in the wrapper (``csb1`` high, ``clk1`` low, address low). Port 0 is deselected while
+``scan_en`` is high, so scan shift never writes the macros. SRAM contents survive reset and are never read
+before they are written.
 
 Floorplan
 ---------
@@ -723,11 +740,20 @@ Signals route on met1 to met4. The grid has met1 rails, met4 vertical straps ove
 horizontal straps over the whole block, where the chip grid joins it. The static drop limit is 2% of 1.8 V
 on each rail, with 4 mW for each 512x32 macro and 3 mW for each 256x32 macro.
 
-``clk`` enters at the middle of the west edge. The trunk (the port's net, the nets between trunk buffers,
-and each root gate's output net up to the first buffer of its tree) routes on met3 and met4 at twice minimum
-width and spacing. The root gates are placed at the west third of the channel, near the lanes' centroid.
-Insertion delay is budgeted at 1.2 ns to the root gates and 2.3 ns below them at the aged slow corner,
-against the 3.5 ns cap, and skew within clk at 0.6 ns.
+Each root gate stands at the centroid of its own group's sinks, with its enable flop beside it: the lanes
+gate in the west, the carrier-loop gate under the history macros and the back-end gate toward the east. The
+trunk (the port's net, the nets between trunk buffers, and each root gate's output net up to the first
+buffer of its tree) routes on met3 and met4 at twice minimum width and spacing, with its layers and rule
+assigned before global routing. Its buffers are placed so that the three gates see nearly equal arrival.
+Below each gate the tree has two or three levels of clock buffers, each leaf driving at most 16 sinks from
+its cluster's centroid. ``clk`` enters where the longest trunk is shortest, and the integration notes give
+its position. The ``pclk`` registers stand in a placement region in the south row's widened gap,
+beside the APB pins, with their own tree.
+
+Insertion delay is budgeted at 1.5 ns from the pin to the gate outputs and 2.0 ns below them at the aged
+slow corner, against the 3.5 ns cap, with skew within clk at most 0.6 ns, clock transition at most 0.5 ns,
+at most 150 ps of transition at the register clock pins at tt_025C_1v80, and no clock buffer above a
+fanout of 16.
 
 Timing corners
 --------------
