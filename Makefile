@@ -113,7 +113,7 @@ early: global_place
 	$(SIGNOFF) --early $(FLOW_BUILD)/global_place.odb --out build/signoff/early
 
 ci: check-aging-fails views
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) flow-ci
 	$(MAKE) early
 	$(MAKE) check-floorplan-fails

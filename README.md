@@ -128,7 +128,7 @@ Icarus Verilog, Python 3 and the `signoff` command, which is the project's sign-
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, mutants, the flow through global placement, the early sign-off run and the floorplan check; `.ci/run` calls it |
+| `make ci` | the test command: bench, mutants, coverage, the flow through global placement, the early sign-off run and the floorplan check; `.ci/run` calls it |
 | `make signoff` | every stage from synthesis to GDS, then the full `signoff` run and the own checks |
 | `make gds` | synthesis, floorplan, power grid, scan replacement, placement, scan stitching, clock tree, global and detailed routing, ECO, fill and GDS |
 | `make eco` | the ECO stage on the routed database (hold repair on extracted parasitics); not part of `make gds` |
