@@ -165,3 +165,98 @@ model check and run on the design, and the plan was settled where it had left th
        the entry count clear as at the lock-gained event. F and R are kept.
      - ``gap`` (two streams with a 7.5 kHz step between them, every beat against the model) and model
        checks ``gap_rate_after_refill`` and its control without the restart
+
+Faults shown by the first full pass
+-----------------------------------
+
+These were not found by either review and showed in the first routed run (final-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R13
+     - All three root gates stood at the lanes' centroid and their enables gathered busy flags from the
+       whole channel. The carrier-loop gate's enable was launched about 5 ns after the edge at its
+       registers and due about 1 ns after it at the gate, and missed setup by 3.1 ns at the aged corner.
+     - serious
+     - Each gate stands at its own sinks' centroid, and its enable is computed a cycle ahead and
+       registered beside it.
+     - the bench's bit-true runs and the gate assertions, and setup at the aged corner
+   * - R14
+     - The insertion budget of 1.2 + 2.3 ns assumed a shallow tree. The stock tree builder took four to
+       five levels below the gates (5.1 to 6.0 ns at the aged corner, skew 0.8 to 1.5 ns).
+     - serious
+     - Two or three levels below each gate, built by script, with the trunk balanced.
+     - skew and insertion at four corners after the tree, before routing
+   * - R15
+     - At 47.5% of the free rows the global router needed 90% of met3 and met4 and 20 extra iterations,
+       and detailed routing did not converge in four passes.
+     - serious
+     - Delay-targeted mapping with sparse prefix adders, repair margins from a measured correlation,
+       layer capacities from the tracks that straps, rails and pin access leave, and detailed routing
+       run to convergence.
+     - global-route overflow with those capacities and a converged detailed route
+
+Review of the revised clock plan
+--------------------------------
+
+The registered gate enables and the per-group gate placement were reviewed against the requirements and
+the revised specification alone. The reading found that the specification left out what the RTL already
+did in four places, and gave two faults in the clock budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The back end's open list did not name the output pipeline. After the last drained read, the
+       output derotator and output stage would stop with pairs inside and ``m_axis_tvalid`` held high.
+     - serious in the specification, not in the RTL
+     - The output derotator stages and ``m_axis_tvalid`` are back-end flags (they were in the RTL). The
+       specification now lists them.
+     - ``drain`` and ``idle`` against the model, assertion ``back_gate_covers``
+   * - C2
+     - The clears at lock-gained and at a stream start are one-cycle events from the back end to the
+       carrier loops, and the specification gave no term that opens the carrier-loop gate for them.
+     - serious in the specification, not in the RTL
+     - The carrier-loop enable contains every back-end flag, so the loops are clocked whenever the back
+       end is. The specification now states the nesting.
+     - ``lockloss`` and ``gap`` against the model, assertion ``loops_gate_covers``
+   * - C3
+     - Work handed between groups (a pair leaving the packer, a block reaching the pilot unit, an update
+       landing in the oscillator) was not taken a cycle ahead, so the first pair of a stream could find
+       the back-end gate closed.
+     - serious in the specification, not in the RTL
+     - The same nesting: the back end holds the lanes' flags and the lanes hold the loop flags, so the
+       receiving gate is open a cycle before the hand-over. The specification now says so.
+     - every run against the model, assertions ``lanes_gate_covers`` and ``back_gate_covers``
+   * - C4
+     - The clk end of the crossings (handshake state, the 16-cycle reset hold count, the status snapshot)
+       was not in the ungated list, so a status update or a reset release could wait for a closed gate.
+     - serious in the specification, not in the RTL
+     - These registers run on the ungated clock in the RTL. The specification now lists them.
+     - ``reset_clk``, ``reset_apb`` and ``apb`` (status read back while idle)
+   * - C5
+     - Enable flops and other ungated registers on the trunk would be clocked about 2 ns before the gated
+       leaves, against 0.6 ns of skew within clk, with hold risk on paths into the gated groups.
+     - serious
+     - The ungated registers take their clock through a branch as deep as a gated tree, with a buffer in
+       place of the gate.
+     - skew and insertion at four corners after the tree
+   * - C6
+     - The budget of 1.5 + 2.0 ns equals the 3.5 ns cap, so the 5% late derate puts the worst leaf at
+       3.675 ns.
+     - minor
+     - Budget 1.4 + 1.9 ns.
+     - insertion at the aged corner after the tree

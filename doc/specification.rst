@@ -672,8 +672,17 @@ ahead:
 * a configuration load, through ``load_pending``, which precedes the take by one cycle,
 * an APB history access, through ``history_pending``, which precedes ``history_request`` by one cycle.
 
-Only the input stage, the gate enables and their flops, the reset synchronizers and the crossing
-synchronizers are ungated. With no beats the gates close once the pipelines and the drain have finished,
+Work handed from one group to another finds the next gate open, because the enables nest: the back-end
+enable contains every lanes flag, the carrier-loop enable contains every back-end flag, and the lanes
+enable contains the pilot unit's loop flag and the FLL and predictor flags, so a pair leaving the
+packer, a block reaching the pilot unit and an update landing in the oscillator each arrive while their
+receiving gate is already open. The output pipeline (output derotator stages and ``m_axis_tvalid``) is
+among the back-end flags.
+
+The input stage, the gate enable flops, the reset synchronizers and the clk end of every crossing (the
+synchronizers, the request and acknowledge state, the 16-cycle reset hold count and the status snapshot)
+are ungated. Only the held configuration registers of the clk side run on the carrier-loop clock, and
+they load only in the take cycle, which ``load_pending`` opens. With no beats the gates close once the pipelines and the drain have finished,
 which sets the idle power. Assertions in the RTL check in every bench run that each gate passes every edge
 that its busy flags ask for, and that a history access, an oscillator update, a drain and a configuration
 load hold their gates open.
@@ -750,8 +759,10 @@ its cluster's centroid. ``clk`` enters where the longest trunk is shortest, and 
 its position. The ``pclk`` registers stand in a placement region in the south row's widened gap,
 beside the APB pins, with their own tree.
 
-Insertion delay is budgeted at 1.5 ns from the pin to the gate outputs and 2.0 ns below them at the aged
-slow corner, against the 3.5 ns cap, with skew within clk at most 0.6 ns, clock transition at most 0.5 ns,
+The ungated registers, the enable flops among them, take their clock through a branch of buffers as deep
+as a gated tree, with a buffer in place of the gate, so that every clk register lands in one window.
+Insertion delay is budgeted at 1.4 ns from the pin to the gate outputs and 1.9 ns below them at the aged
+slow corner, which leaves room for the 5% late derate under the 3.5 ns cap, with skew within clk at most 0.6 ns, clock transition at most 0.5 ns,
 at most 150 ps of transition at the register clock pins at tt_025C_1v80, and no clock buffer above a
 fanout of 16.
 
