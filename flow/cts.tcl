@@ -8,10 +8,58 @@ read_sdc constraints/kanun_demod_flow.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
-# root clock gates
-# The three gates stand side by side at the centroid of the lanes' registers, in the west third of the
-# channel near the clk pin, and their own trees carry the clock east along the channel.
+set db [ord::get_db]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+proc sink_pins {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+proc centroid {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [pin_location $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $iterms]
+    return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
+proc place_near {inst x y} {
+    set core $::core
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# root gates and their enable flops
+# Each gate stands at the centroid of its own sinks. Its enable flop, and any buffer that repair put
+# between them, stands beside it.
 set root_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $clock_gate_cell} {
@@ -21,30 +69,33 @@ foreach inst [$block getInsts] {
 if {[llength $root_gates] != 3} {
     error "found [llength $root_gates] root clock gates, expected 3"
 }
-set lanes_gate [lindex $root_gates [lsearch -glob [lmap gate $root_gates {$gate getName}] *lanes*]]
-set sum_x 0
-set sum_y 0
-set sinks 0
-foreach iterm [[[$lanes_gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-        set box [[$iterm getInst] getBBox]
-        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        incr sinks
-    }
-}
-set offset 0
+set enable_cells {}
 foreach gate $root_gates {
-    $gate setLocation [expr {$sum_x / $sinks + $offset}] [expr {$sum_y / $sinks}]
-    $gate setPlacementStatus PLACED
-    incr offset [expr {20 * [$block getDbUnitsPerMicron]}]
+    lassign [centroid [sink_pins [[$gate findITerm GCLK] getNet]]] x y
+    place_near $gate $x $y
+    set offset [expr {-10 * $dbu}]
+    set net [[$gate findITerm GATE] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        place_near $inst [expr {$x + $offset}] $y
+        lappend enable_cells $inst
+        set offset [expr {$offset - 10 * $dbu}]
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    puts [format "root gate %s at %.1f %.1f um, enable %s" [$gate getName] [um $x] [um $y] [[lindex $enable_cells end] getName]]
 }
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
-foreach gate $root_gates {
-    $gate setPlacementStatus FIRM
-    puts [format "root gate %s at %.1f %.1f um" [$gate getName] \
-        {*}[lmap value [$gate getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]]
+foreach inst [concat $root_gates $enable_cells] {
+    $inst setPlacementStatus FIRM
 }
 
 # clock input buffers
@@ -58,47 +109,232 @@ foreach port {clk pclk} {
         $iterm disconnect
         $iterm connect $tree_net
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] ${port}_input_buffer]
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] ${port}_input_buffer]
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm X] connect $tree_net
     set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-    set core [$block getCoreArea]
-    set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - 20000)}]
-    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 20000)}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    place_near $buffer [$pin_box xMin] [$pin_box yMin]
 }
-detailed_placement
 
-# clock trees
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -balance_levels -dont_use_dummy_load -apply_ndr none
-set_propagated_clock [all_clocks]
+# cluster trees
+# Sinks are split by location, halving along the longer side, until each cluster holds at most the
+# level's fanout within the level's diameter, and a buffer at each cluster's centroid drives it. The
+# buffers are clustered the same way, with the diameter growing fourfold a level, until one remains.
+# Slow-corner clock buffers lose more to a heavy net than to an extra level, so each net is kept light.
+proc split_clusters {items size diameter} {
+    set count [llength $items]
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count <= $size && max($dx, $dy) <= $diameter} {
+        return [list $items]
+    }
+    set wanted [expr {max(2, ($count + $size - 1) / $size)}]
+    set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $items]
+    set left_count [expr {max(1, round(double($count) * ($wanted / 2) / $wanted))}]
+    return [concat [split_clusters [lrange $sorted 0 [expr {$left_count - 1}]] $size $diameter] \
+        [split_clusters [lrange $sorted $left_count end] $size $diameter]]
+}
 
-# trunk rule
-# The trunk is the clk port's net, the nets between its buffers down to the root gates, and each
-# gate's output net up to the first buffer of its tree. It runs at twice the minimum width and
-# spacing on met3 and met4.
-create_ndr -name clock_trunk -spacing {met3 0.6 met4 0.6} -width {met3 0.6 met4 0.6}
-set trunk_nets {}
-set clk_net [[$block findBTerm clk] getNet]
-foreach gate $root_gates {
-    lappend trunk_nets [[$gate findITerm GCLK] getNet]
-    set net [[$gate findITerm CLK] getNet]
-    while {[lsearch -exact $trunk_nets $net] < 0} {
-        lappend trunk_nets $net
-        if {$net eq $clk_net} {
-            break
+proc build_tree {name driver_net sinks} {
+    global db block dbu clock_cluster_size clock_cluster_diameter clock_branch_size clock_leaf_buffer clock_root_buffer
+    set current $sinks
+    set level 0
+    set size $clock_cluster_size
+    set diameter [expr {$clock_cluster_diameter * $dbu}]
+    while {$level == 0 || [llength $current] > 1} {
+        set items [lmap iterm $current {concat [pin_location $iterm] [list $iterm]}]
+        set clusters [split_clusters $items $size $diameter]
+        set master [$db findMaster [expr {$level == 0 ? $clock_leaf_buffer : $clock_root_buffer}]]
+        set next {}
+        set index 0
+        foreach cluster $clusters {
+            set cluster_name ${name}_level${level}_$index
+            set net [odb::dbNet_create $block $cluster_name]
+            set buffer [odb::dbInst_create $block $master $cluster_name]
+            foreach item $cluster {
+                set iterm [lindex $item 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            [$buffer findITerm X] connect $net
+            lassign [centroid [lmap item $cluster {lindex $item 2}]] x y
+            place_near $buffer $x $y
+            if {$level > 0} {
+                $net setSigType CLOCK
+            }
+            lappend next [$buffer findITerm A]
+            incr index
         }
-        set driver [[$net getFirstOutput] getInst]
-        set net [[$driver findITerm A] getNet]
+        puts [format "%s level %d: %d buffers" $name $level [llength $clusters]]
+        set current $next
+        set size $clock_branch_size
+        set diameter [expr {4 * $diameter}]
+        incr level
+    }
+    foreach iterm $current {
+        $iterm connect $driver_net
     }
 }
+
+# gated trees
+set trunk_nets {}
+foreach gate $root_gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set name [string map {. _ / _} [$gate getName]]
+    build_tree ${name}_tree $gated_net [sink_pins $gated_net]
+    lappend trunk_nets $gated_net
+}
+
+# ungated branch
+# The ungated clk registers, the enable flops among them, hang below a buffer that stands in for a
+# gate, so that they land in the same window as the gated registers.
+set clk_net [$block findNet clk_buffered]
+set gate_clocks [lmap gate $root_gates {$gate findITerm CLK}]
+set ungated {}
+foreach iterm [sink_pins $clk_net] {
+    if {[lsearch -exact $gate_clocks $iterm] < 0} {
+        lappend ungated $iterm
+    }
+}
+set standin_net [odb::dbNet_create $block clk_ungated]
+$standin_net setSigType CLOCK
+set standin [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clk_ungated_standin]
+[$standin findITerm X] connect $standin_net
+build_tree clk_ungated_tree $standin_net $ungated
+set top [[lindex [sink_pins $standin_net] 0] getInst]
+place_near $standin {*}[lrange [pin_location [$top findITerm A]] 0 1]
+[$standin findITerm A] connect $clk_net
+lappend trunk_nets $standin_net
+
+# trunk
+# Each gate and the stand-in get their own chain of repeaters from the input buffer, every chain with
+# the same number of stages, so that they see nearly equal arrival over light nets.
+set input_location [pin_location [[$block findInst clk_input_buffer] findITerm X]]
+set trunk_sinks [concat $gate_clocks [list [$standin findITerm A]]]
+set longest 0
+foreach iterm $trunk_sinks {
+    lassign [pin_location $iterm] x y
+    set longest [expr {max($longest, abs($x - [lindex $input_location 0]) + abs($y - [lindex $input_location 1]))}]
+}
+set stages [expr {max(1, int(ceil(double($longest) / ($clock_trunk_stage * $dbu))))}]
+set chain 0
+foreach iterm $trunk_sinks {
+    lassign $input_location x0 y0
+    lassign [pin_location $iterm] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    $iterm disconnect
+    set driver_net $clk_net
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set stage_name clk_trunk_${chain}_$stage
+        set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] $stage_name]
+        [$buffer findITerm A] connect $driver_net
+        set driver_net [odb::dbNet_create $block $stage_name]
+        [$buffer findITerm X] connect $driver_net
+        lappend trunk_nets $driver_net
+        # along the channel first, then across it
+        set travel [expr {double($length) * $stage / ($stages + 1)}]
+        set run [expr {abs($x1 - $x0)}]
+        if {$travel <= $run} {
+            set x [expr {round($x0 + ($x1 > $x0 ? 1 : -1) * $travel)}]
+            set y $y0
+        } else {
+            set x $x1
+            set y [expr {round($y0 + ($y1 > $y0 ? 1 : -1) * ($travel - $run))}]
+        }
+        place_near $buffer $x $y
+    }
+    $iterm connect $driver_net
+    incr chain
+}
+puts "trunk: [llength $trunk_sinks] chains of $stages stages, longest [format %.0f [um $longest]] um"
+
+# pclk tree
+set pclk_net [$block findNet pclk_buffered]
+build_tree pclk_tree $pclk_net [sink_pins $pclk_net]
+
+# balance
+# The gates that the trunk reaches early, and the stand-in, get extra stages in front of them until
+# the mean arrivals of the four groups at the aged corner lie within about half a stage.
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::find_timing_cmd 1
+
+proc mean_arrival {net} {
+    # mean rising arrival at the registers below a trunk sink's output net, at the slow corner
+    set pending [list $net]
+    set sum 0.0
+    set count 0
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [sink_pins $net] {
+            set inst [$iterm getInst]
+            set output [$inst findITerm X]
+            if {$output eq "NULL"} {
+                set output [$inst findITerm GCLK]
+            }
+            if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] in {CLOCK SIGNAL}
+                && [string match *tree_level* [$inst getName]]} {
+                lappend pending [$output getNet]
+                continue
+            }
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            set path [sta::vertex_worst_arrival_path_rf [lindex [sta::Pin_vertices $pin] 0] rise max]
+            if {$path ne "NULL"} {
+                set sum [expr {$sum + [sta::time_sta_ui [$path arrival]]}]
+                incr count
+            }
+        }
+    }
+    return [expr {$count ? $sum / $count : 0.0}]
+}
+
+set balance_sinks [concat $gate_clocks [list [$standin findITerm A]]]
+set means {}
+foreach iterm $balance_sinks {
+    set inst [$iterm getInst]
+    set output [expr {[$inst findITerm GCLK] ne "NULL" ? [$inst findITerm GCLK] : [$inst findITerm X]}]
+    lappend means [mean_arrival [$output getNet]]
+}
+set latest [tcl::mathfunc::max {*}$means]
+foreach iterm $balance_sinks mean $means {
+    set inst [$iterm getInst]
+    set extra [expr {int(round(($latest - $mean) / $clock_stage_delay))}]
+    puts [format "group %s: mean arrival %.3f ns, %d extra stages" [$inst getName] $mean $extra]
+    lassign [pin_location $iterm] x y
+    for {set stage 0} {$stage < $extra} {incr stage} {
+        set net [$iterm getNet]
+        set name [string map {. _ / _} [$inst getName]]_delay_$stage
+        set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] $name]
+        set delayed [odb::dbNet_create $block $name]
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $delayed
+        $iterm connect $delayed
+        lappend trunk_nets $delayed
+        place_near $buffer [expr {$x - (10 + 10 * $stage) * $dbu}] [expr {$y + 10 * $dbu}]
+    }
+}
+
+# trunk rule
+# The trunk is the clk port's net, the net from the input buffer to the gates, and each gate's output
+# net up to the first buffer of its tree. It runs at twice the minimum width and spacing, and as a
+# non-leaf clock net it is held to met3 and met4 by the clock layer range.
+lappend trunk_nets [[$block findBTerm clk] getNet] $clk_net
+create_ndr -name clock_trunk -spacing {met3 0.6 met4 0.6} -width {met3 0.6 met4 0.6}
 foreach net $trunk_nets {
+    $net setSigType CLOCK
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
-puts "trunk nets: [llength $trunk_nets]"
+puts "trunk nets: [lmap net $trunk_nets {$net getName}]"
+
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 
@@ -107,9 +343,8 @@ report_clock_latency
 # the tree is built.
 set ::clock_tree_built 1
 read_sdc constraints/kanun_demod_flow.sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-# Routed wires came out about 1.7 times the placed wire length on this block, and global-route
-# parasitics cost paths 1 to 2 ns, so setup is repaired here with a margin while repair is still quick.
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -2,6 +2,8 @@ source flow/settings.tcl
 source flow/report.tcl
 set_thread_count $threads
 
+# the ECO also repairs hold at the slow corner without ageing
+set extra_corners {ss_100C_1v60}
 read_db $build_dir/route.odb
 source flow/timing.tcl
 set ::clock_tree_built 1
@@ -13,19 +15,29 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 # extracted parasitics
-# Each corner gets its own extraction: maximum RC for the aged slow corner, minimum for the fast one.
+# Each corner gets the extraction of its sign-off RC: maximum for the slow corners, minimum for the
+# fast one.
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-define_process_corner -ext_model_index 0 extraction
-foreach rc {max min} {
-    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rc.calibre
-    write_spef $build_dir/eco_$rc.spef
+set corner_rc [list $slow_corner max ss_100C_1v60 max $fast_corner min]
+proc extract_corners {tag} {
+    global rules_dir corner_rc build_dir
+    define_process_corner -ext_model_index 0 extraction
+    foreach rc {max min} {
+        extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rc.calibre
+        write_spef $build_dir/${tag}_$rc.spef
+    }
+    foreach {corner rc} $corner_rc {
+        read_spef -corner $corner $build_dir/${tag}_$rc.spef
+    }
+    foreach {corner rc} $corner_rc {
+        puts "$tag $corner"
+        report_worst_slack -max -corner $corner
+        report_worst_slack -min -corner $corner
+    }
+    report_tns
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
-foreach {corner rc} [list $slow_corner max $fast_corner min] {
-    read_spef -corner $corner $build_dir/eco_$rc.spef
-}
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+extract_corners eco_before
 
 # cells before the repair
 set block [ord::get_db_block]
@@ -35,12 +47,26 @@ foreach inst [$block getInsts] {
 }
 
 # repair
-# Only hold is repaired here. Setup repair on routed parasitics made no visible progress in 20 minutes
-# at global route, so the setup misses of the aged corner are left open.
 global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Only new and resized cells move: the rest are locked around the legalization.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 
 # wires of every net whose pins changed or moved are routed again
 set touched [dict create]
@@ -64,12 +90,14 @@ foreach net [dict values $touched] {
 }
 puts "nets routed again: [dict size $touched]"
 global_route -end_incremental -allow_congestion
-# one pass connects the rerouted nets, since the route stage's markers are not routed out here
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 0 -verbose 1
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 check_antennas -report_file $report_dir/eco_antenna.rpt
 check_placement -verbose
-
 global_connect
+
+# checks again on the routed result
+extract_corners eco_after
+
 estimate_parasitics -placement
 write_stage_report eco
 write_db $build_dir/eco.odb

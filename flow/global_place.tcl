@@ -24,12 +24,15 @@ foreach row [$block getRows] {
 }
 set density [expr {max($place_density, $cell_area / $row_area + 0.05)}]
 
-# Routability mode stays off. It inflates cells by the router's layer adjustments, which overflowed
-# on this kind of flat block with six SRAMs.
-# Timing-driven mode stays off as well. Its in-loop repair took about 45 minutes on this block, while
-# plain placement takes under two minutes and the place stage repairs timing afterwards.
+# Routability mode reads the global router's congestion with the routing stage's layer adjustments
+# and spreads cells where it runs over. Timing-driven mode stays off: its in-loop repair took about
+# 45 minutes on this block, while the place stage repairs timing afterwards.
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 set_placement_padding -masters $tie_cell -left 1 -right 1
-tee -variable placement_log [list global_placement -density $density]
+tee -variable placement_log [list global_placement -density $density -routability_driven \
+    -routability_max_inflation_ratio $routability_inflation]
 set overflow ""
 foreach {row value} [regexp -all -inline -line {^\s*\d+\s*\|\s*([0-9.]+)\s*\|} $placement_log] {
     set overflow $value

@@ -28,6 +28,11 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 tee -variable route_log [list global_route -congestion_report_file $report_dir/congestion_repair.rpt -allow_congestion -verbose]
 
+# congestion map for the run record
+if {[catch {gui::dump_heatmap Routing $report_dir/congestion_map.csv} message]} {
+    puts "congestion map not written: $message"
+}
+
 # antennas
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose

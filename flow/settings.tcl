@@ -55,6 +55,11 @@ set scan_enable_buffer sky130_fd_sc_hd__buf_4
 
 # placement
 set place_density 0.55
+set routability_inflation 1.5
+# Rails and straps are already taken from the router's capacity. The layer adjustments, which the
+# placer's routability mode reads too, keep back what pin access takes on met1 and met2 and what the
+# strap via stacks and the detailed router's detours take on met3 and met4.
+set route_adjustments {met1 0.6 met2 0.4 met3 0.25 met4 0.25}
 set signal_layers met1-met4
 set clock_layers met3-met4
 set max_utilization 0.60
@@ -62,14 +67,16 @@ set max_utilization 0.60
 # clock tree
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_cluster_size 16
 set clock_cluster_diameter 60
-set setup_margin 1.5
+set clock_branch_size 12
+set clock_trunk_stage 900
+set clock_stage_delay 0.3
+set setup_margin 0.75
 set hold_margin 0.1
 
 # routing
-set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set eco_hold_margin 0.05
 
 # finishing

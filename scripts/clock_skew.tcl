@@ -8,6 +8,15 @@ set corner ss_100C_1v60_aged
 if {[info exists ::env(SKEW_CORNER)]} {
     set corner $::env(SKEW_CORNER)
 }
+# a tree judged before routing takes wires estimated from placement
+set parasitics extracted
+if {[info exists ::env(SKEW_PARASITICS)]} {
+    set parasitics $::env(SKEW_PARASITICS)
+}
+if {$parasitics ni {extracted placement}} {
+    puts "CLOCK SKEW CHECK FAILED: unknown parasitics '$parasitics'"
+    exit 1
+}
 set skew_limit 0.6
 set insertion_limit 3.5
 
@@ -112,17 +121,24 @@ foreach name [dict keys $tree_nets] {
         lappend unrouted $name
     }
 }
-if {[llength $unrouted]} {
+if {[llength $unrouted] && $parasitics eq "extracted"} {
     stop "[llength $unrouted] of [dict size $tree_nets] clock nets have no routed wires, such as [lindex $unrouted 0]"
 }
 
 # parasitics
-define_process_corner -ext_model_index 0 $extraction
-extract_parasitics -ext_model_file $rules
-file mkdir build/clockcheck
-set spef build/clockcheck/[file rootname [file tail $database]]_$corner.spef
-write_spef $spef
-read_spef $spef
+if {$parasitics eq "extracted"} {
+    define_process_corner -ext_model_index 0 $extraction
+    extract_parasitics -ext_model_file $rules
+    file mkdir build/clockcheck
+    set spef build/clockcheck/[file rootname [file tail $database]]_$corner.spef
+    write_spef $spef
+    read_spef $spef
+    set parasitics_source "extracted with [file tail $rules] into $spef"
+} else {
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics_source "estimated from placement"
+}
 
 # sinks
 set clk [get_clocks clk]
@@ -192,7 +208,7 @@ set skew [expr {$latest - $earliest}]
 # report
 puts "clock skew within clk on $database"
 puts "corner $corner, func constraints with their derates, late arrival of the rising edge"
-puts "parasitics extracted with [file tail $rules] into $spef"
+puts "parasitics $parasitics_source"
 puts ""
 puts [format "%-22s %10s %6s %8s %8s" group "gate CLK" sinks "min ns" "max ns"]
 foreach group [lsort [dict keys $groups]] {
