@@ -74,7 +74,8 @@
    "+test=reset_clk",
    "+test=reset_apb",
    "+test=apb",
-   "+test=gap"
+   "+test=gap",
+   "+test=fill"
   ]
  },
  "spec": "doc/specification.rst",

@@ -158,8 +158,9 @@ configuration register at once when a load completes (see configuration loads).
      - RO
      - 0x00000001 (load in progress)
      - [0] LOAD_BUSY, [1] CLK_RESET, [3:2] LOCK_STATE (0 search, 1 verify, 2 locked), [4] OUTPUT_ACTIVE
-       (fill complete), [5] DRAINING, [15:8] REF_COUNT (references since lock or since the start of the
-       stream, mod 256)
+       (set by the first read of a stream, which comes with the write of pair ``DELAY_PAIRS`` + 1, and
+       cleared when its drain starts), [5] DRAINING, [15:8] REF_COUNT (references since lock or since the
+       start of the stream, mod 256)
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C

@@ -22,6 +22,9 @@ LOST = kanun_model.LOCK_LOST
 # carrier_error is the part of the carrier offset that NCO_FREQ leaves to the loops
 # stream_step (Hz, scaled with the lane count like the symbol rate) and stream_turn (cycles) change the
 # carrier frequency and phase at the start of the second stream
+# tone sets every sample to one constant (I, Q), which only the oscillator turns into a tone, so the
+# symbols are the same whichever beat is taken first
+# fill_pause (cycles) stops the input once DELAY_PAIRS pairs are complete
 CASES = {
     "workload": dict(
         symbol_rate=145e6, modulation="qpsk", frame_slots=360, symbols=103000, lead=1200,
@@ -52,6 +55,10 @@ CASES = {
     "idle": dict(
         symbol_rate=72.5e6, modulation="qpsk", frame_slots=20, symbols=9000, lead=700,
         carrier=-120e3, carrier_error=1e3, ramp=0.0, code=4242, seed=17),
+    "fill": dict(
+        symbol_rate=72.5e6, modulation="qpsk", frame_slots=20, symbols=2400, lead=700,
+        carrier=4e6, carrier_error=0.0, ramp=0.0, code=0, seed=19, tone=(70, -45), fill_pause=400,
+        drain_timeout=1000, events=(), references=0),
 }
 
 COMMON = dict(
@@ -60,7 +67,7 @@ COMMON = dict(
     noise_from=None, noise_to=None, streams=None, stream_gaps=None, padded_stream=None, whole_stream=None,
     stream_step=0.0, stream_turn=0.0, events=(GAINED,), headers_predicted=0, headers_locked=0, references=1,
     stream_references=0, lock_frames=1, lock_symbols=None, saturations=False, crossed_references=0,
-    overload_beats=0)
+    overload_beats=0, tone=None, fill_pause=0)
 
 
 # transmitted symbols
@@ -137,7 +144,7 @@ def shaped(symbols, times):
 
 # case construction
 
-def build(name, lanes, end_shift=0, **changes):
+def build(name, lanes, end_shift=0, pause_at=None, **changes):
     case = dict(COMMON)
     case.update(CASES[name])
     case.update(changes)
@@ -195,6 +202,8 @@ def build(name, lanes, end_shift=0, **changes):
     scale = case["level"] * FULL_SCALE
     sample_i = np.clip(np.round(signal.real * scale), -128, 127).astype(np.int64)
     sample_q = np.clip(np.round(signal.imag * scale), -128, 127).astype(np.int64)
+    if case["tone"] is not None:
+        sample_i[:], sample_q[:] = case["tone"]
     words = (((sample_q & 0xFF) << 8) | (sample_i & 0xFF)).reshape(-1, lanes)
     beats = [sum(int(word) << (16 * lane) for lane, word in enumerate(row)) for row in words]
 
@@ -219,11 +228,13 @@ def build(name, lanes, end_shift=0, **changes):
             while case["gaps"] and generator.random() < case["gaps"]:
                 records.append((0, 0))
             records.append((1, data))
+    if pause_at is not None:
+        records[pause_at:pause_at] = [(0, 0)] * case["fill_pause"]
 
     config = configure(case, sps, lanes)
     truth = dict(case=case, lanes=lanes, sample_rate=sample_rate, sps=sps, transmitted=transmitted,
                  start=start, frame_length=frame_length, samples=samples, stream_step=stream_step,
-                 stream_sample=stream_sample)
+                 stream_sample=stream_sample, pause_at=pause_at)
     return config, records, truth
 
 
@@ -305,8 +316,8 @@ def padded(model, stream):
     return model.pads > 0 and last["symbols"][1] == (0, 0)
 
 
-def simulate(name, lanes, end_shift=0):
-    config, records, truth = build(name, lanes, end_shift)
+def simulate(name, lanes, end_shift=0, pause_at=None):
+    config, records, truth = build(name, lanes, end_shift, pause_at)
     began = time.time()
     model = kanun_model.Model(config, lanes)
     model.run(records)
@@ -327,6 +338,12 @@ def prepare(name, lanes=kanun_model.LANES):
     while truth["case"]["whole_stream"] is not None and padded(model, truth["case"]["whole_stream"]):
         end_shift += 1
         config, records, truth, model = simulate(name, lanes, end_shift)
+
+    # pause after the beat that completes pair DELAY_PAIRS
+    if truth["case"]["fill_pause"] and len(model.pairs) > config.delay_pairs:
+        last = model.pairs[config.delay_pairs - 1]
+        pause_at = last["write"] - kanun_model.WRITE_DELAY
+        config, records, truth, model = simulate(name, lanes, end_shift, pause_at)
     return config, records, truth, model
 
 
@@ -443,6 +460,11 @@ def figures(name, model, truth, records):
             problems.append("saturations")
     if model.crossed_references < case["crossed_references"]:
         problems.append("references across a drain")
+    if case["fill_pause"]:
+        fill = model.pairs[model.delay_pairs - 1:model.delay_pairs + 1] if truth["pause_at"] is not None else []
+        if (len(fill) < 2 or fill[0]["write"] > truth["pause_at"] + kanun_model.WRITE_DELAY
+                or fill[1]["write"] - fill[0]["write"] <= case["fill_pause"]):
+            problems.append("fill pause")
     lines.append("checks %s" % ("FAILED: " + ", ".join(problems) if problems else "ok"))
     print("\n".join("%-9s %s" % (name, line) for line in lines), flush=True)
     return not problems

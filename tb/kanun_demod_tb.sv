@@ -1562,6 +1562,77 @@ module kanun_demod_tb;
     run_case(1'b1);
   endtask
 
+  // Beats run through a clk reset, and the automatic load lets one of them in first at a cycle that the ports do not
+  // show. Every beat of the case carries the same samples, so the output must still match the model from the first
+  // output beat on.
+  task automatic run_first_beat(input int checked_beats);
+    logic [16*LANES-1:0] tone;
+    longint deadline;
+    tone = input_words[1][16*LANES-1:0];
+    for (int i = 0; i < input_count; i++) begin
+      if (input_words[i + 1][64] && input_words[i + 1][16*LANES-1:0] !== tone)
+        fatal($sformatf("case %s: input beat %0d differs from the first", case_name, i));
+    end
+
+    power_up();
+    restore_case_values();
+    @(negedge clk);
+    s_axis_tvalid = 1'b1;
+    s_axis_tdata = tone;
+    pulse_clk_reset(20);
+    cycle_zero = clk_count;
+    out_index = 0;
+    run_length = 0;
+    previous_beat_clock = -16;
+    output_mode = OUTPUT_CHECK;
+
+    deadline = clk_count + 4 * (longint'(case_delay_pairs) + checked_beats) + 2000;
+    while (out_index < checked_beats && clk_count < deadline)
+      @(negedge clk);
+    output_mode = OUTPUT_IGNORE;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = '0;
+    if (out_index < checked_beats)
+      fail($sformatf("beats through rst_n: only %0d of %0d output beats arrived", out_index, checked_beats));
+    $display("beats through rst_n: %0d output beats checked, %0d differ", out_index, beat_errors);
+  endtask
+
+  // The case stops its input for a while once DELAY_PAIRS pairs are complete, so the fill is one pair short of the
+  // first read.
+  task automatic run_fill();
+    logic [31:0] status;
+    int pause_start;
+    int pause_length;
+    run_first_beat(300);
+
+    pause_start = -1;
+    pause_length = 0;
+    for (int i = 0; i < input_count; i++) begin
+      if (!input_words[i + 1][64] && pause_start < 0)
+        pause_start = i;
+      if (!input_words[i + 1][64] && pause_start >= 0)
+        pause_length++;
+      if (input_words[i + 1][64] && pause_start >= 0)
+        break;
+    end
+    if (pause_start < 0 || pause_length >= case_drain_timeout)
+      fatal($sformatf("case %s has no pause in its input shorter than DRAIN_TIMEOUT", case_name));
+
+    power_up();
+    program_case();
+    prepare_irq(1'b1, 32'h3);
+    start_traffic(OUTPUT_CHECK);
+    while (stream_running && case_cycle() < pause_start + pause_length / 2)
+      @(negedge clk);
+    read_register(ADDR_STATUS, status);
+    $display("fill: STATUS %h in the pause with %0d pairs written", status, case_delay_pairs);
+    if (status[4] || status[5])
+      fail($sformatf("STATUS %h with DELAY_PAIRS pairs written and none read: OUTPUT_ACTIVE or DRAINING set", status));
+    if (out_index != 0)
+      fail($sformatf("%0d output beats with DELAY_PAIRS pairs written", out_index));
+    complete_case(1'b1, 1'b0, case_drain_timeout, case_delay_pairs);
+  endtask
+
   // test selection
   initial begin
     longint limit;
@@ -1634,6 +1705,7 @@ module kanun_demod_tb;
       "reset_apb": run_reset_apb();
       "apb": run_apb();
       "gap": run_gap();
+      "fill": run_fill();
       default: run_case(1'b1);
     endcase
     finish_run();
