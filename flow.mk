@@ -39,7 +39,7 @@ FLOW_INPUTS_cts := flow/cts.tcl $(FLOW_TIMING) $(FLOW_BUILD)/place.odb
 FLOW_INPUTS_global_route := flow/global_route.tcl $(FLOW_TIMING) $(FLOW_BUILD)/cts.odb
 FLOW_INPUTS_route := flow/route.tcl $(FLOW_TIMING) $(FLOW_BUILD)/global_route.odb
 FLOW_INPUTS_eco := flow/eco.tcl $(FLOW_TIMING) $(FLOW_BUILD)/route.odb
-FLOW_INPUTS_final := flow/final.tcl $(FLOW_TIMING) $(FLOW_BUILD)/route.odb
+FLOW_INPUTS_final := flow/final.tcl $(FLOW_TIMING) $(FLOW_BUILD)/eco.odb
 FLOW_INPUTS_gds := $(FLOW_BUILD)/final.odb
 
 # Each stage hashes flow/settings.tcl up to the end of its own section, so that a setting of a later
@@ -79,7 +79,7 @@ $(FLOW_STAMPS)/cts.sum: | $(FLOW_BUILD)/place.odb
 $(FLOW_STAMPS)/global_route.sum: | $(FLOW_BUILD)/cts.odb
 $(FLOW_STAMPS)/route.sum: | $(FLOW_BUILD)/global_route.odb
 $(FLOW_STAMPS)/eco.sum: | $(FLOW_BUILD)/route.odb
-$(FLOW_STAMPS)/final.sum: | $(FLOW_BUILD)/route.odb
+$(FLOW_STAMPS)/final.sum: | $(FLOW_BUILD)/eco.odb
 $(FLOW_STAMPS)/gds.sum: | $(FLOW_BUILD)/final.odb
 
 # stages

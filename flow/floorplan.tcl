@@ -114,8 +114,10 @@ for {set rows [expr {$target_rows - 12}]} {$rows <= $target_rows + 12} {incr row
 set core_y1 [expr {$north_y + ($delay_height + $row_height - 1) / $row_height * $row_height}]
 set core_x1 [expr {$core_x0 + $core_w}]
 
+# The south margin is set by the macro edge rule, the other three by die_margin, which keeps the die
+# inside the outline of the sign-off limits.
 initialize_floorplan -site $site_name \
-    -die_area [list 0 0 [um [expr {$core_x1 + $core_x0}]] [um [expr {$core_y1 + $core_y0}]]] \
+    -die_area [list 0 0 [um [expr {$core_x1 + $core_x0}]] [um [expr {$core_y1 + $core_x0}]]] \
     -core_area [list [um $core_x0] [um $core_y0] [um $core_x1] [um $core_y1]]
 make_tracks
 
