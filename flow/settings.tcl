@@ -26,6 +26,21 @@ set dont_use_cells {
 set tie_cell sky130_fd_sc_hd__conb_1
 set port_buffer {sky130_fd_sc_hd__buf_4 A X}
 
+# adder carry trees
+# Without a map file, yosys's own techmap builds each carry chain as a Brent-Kung tree.
+set adder_maps {}
+
+# delay target of the mapped logic, in ps of the aged slow Liberty without wires
+# The period less the setup uncertainty is divided by the late derate, then the scan flop's clock to
+# output and setup and the 2.7 ns that placement added to the worst paths of run synth-a come off.
+set clock_period 12.5
+set setup_uncertainty 0.4
+set late_derate 1.05
+set flop_overhead 1.05
+set placement_allowance 2.7
+set abc_delay_target [expr {round(1000.0 * (($clock_period - $setup_uncertainty) / $late_derate \
+    - $flop_overhead - $placement_allowance))}]
+
 # floorplan
 set site_name unithd
 set core_width 2125.0
@@ -59,7 +74,7 @@ set routability_inflation 1.5
 # Rails and straps are already taken from the router's capacity. The layer adjustments, which the
 # placer's routability mode reads too, keep back what pin access takes on met1 and met2 and what the
 # strap via stacks and the detailed router's detours take on met3 and met4.
-set route_adjustments {met1 0.6 met2 0.4 met3 0.25 met4 0.25}
+set route_adjustments {met1 0.5 met2 0.35 met3 0.15 met4 0.15}
 set signal_layers met1-met4
 set clock_layers met3-met4
 set max_utilization 0.60
@@ -77,6 +92,7 @@ set setup_margin 0.75
 set hold_margin 0.1
 
 # routing
+set legalize_displacement {1500 200}
 set eco_hold_margin 0.05
 
 # finishing

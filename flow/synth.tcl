@@ -33,10 +33,47 @@ hierarchy -check -top $top
 # initial values have no meaning in silicon, and the flop mapping cannot keep them
 setattr -unset init
 
-# generic synthesis
-# yosys's own Kogge-Stone carry map and Booth multipliers keep the adder chains short at the slow corner,
-# and the generic ABC pass is skipped so that mapping happens once, against the aged view
-synth -top $top -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
+# coarse synthesis
+# These are the steps of yosys's synth, written out so that every register keeps its own flop and
+# name for the comparison with the RTL. The register passes run with -keepdc, so that a register that
+# is constant after its first clock or that repeats another is not folded or merged. FSM extraction is
+# left out because it recodes the pilot unit's reference kind, which has no reset, to one-hot.
+yosys proc
+flatten
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt -keepdc
+
+# register arrays
+# memory_dff would move the lane phase registers behind the sine tables, and opt_mem_widen would join
+# the words of the output derotator's arrays, so neither runs
+opt_mem
+opt_mem_priority
+opt_mem_feedback
+opt_clean
+memory_share -nowiden
+memory_collect
+opt_clean
+
+# fine synthesis
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+set adder_args {}
+foreach map_file $adder_maps {
+    lappend adder_args -map $map_file
+}
+techmap -map +/techmap.v {*}$adder_args
+opt -fast -keepdc
 select -assert-none t:$*dlatch* t:$*DLATCH*
 opt_clean -purge
 
@@ -58,10 +95,11 @@ set channel [open $constraints w]
 puts $channel "set_driving_cell sky130_fd_sc_hd__buf_2"
 puts $channel "set_load 5"
 close $channel
-# ABC's classic delay mapper gives far shorter paths at the slow corner than its default script,
-# for more and smaller cells
+# map takes no -D: its load-independent model reads about half the Liberty delay, so the target
+# would let it slow the critical cones. It maps for the best delay and recovers area under it, and
+# the sizing steps, which time with the Liberty tables, work to the target.
 abc -liberty $slow_cell_lib {*}$dont_use_args -constr $constraints \
-    -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+    -script "+strash;dch;map -B 0.9;topo;buffer -c;upsize -c -D $abc_delay_target;dnsize -c -D $abc_delay_target;stime -c"
 
 splitnets
 opt_clean -purge

@@ -120,3 +120,53 @@ fast corner. Area is standard-cell area with taps. Records of the runs that deci
      - 11,591 router markers after four passes
      - 743,323
      - :doc:`routing`, :doc:`signoff`
+   * - synth-a
+     - Kogge-Stone mapping of commit 71a731d, the flow of final-1
+     - detailed placement
+     - -0.203
+     - -0.23
+     - 0.166
+     - 0.0986
+     - not routed
+     - 695,258
+     - :doc:`synthesis`
+   * - synth-b
+     - Brent-Kung, delay target, register names kept (commit 71a731d)
+     - detailed placement
+     - -0.054
+     - -0.34
+     - 0.166
+     - 0.0996
+     - not routed
+     - 661,658
+     - :doc:`synthesis`
+   * - synth-c
+     - synth-b with Han-Carlson
+     - detailed placement
+     - -0.006
+     - -0.01
+     - 0.166
+     - 0.0993
+     - not routed
+     - 674,857
+     - :doc:`synthesis`
+   * - synth-d
+     - synth-b on commit 478bd79 (registered gate enables, routability-driven placement)
+     - detailed placement
+     - -0.072
+     - -0.18
+     - 0.166
+     - 0.0987
+     - not routed
+     - 665,859
+     - :doc:`synthesis`
+   * - synth-e
+     - synth-a's synthesis on commit 478bd79
+     - detailed placement
+     - -0.247
+     - -0.75
+     - 0.144
+     - 0.0985
+     - not routed
+     - 699,522
+     - :doc:`synthesis`
