@@ -86,23 +86,105 @@ reset-xcheck-fails: $(SIM_NETLIST)
 	grep -q 'm_axis_tvalid unknown' $(SIM_DIR)/xcheck_broken.log
 	@echo "reset-xcheck-fails: the flop without reset was found"
 
-idle-power: $(SIM_NETLIST)
-	python3 scripts/idle_power.py --db $(SIM_DB) --netlist $(SIM_NETLIST) --work $(SIM_DIR)/power
+# hand-off views for chip integration
+HANDOFF := build/handoff
+HANDOFF_CORNERS := ss_100C_1v60_aged ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_VIEWS := $(HANDOFF)/kanun_demod.gds $(HANDOFF)/kanun_demod.v $(HANDOFF)/kanun_demod_pg.v $(HANDOFF)/kanun_demod.lef \
+	$(foreach rc,max nom min,$(HANDOFF)/kanun_demod_$(rc).spef) \
+	$(foreach mode,func shift,$(HANDOFF)/kanun_demod_$(mode).sdc) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/kanun_demod_$(corner).lib)
 
-idle-power-fails: idle-power
-	python3 tests/cases/force_gated_clocks.py $(SIM_DIR)/power/idle.activity $(SIM_DIR)/gated_idle.activity
-	! python3 scripts/idle_power.py --db $(SIM_DB) --netlist $(SIM_NETLIST) --work $(SIM_DIR)/power_gated \
-		--idle-activity $(SIM_DIR)/gated_idle.activity --workload-activity $(SIM_DIR)/power/workload.activity \
-		> $(SIM_DIR)/power_gated.log
-	grep -q 'idle over full load' $(SIM_DIR)/power_gated.log
-	grep -q 'IDLE POWER FAIL' $(SIM_DIR)/power_gated.log
+# A net named like an instance makes its SPEF nodes read as that instance's pins, and OpenSTA then
+# drops them with STA-1652, so a session that saw one fails.
+spef_read = ! grep -q 'STA-1652' $(1) || { grep -m 3 'STA-1652' $(1); \
+	echo "$(1): parasitics name pins that the database does not have, so some nets lost them"; false; }
+
+$(HANDOFF)/kanun_demod.gds: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# netlists, parasitics at the three extraction corners and the raw abstract come from one session
+$(HANDOFF)/work/views.done: $(FLOW_BUILD)/final.odb flow/handoff.tcl
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/handoff.tcl > $(HANDOFF)/work/views.log 2>&1 || { tail -n 30 $(HANDOFF)/work/views.log; exit 1; }
+	touch $@
+
+$(HANDOFF)/kanun_demod.v $(HANDOFF)/kanun_demod_pg.v $(foreach rc,max nom min,$(HANDOFF)/kanun_demod_$(rc).spef): \
+		$(HANDOFF)/work/views.done
+
+$(HANDOFF)/kanun_demod.lef: $(HANDOFF)/work/views.done scripts/abstract_lef.py
+	python3 scripts/abstract_lef.py --raw $(HANDOFF)/work/abstract.lef --pins $(HANDOFF)/work/pins.txt --lef $@ || { rm -f $@; exit 1; }
+
+$(HANDOFF)/kanun_demod_%.sdc: $(HANDOFF)/work/views.done flow/handoff_sdc.tcl flow/handoff_corners.tcl \
+		constraints/kanun_demod_%.sdc constraints/kanun_demod_common.sdc | $(FLOW_VIEW_FILE)
+	HANDOFF_MODE=$* $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF)/work/sdc_$*.log 2>&1 || { tail -n 30 $(HANDOFF)/work/sdc_$*.log; exit 1; }
+	@$(call spef_read,$(HANDOFF)/work/sdc_$*.log) || { rm -f $@; exit 1; }
+	@grep 'budgets count from' $(HANDOFF)/work/sdc_$*.log
+
+$(HANDOFF)/kanun_demod_%.lib: $(HANDOFF)/kanun_demod_func.sdc flow/handoff_model.tcl flow/handoff_corners.tcl | $(FLOW_VIEW_FILE)
+	HANDOFF_CORNER=$* $(OPENROAD) flow/handoff_model.tcl > $(HANDOFF)/work/model_$*.log 2>&1 || { tail -n 30 $(HANDOFF)/work/model_$*.log; exit 1; }
+	@$(call spef_read,$(HANDOFF)/work/model_$*.log) || { rm -f $@; exit 1; }
+
+handoff: $(HANDOFF_VIEWS)
+	@ls -l $(HANDOFF)
+
+handoff-compare: $(HANDOFF_VIEWS)
+	python3 scripts/compare_models.py --handoff $(HANDOFF)
+
+handoff-checks-fail: $(HANDOFF_VIEWS)
+	python3 tests/cases/break_handoff.py --handoff $(HANDOFF) --out $(HANDOFF)/broken
+	! python3 scripts/compare_models.py --handoff $(HANDOFF)/broken > $(HANDOFF)/broken/compare.log
+	grep -q 'missing model .*ff_n40C_1v95' $(HANDOFF)/broken/compare.log
+	grep -q 'the model has no setup arc for s_axis_tdata\[0\]' $(HANDOFF)/broken/compare.log
+	grep -q 'cannot parse' $(HANDOFF)/broken/compare.log
+	! python3 scripts/abstract_lef.py --pins $(HANDOFF)/work/pins.txt --lef $(HANDOFF)/broken/kanun_demod.lef > $(HANDOFF)/broken/abstract.log
+	grep -q 'pin m_axis_tvalid is on met4' $(HANDOFF)/broken/abstract.log
+	grep -q 'met2 is not blocked' $(HANDOFF)/broken/abstract.log
+	@echo "handoff-checks-fail: the broken models and abstract were rejected"
+
+# power on the final netlist, with the activity of gate-level runs of the testbench
+POWER_DIR := $(SIM_DIR)/power
+POWER_TRACE := $(POWER_DIR)/obj/trace
+POWER_SPEF := $(HANDOFF)/kanun_demod_nom.spef
+IDLE_LIMIT_PCT := 15
+power_session = POWER_DB=$(SIM_DB) POWER_SPEF=$(POWER_SPEF) POWER_SAIF=$(1) POWER_RUN=$(2) POWER_SCOPE=dut \
+	$(OPENROAD) scripts/power_report.tcl > $(3).new 2>&1 || { tail -n 30 $(3).new; exit 1; }; \
+	$(call spef_read,$(3).new) && mv $(3).new $(3)
+
+$(POWER_TRACE): $(SIM_NETLIST) scripts/gate_activity.py scripts/power_trace.sv $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+	python3 scripts/gate_activity.py --netlist $(SIM_NETLIST) --work $(POWER_DIR) --jobs $(THREADS) --build-only
+
+$(POWER_DIR)/%.saif: $(POWER_TRACE)
+	python3 scripts/gate_activity.py --netlist $(SIM_NETLIST) --work $(POWER_DIR) --test $*
+
+$(POWER_DIR)/%_power.log: $(POWER_DIR)/%.saif $(SIM_DB) $(POWER_SPEF) scripts/power_report.tcl flow/handoff_corners.tcl
+	$(call power_session,$<,$*,$@)
+
+power-report: $(POWER_DIR)/workload_power.log $(POWER_DIR)/idle_power.log
+	python3 scripts/power_figures.py --workload $(POWER_DIR)/workload_power.log --idle $(POWER_DIR)/idle_power.log \
+		--out $(HANDOFF)/kanun_demod_power.txt
+
+idle-power: $(POWER_DIR)/workload_power.log $(POWER_DIR)/idle_power.log
+	python3 scripts/power_figures.py --workload $(POWER_DIR)/workload_power.log --idle $(POWER_DIR)/idle_power.log \
+		--limit $(IDLE_LIMIT_PCT)
+
+idle-power-fails: $(POWER_DIR)/idle.saif $(POWER_DIR)/workload_power.log
+	@mkdir -p $(SIM_DIR)/gated
+	python3 tests/cases/force_gated_clocks.py --netlist $(SIM_NETLIST) --saif $(POWER_DIR)/idle.saif --out $(SIM_DIR)/gated/idle.saif
+	$(call power_session,$(SIM_DIR)/gated/idle.saif,gated,$(SIM_DIR)/gated/idle_power.log)
+	! python3 scripts/power_figures.py --workload $(POWER_DIR)/workload_power.log --idle $(SIM_DIR)/gated/idle_power.log \
+		--limit $(IDLE_LIMIT_PCT) > $(SIM_DIR)/gated/figures.log
+	grep -q 'idle over full load' $(SIM_DIR)/gated/figures.log
+	grep -q 'IDLE POWER FAIL' $(SIM_DIR)/gated/figures.log
 	@echo "idle-power-fails: the idle run with open gates was rejected"
 
-own-checks: trunk-report clock-skew clock-checks-fail outline scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails \
-	idle-power idle-power-fails
+.PRECIOUS: $(POWER_DIR)/%.saif $(POWER_DIR)/%_power.log
 
-# sign-off from a clean checkout: every stage to GDS, the full run, then the own checks
-signoff: gds
+own-checks: trunk-report clock-skew clock-checks-fail outline scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails \
+	power-report idle-power idle-power-fails handoff-compare handoff-checks-fail
+
+# sign-off from a clean checkout: every stage to GDS and the hand-off views, the full run, then the own checks
+signoff: gds handoff
 	@status=0; \
 	$(SIGNOFF) --out build/signoff/full || status=1; \
 	$(MAKE) -k own-checks || status=1; \
@@ -119,4 +201,5 @@ ci: check-aging-fails views
 	$(MAKE) check-floorplan-fails
 
 .PHONY: all bench mutants coverage cases model-check picture final-picture distances early ci trunk-report clock-skew clock-checks-fail outline \
-	scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails idle-power idle-power-fails own-checks signoff
+	scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails power-report idle-power idle-power-fails handoff handoff-compare \
+	handoff-checks-fail own-checks signoff

@@ -14,14 +14,27 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# net names
+# A net named like an instance reads back from SPEF as that instance's pins (STA-1652), so the clock
+# tree nets that share their buffer's name get a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "nets renamed: $renamed"
+
 # extracted parasitics
 # Each corner gets the extraction of its sign-off RC: maximum for the slow corners, minimum for the
 # fast one.
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set corner_rc [list $slow_corner max ss_100C_1v60 max $fast_corner min]
+define_process_corner -ext_model_index 0 extraction
 proc extract_corners {tag} {
     global rules_dir corner_rc build_dir
-    define_process_corner -ext_model_index 0 extraction
     foreach rc {max min} {
         extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rc.calibre
         write_spef $build_dir/${tag}_$rc.spef
@@ -40,7 +53,6 @@ proc extract_corners {tag} {
 extract_corners eco_before
 
 # cells before the repair
-set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -63,7 +75,8 @@ foreach inst [$block getInsts] {
     }
 }
 set_placement_padding -masters $tie_cell -left 1 -right 1
-detailed_placement
+# repeaters that repair drops on a net's route across a macro lie far from the nearest row
+detailed_placement -max_displacement $legalize_displacement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

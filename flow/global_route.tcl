@@ -25,7 +25,8 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters $tie_cell -left 1 -right 1
-detailed_placement
+# repeaters that repair drops on a net's route across a macro lie far from the nearest row
+detailed_placement -max_displacement $legalize_displacement
 tee -variable route_log [list global_route -congestion_report_file $report_dir/congestion_repair.rpt -allow_congestion -verbose]
 
 # congestion map for the run record

@@ -49,3 +49,50 @@ tree builder does not make at this spread of sinks. The insertion and skew targe
 Placing the gates in the west moves their enables away from the units that drive them. After the tree
 the worst setup path was the carrier-loop gate's enable, launched 5.0 ns after the clock edge at the
 registers and due 1.0 ns after it at the gate (-1.09 ns at the aged corner before routing).
+
+Scripted trees for the registered enables
+-----------------------------------------
+
+With the gate enables registered one cycle ahead, each gate can stand at the centroid of its own sinks
+(lanes at x = 561 um, back end at 1,494 um, carrier loops at 1,522 um under the history macros). The trees
+below are built by ``flow/cts.tcl`` from location alone: sinks are halved along the longer side into
+clusters, a buffer at each cluster's centroid drives it, and the buffers are clustered again level by level.
+The ungated registers, the enable flops among them, hang below a buffer that stands in for a gate. The
+trials ran on the placed database of the closure RTL (run-2, 6,305 clk sinks), with wires estimated from
+placement, and were measured with ``scripts/clock_skew.tcl`` (``SKEW_PARASITICS=placement``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - tree
+     - insertion, aged (ns)
+     - skew, aged (ns)
+   * - cts-4
+     - three levels below each gate, fanout 16 at every level, one net from the pin buffer to the gates
+     - 4.28
+     - 1.05
+   * - cts-5
+     - leaves of 16 within 60 um, branches of 12 with the diameter four times larger a level (four levels),
+       and a chain of four repeaters from the pin buffer to each gate
+     - 5.36
+     - 1.51
+   * - cts-6
+     - as cts-5 with two repeaters a chain, and extra stages in front of the groups that arrive early
+     - 4.90
+     - 0.79
+
+In cts-4 the pin buffer drove 0.44 pF of trunk (0.73 ns of transition), and each gate's top buffer drove
+twelve branches across its unit (0.52 pF, 0.84 ns). A clkbuf_16 takes about 0.3 ns at the aged corner
+even with a light load, and 0.7 to 1.0 ns with such nets, so the heavy nets cost more than another level
+would. cts-5 kept every net under about 0.37 pF but paid for four trunk stages (1.3 ns to the gates).
+cts-6 is the flow's tree: the trunk reaches the gates at 1.5 to 1.9 ns, the groups' mean arrivals lie
+within 0.35 ns after balancing (one extra stage for the lanes and loops gates, three for the stand-in),
+and the spread inside each group is 0.45 to 0.5 ns, from branches of unequal load. Setup after the tree
+was -0.009 ns at the aged corner (final-1: -0.85 ns). The 3.5 ns insertion would need at most seven
+stages from the pin at 0.4 ns each, while the lanes and back-end groups need four levels below their
+gates to keep nets light; the insertion target stays open.
+
+A placement region for the 522 pclk registers in the south row's widened gap was tried at global
+placement. The placer diverged (GPL-0305, the region read -23% utilization), so the pclk registers are
+placed freely and get their own cluster tree (three levels).

@@ -56,7 +56,7 @@ runs one after the other. Run names are those of `runs/index.rst`.
 | DRC, LVS | clean | DRC 3,361 markers of the kit's deck; LVS 943 shorts, no open or device fault, the SRAMs black boxes | final-1 sign-off |
 | power, workload | reported | 113.1 mW (33.4 mW macros, 18.7 mW clock, 0.09 mW leakage) at tt_025C_1v80 | final-1 sign-off |
 | static IR drop | at most 2% a rail | 0.05% (0.89 mV) | final-1 sign-off |
-| idle power | at most 15% of full load | 2.24% (standard cells, RTL activity) | final-1 `make idle-power` |
+| idle power | at most 15% of full load | run final-2 (standard cells, gate-level activity of the final netlist) | final-2 `make idle-power` |
 | scan | 16 chains, shift through every chain | 16 chains, 6,818 flops, all shift clean in Icarus | final-1 `make scan-shift` |
 | control outputs after reset | never unknown in a four-state run | none unknown | final-1 `make reset-xcheck` |
 
@@ -129,10 +129,12 @@ Icarus Verilog, Python 3 and the `signoff` command, which is the project's sign-
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, mutants, coverage, the flow through global placement, the early sign-off run and the floorplan check; `.ci/run` calls it |
-| `make signoff` | every stage from synthesis to GDS, then the full `signoff` run and the own checks |
+| `make signoff` | every stage from synthesis to GDS and the hand-off views, then the full `signoff` run and the own checks |
 | `make gds` | synthesis, floorplan, power grid, scan replacement, placement, scan stitching, clock tree, global and detailed routing, ECO, fill and GDS |
 | `make eco` | the ECO stage on the routed database (hold repair on extracted parasitics); not part of `make gds` |
-| `make own-checks` | the own checks on the final database: trunk report, skew and insertion at four corners, outline, scan shift, four-state reset, idle power, each with its failing case |
+| `make handoff` | the views for chip integration in `build/handoff/`: GDS, netlists with and without supply pins, SPEF at the three extraction corners, SDC of each mode, LEF abstract and a Liberty model at each of the four corners (integration notes) |
+| `make power-report` | full-load and idle power at tt_025C_1v80 on the final netlist, split into clock tree, other standard cells, leakage and macros, with the activity of gate-level runs of the testbench |
+| `make own-checks` | the own checks on the final database: trunk report, skew and insertion at four corners, outline, scan shift, four-state reset, idle power, the timing models against the block and the abstract against the database, each with its failing case |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make model-check` | the model's own checks (one of them, the FLL false lock, fails as an open item) |
