@@ -28,6 +28,14 @@ picture: place
 final-picture: gds
 	$(PYTHON_EXE) scripts/gds_picture.py $(FLOW_BUILD)/final.gds runs/final.png
 
+# congestion left by the global router after its repairs, over the macros
+congestion-picture: global_route
+	@mkdir -p build/picture
+	PICTURE_DB=$(FLOW_BUILD)/global_route.odb PICTURE_BOXES=build/picture/global_route_boxes.txt $(OPENROAD) scripts/layout_picture.tcl
+	test -f $(FLOW_BUILD)/reports/congestion_repair.rpt || { grep -q 'global route overflow 0$$' $(FLOW_BUILD)/reports/global_route.txt \
+		&& : > $(FLOW_BUILD)/reports/congestion_repair.rpt; }
+	python3 scripts/congestion_picture.py $(FLOW_BUILD)/reports/congestion_repair.rpt build/picture/global_route_boxes.txt runs/congestion.png
+
 distances: place
 	DISTANCE_DB=$(FLOW_BUILD)/place.odb $(OPENROAD) scripts/history_distance.tcl
 
@@ -200,6 +208,6 @@ ci: check-aging-fails views
 	$(MAKE) early
 	$(MAKE) check-floorplan-fails
 
-.PHONY: all bench mutants coverage cases model-check picture final-picture distances early ci trunk-report clock-skew clock-checks-fail outline \
+.PHONY: all bench mutants coverage cases model-check picture final-picture congestion-picture distances early ci trunk-report clock-skew clock-checks-fail outline \
 	scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails power-report idle-power idle-power-fails handoff handoff-compare \
 	handoff-checks-fail own-checks signoff
