@@ -103,6 +103,25 @@ foreach net [dict values $touched] {
 }
 puts "nets routed again: [dict size $touched]"
 global_route -end_incremental -allow_congestion
+# The incremental global route marks the guides of nets through congested gcells, which the detailed
+# router refuses (DRT-0352), so they are written again unmarked as in the route stage.
+set rewritten 0
+foreach net [$block getNets] {
+    set marked {}
+    foreach guide [$net getGuides] {
+        if {[$guide isCongested]} {
+            lappend marked $guide
+        }
+    }
+    foreach guide $marked {
+        set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+        $copy setIsJumper [$guide isJumper]
+        $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+        odb::dbGuide_destroy $guide
+        incr rewritten
+    }
+}
+puts "guides written again unmarked: $rewritten"
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 check_antennas -report_file $report_dir/eco_antenna.rpt
 check_placement -verbose

@@ -29,17 +29,17 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement -max_displacement $legalize_displacement
 tee -variable route_log [list global_route -congestion_report_file $report_dir/congestion_repair.rpt -allow_congestion -verbose]
 
-# congestion map for the run record
-if {[catch {gui::dump_heatmap Routing $report_dir/congestion_map.csv} message]} {
-    puts "congestion map not written: $message"
-}
-
 # antennas
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 
 global_connect
-estimate_parasitics -global_routing
+# After antenna repair the router may hold no routes to estimate from (EST-0005), and the stage report
+# then times with placement wires, which it says.
+if {[catch {estimate_parasitics -global_routing} message]} {
+    puts "stage report on placement parasitics: $message"
+    estimate_parasitics -placement
+}
 
 # the last line of the router's congestion table gives the total overflow
 set overflow [lindex [regexp -all -inline -line {^Total\s.*/\s*(\d+)\s*$} $route_log] end]
