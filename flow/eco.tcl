@@ -59,10 +59,12 @@ foreach inst [$block getInsts] {
 }
 
 # repair
-global_route -start_incremental
+# The repairs run before the incremental global route starts: inside it, the router's update of a
+# repaired net stopped on a pin it had no segment for (GRT-0703).
 repair_design
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $eco_hold_margin
+global_route -start_incremental
 
 # Only new and resized cells move: the rest are locked around the legalization.
 set locked {}
@@ -96,13 +98,56 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Reconnecting a pin marks its net for the incremental router, which saw no repair.
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+    }
 }
 puts "nets routed again: [dict size $touched]"
 global_route -end_incremental -allow_congestion
+# The incremental router leaves out nets that the repairs created before it started. Each of them gets a
+# guide over its pins' gcells on every signal layer.
+set gcell [expr {round($gcell_size * [$block getDbUnitsPerMicron])}]
+set guided 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getGuides]] > 0 || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set x [$box xCenter]
+            set y [$box yCenter]
+        }
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+    }
+    set x0 [expr {[tcl::mathfunc::min {*}$xs] / $gcell * $gcell}]
+    set y0 [expr {[tcl::mathfunc::min {*}$ys] / $gcell * $gcell}]
+    set x1 [expr {([tcl::mathfunc::max {*}$xs] / $gcell + 1) * $gcell}]
+    set y1 [expr {([tcl::mathfunc::max {*}$ys] / $gcell + 1) * $gcell}]
+    set tech [ord::get_db_tech]
+    foreach {name via} {li1 met1 met1 met2 met2 met3 met3 met4 met4 met4} {
+        odb::dbGuide_create $net [$tech findLayer $name] [$tech findLayer $via] [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+    incr guided
+}
+puts "nets given guides over their pins: $guided"
+
 # The incremental global route marks the guides of nets through congested gcells, which the detailed
 # router refuses (DRT-0352), so they are written again unmarked as in the route stage.
 set rewritten 0
