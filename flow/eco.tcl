@@ -44,8 +44,8 @@ proc extract_corners {tag} {
     }
     foreach {corner rc} $corner_rc {
         puts "$tag $corner"
-        report_worst_slack -max -corner $corner
-        report_worst_slack -min -corner $corner
+        report_checks -path_delay max -corner $corner -group_path_count 1 -format end
+        report_checks -path_delay min -corner $corner -group_path_count 1 -format end
     }
     report_tns
     report_check_types -max_slew -max_capacitance -max_fanout -violators
