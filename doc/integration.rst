@@ -70,7 +70,8 @@ clock-to-output arcs of every output as a table over load. The models leave out 
 ``make handoff-compare`` compares a setup and a hold arc of each of eight inputs and the clock-to-output
 arc of eight outputs in every model with ``report_checks`` on the routed database at the same corner,
 with the derates and uncertainty taken out as the model writer does, and fails on a missing model or arc
-or a value it cannot read. Its table for the routed block is that of run final-2.
+or a value it cannot read. It has been run only on a clock-tree database with wires estimated from
+placement (96 arcs at four corners, all within 1 ps), not yet on a routed block.
 
 Placement and pins
 ------------------
@@ -127,8 +128,10 @@ output net up to the first buffer of its tree) routes on met3 and met4 at twice 
 spacing, and ``make trunk-report`` lists every trunk segment that is not. The chip's route from its clock
 source to the ``clk`` pin should follow the same rule.
 
-The insertion delay from each clock pin to the registers is that of run final-2 at each corner
-(``make clock-skew``), against the specification's cap of 3.5 ns. Port budgets count from the mean
+Before routing, the insertion delay of run final-2 was 5.04 ns at ss_100C_1v60_aged, 2.64 ns at
+tt_025C_1v80 and 1.82 ns at ff_n40C_1v95, against the specification's cap of 3.5 ns (``make clock-skew``
+measures it on the final database). After routing one branch of the lanes tree read 7.43 ns at the aged
+corner, so the routed figure is open. Port budgets count from the mean
 arrival at the block's registers, so the chip top must balance its other sinks of each clock to that
 latency. The Liberty models carry the latency inside their arcs.
 
@@ -239,9 +242,9 @@ under the met4 obstruction.
 
 The specification allows a static drop of 2% of 1.8 V on each rail. The chip grid's drop up to the met5
 pins and the block's own drop from them add, so the chip grid may use the 2% less the block's figure. The
-block's drop is that of run final-2 at the workload's power, with 4 mW added for each 512x32 macro and
-3 mW for each 256x32 macro as the specification gives (22 mW for the six). Run final-1 read 0.89 mV
-(0.05%).
+block's drop was 0.89 mV (0.05%) in run final-1, at the workload's power with 4 mW added for each
+512x32 macro and 3 mW for each 256x32 macro as the specification gives (22 mW for the six). It has not
+been measured on final-2.
 
 Abstract
 --------
@@ -263,27 +266,9 @@ and symbols flow. Idle is the window of the ``idle`` run with no valid samples a
 clock gates have closed, so the trunk, the gates, the ungated registers and leakage count. The SRAMs'
 power is their Liberty's.
 
-.. list-table::
-   :header-rows: 1
-
-   * - part
-     - full load (mW)
-     - idle (mW)
-   * - clock tree (buffers, inverters, root gates)
-     - run final-2
-     - run final-2
-   * - other standard cells
-     - run final-2
-     - run final-2
-   * - standard-cell leakage
-     - run final-2
-     - run final-2
-   * - standard cells in all
-     - run final-2
-     - run final-2
-   * - SRAM macros
-     - run final-2
-     - run final-2
+The figures have not been measured on a routed database. On the clock-tree database of run-2, with
+wires estimated from placement, full load read 75.18 mW in the standard cells (12.96 mW of it in the
+clock tree) and 12.00 mW in the SRAMs, and idle read 2.43 mW in the standard cells (3.23% of full load).
 
 The specification limits idle standard-cell power to 15% of the full-load figure, which ``make
 idle-power`` checks.

@@ -170,3 +170,23 @@ fast corner. Area is standard-cell area with taps. Records of the runs that deci
      - not routed
      - 699,522
      - :doc:`synthesis`
+   * - run-2
+     - refrozen RTL, Kogge-Stone mapping, scripted clock tree (cts-4 to cts-6), routability-driven placement
+     - global route (grt-a, stopped)
+     - -0.009 (after the tree)
+     - -0.01
+     - 0.097
+     - 11,100 after five extra iterations
+     - not routed
+     - 720,652 after the tree
+     - :doc:`clock_tree`, :doc:`closure`
+   * - final-2
+     - refrozen RTL (commit 48093b4), Brent-Kung mapping, the closure flow
+     - ECO stage (detailed route converged)
+     - -4.86 extracted before the ECO, -2.63 after its setup repair
+     - -700.6 before the ECO, -139.7 after
+     - -1.78 extracted before the ECO, +0.05 after
+     - 104 (six gcells)
+     - 0 router markers after 13 passes
+     - 710,857 at global route
+     - :doc:`closure`
