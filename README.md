@@ -108,6 +108,7 @@ Icarus Verilog, Python 3 and the `signoff` command, which is the project's sign-
 | `make gds` | synthesis, floorplan, power grid, scan replacement, placement, scan stitching, clock tree, global and detailed routing, ECO, fill and GDS |
 | `make eco` | the ECO stage on the routed database: extraction at the sign-off corners, slew, setup and hold repair, reroute of the touched nets, extraction again; part of `make gds` |
 | `make handoff` | the views for chip integration in `build/handoff/`: GDS, netlists with and without supply pins, SPEF at the three extraction corners, SDC of each mode, LEF abstract and a Liberty model at each of the four corners (integration notes) |
+| `make congestion-picture` | draws `runs/congestion.png` from the global router's congestion report, over the macros |
 | `make power-report` | full-load and idle power at tt_025C_1v80 on the final netlist, split into clock tree, other standard cells, leakage and macros, with the activity of gate-level runs of the testbench |
 | `make own-checks` | the own checks on the final database: trunk report, skew and insertion at four corners, outline, scan shift, four-state reset, idle power, the timing models against the block and the abstract against the database, each with its failing case |
 | `make bench` | the testbench on the RTL through `signoff` |
