@@ -92,9 +92,13 @@ ECO
 On the extracted routed database the ECO stage found setup at -4.86 ns on the aged corner (TNS -700.6
 ns), hold at -1.78 ns (scan inputs below the late lanes branch), 436 slew, 67 fanout and 9 capacitance
 violations. The fanout violations are nets that antenna repair loaded with up to 56 diodes, and the
-worst slews (10 ns) lie on such nets. repair_design then fixed 486 nets, and setup repair brought the
-aged corner to -2.63 ns (TNS -139.7 ns, 49 endpoints) by resizing 3,237 cells. Hold repair and the
-reroute of the touched nets follow in the same stage.
+worst slews (10 ns) lie on such nets. repair_design then fixed 486 nets, setup repair brought the
+aged corner to -2.63 ns (TNS -139.7 ns, 49 endpoints) by resizing 3,237 cells, and hold repair reached
++0.05 ns on the flow's corners with 398 buffers. The touched nets (8,817) went through the incremental
+global route, 132 nets that the repairs had created got guides over their pins, and the detailed route
+of the touched nets was still in its first pass when the run was stopped. final-2 therefore has no ECO
+database, fill or GDS, and the post-ECO figures above are the repair's own, on the extracted
+parasitics of the routed database.
 
 What is open
 ------------
