@@ -38,7 +38,7 @@ FLOW_INPUTS_place := flow/place.tcl $(FLOW_TIMING) $(FLOW_BUILD)/stitch.odb
 FLOW_INPUTS_cts := flow/cts.tcl $(FLOW_TIMING) $(FLOW_BUILD)/place.odb
 FLOW_INPUTS_global_route := flow/global_route.tcl $(FLOW_TIMING) $(FLOW_BUILD)/cts.odb
 FLOW_INPUTS_route := flow/route.tcl $(FLOW_TIMING) $(FLOW_BUILD)/global_route.odb
-FLOW_INPUTS_eco := flow/eco.tcl $(FLOW_TIMING) $(FLOW_BUILD)/route.odb
+FLOW_INPUTS_eco := flow/eco.tcl flow/extract.tcl flow/net_names.tcl $(FLOW_TIMING) $(FLOW_BUILD)/route.odb
 FLOW_INPUTS_final := flow/final.tcl $(FLOW_TIMING) $(FLOW_BUILD)/eco.odb
 FLOW_INPUTS_gds := $(FLOW_BUILD)/final.odb
 

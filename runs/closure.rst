@@ -324,3 +324,36 @@ by a sign-off run. The next ECO keeps the routed wires of untouched nets and wor
 taking out only the wires of the nets that the router misreads, found by catching the error and
 routing again; and the congestion in the middle of the channel
 that makes the detours needs padding or a lower density there before the next detailed route.
+
+ECO, fourth and fifth attempts: kept wires
+------------------------------------------
+
+The cause of DRT-1010 was found by reading the stored wires of the nets that the router named: each had
+a point with a wire extension (a path that starts or ends with an explicit extension, written by the
+router itself, such as ``( * 33170 0 )``). The router's reader of stored wires does not end a path at
+such a point and joins it to the next path's first point, which gives a segment that is neither
+horizontal nor vertical. In final-3's routed database 1,224 of 91,518 nets have such a point. The ECO
+stage now takes out only those wires and the wires of the nets it changes, and keeps all others.
+
+The stage also records each cell's nets pin by pin, so that a pin swap (739 in final-3's setup repair)
+or a new buffer marks the nets on both sides, and it takes out the wires of nets that the route stage
+detoured beyond four times their bounding box and 400 um (15 nets, net258 of the worst path among them,
+3,550 um over 290 um).
+
+Attempt 4 (the repairs of attempt 1: 333 resized and 83 buffers for slew, 3,120 resized, 35 cloned and
+739 pin swaps for setup, 7 hold buffers; 9,895 nets routed again along the incremental global route's
+guides, 716 more with extended points) ended the detailed route's first pass at 573,755 markers
+(248,946 met2 shorts, 96,608 met2 spacing), and the second pass had brought them only to 561,740 at
+60%. It was stopped. Attempt 5 gave the same nets their old guides plus one over their pins' box, with
+no incremental global route, and ended the first pass at 547,198 markers. It was stopped too.
+
+A trial on the routed database alone (``build/trial/drt_keep``, 8 threads) took out the 1,224 wires with
+extended points and routed them again along the route stage's guides, keeping every other wire: no
+DRT-1010, 3,163 markers after the first pass and 196 after the second (16 minutes), and the total wire
+length unchanged (3,554,815 um against 3,554,314 um). What differed in the ECO was the extraction at its
+start: ``extract_parasitics`` orders the stored wires of every net (read back after it, a net's wire is
+marked ordered and its paths are written in another order, with junctions), and the router misreads
+ordered wires on a large scale (its first pass of attempt 4 read 889,523 um on met1 and 1,404,236 um on
+met2 where the stored route has 1,127,139 and 1,103,421). The ECO stage now extracts in a session of
+its own (``flow/extract.tcl``) and reads the parasitics from SPEF, and it writes its database before the
+extraction that checks its result.
