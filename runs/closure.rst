@@ -357,3 +357,31 @@ ordered wires on a large scale (its first pass of attempt 4 read 889,523 um on m
 met2 where the stored route has 1,127,139 and 1,103,421). The ECO stage now extracts in a session of
 its own (``flow/extract.tcl``) and reads the parasitics from SPEF, and it writes its database before the
 extraction that checks its result.
+
+ECO, sixth attempt (final-3e)
+-----------------------------
+
+Flow of commit a133cd3 on final-3's routed database, 14 threads. The extraction before the repair ran in
+its own session (``logs/eco_extract.log``) and gave the same worst slack as final-3r's sign-off run
+(-3.78 ns at the aged corner, TNS -419.7 ns). The repairs were those of attempts 1, 4 and 5 (the repair
+is deterministic at a fixed thread count): 333 resized and 83 buffers for slew, 3,120 resized, 35
+cloned and 739 pin swaps for setup (-1.04 ns and TNS -63.7 ns on the repair's own estimate, 13
+endpoints left), 7 hold buffers. 9,895 nets were routed again (9,889 repaired, 6 more detoured) and 747
+more for their extended points; 9,755 got a guide over their pins.
+
+The detailed route, with every other wire kept, went from 36,410 markers after its first pass to 7,435,
+5,958, 2,698, 1,657, 1,383, 1,203, 1,005, 916, 858, 814, 762, 694, 626, 609, 583, 562, 1,064, 674, 584
+490 (about three minutes a pass), 440 and 415. The 23rd pass took 19 minutes, and the run was stopped
+at the start of the 24th: it was not converging in the time left, and a route stopped with markers left
+is not a result. The 415 markers were shorts on
+met1 (111), met2 (130) and met3 (136) and spacing on met3 and met4 (38). The database before the
+detailed route is kept as ``eco_repair.odb`` in the build folder (not committed), so the route can be
+taken up again from there.
+
+Nothing of this attempt was extracted or judged, and the README's figures remain those of final-3r.
+A likely reading, not checked against the markers' places (the stopped run wrote no marker report): with
+every other wire kept, the repaired nets have to find room among wires that
+already filled the congested middle of the channel, and the setup repair upsized 3,120 cells there,
+which widens their pins and blockages. A repair that resizes fewer cells (a setup margin at global
+route taken from the measured correlation, so that the routed database needs less), or routing the
+repaired region's nets again rather than only the repaired nets, is the next change.

@@ -240,3 +240,34 @@ fast corner. Area is standard-cell area with taps. Records of the runs that deci
      - 0 router markers after 17 passes; 36 antenna nets
      - 720,053
      - :doc:`closure`
+   * - final-3 ECO 4, 5
+     - kept wires, extraction in the same session; guides of the incremental global route (4) or old
+       guides plus one over the pins (5)
+     - detailed route stopped after its first pass
+     - -1.04 on the repair's own estimate
+     - -63.7 on the repair's own estimate
+     - not measured
+     - not measured
+     - 573,755 (4) and 547,198 (5) markers after the first pass
+     - not measured
+     - :doc:`closure`
+   * - drt-keep
+     - trial: final-3's route, 1,224 wires with extended points taken out, all other wires kept
+     - two detailed-route passes
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 3,163 markers after the first pass, 196 after the second
+     - unchanged
+     - :doc:`closure`
+   * - final-3e
+     - ECO attempt 6 (commit a133cd3): extraction in a session of its own, kept wires
+     - detailed route stopped after 23 passes
+     - -3.78 extracted before the ECO, -1.04 on the repair's own estimate
+     - -63.7 on the repair's own estimate
+     - not measured
+     - none
+     - 415 markers after 23 passes (36,410 after the first)
+     - not measured
+     - :doc:`closure`

@@ -17,15 +17,20 @@ final-2 is `runs/congestion.png`.
 
 The design is not signed off. The RTL was frozen again at commit 48093b4 with registered clock-gate
 enables and the SRAMs deselected during scan shift. Run final-3 (flow of commit e41980e) carried it
-through a detailed route that converged to no marker. Its ECO stage stopped in its first attempt on a
-fault of the detailed router (DRT-1010) and in its second on marked guides (DRT-0352); the third, with
-the fixes of commits 426e45e and ed4923d, reached GDS but made timing far worse than before the ECO
-(-13.60 ns extracted, from detoured nets), so it is not judged. The last full `signoff run` is that of
-final-3r: the converged route of final-3 with fill and the ECO's net renaming applied outside the flow
+through a detailed route that converged to no marker. The last full `signoff run` is that of final-3r:
+final-3's converged route with fill and the ECO's net renaming applied outside the flow
 (`runs/closure.rst`), judged with a copy of the configuration that names those files. On it routing,
 DRC, LVS, hold, removal, output hold, clock transition, the pclk spread, power and IR drop pass, and setup,
 electrical limits, antennas and one port-skew item stay open in `signoff/pending`; they are the ones the
 ECO stage repairs, except the port skew.
+
+The ECO stage on the routed database has been rebuilt (commit a133cd3) after its first five attempts on
+final-3 failed: it keeps every wire it does not change, extracts in a session of its own because
+extraction reorders the stored wires that the detailed router then misreads, and takes out only the
+wires whose extended points the router cannot read (DRT-1010). Its sixth attempt (final-3e) routed the
+9,895 repaired or detoured nets and 747 nets with extended points from 36,410 markers after its first pass
+to 415 after its 23rd, but that pass took 19 minutes and the run was stopped before converging;
+its result has not been extracted or judged. The table below is therefore still final-3r's.
 
 ## Targets and results
 
@@ -74,15 +79,18 @@ those of `runs/index.rst`.
 The block is not closed. What stands open:
 
 - **ECO stage.** Its first run on final-3 repaired slew, setup (to -1.04 ns on its own estimate) and
-  hold, and then its detailed route stopped with DRT-1010: the router misread 57 of the wires that it had
-  written itself, among them wires the ECO had kept. The stage now repairs antennas on the routed wires
-  and routes every net again along its guides (commit 426e45e). The second attempt stopped at the start
-  of that route with DRT-0352, since the antenna repair's reroute had marked guides congested again;
-  they are now unmarked just before the route (commit ed4923d). The third attempt routed to no marker
-  and reached GDS, but extracted it reads -13.60 ns at the aged corner with 1,451 slew violations: 22
-  nets in the middle of the channel were detoured to more than six times their bounding box (worst
-  8,207 um over 390 um). Routing every net again is not usable as an ECO here, and that database was not
-  judged by a sign-off run; the figures in the table are those of final-3r (`runs/closure.rst`).
+  hold, and its detailed route stopped with DRT-1010. The router's reader of stored wires does not end a
+  path at a point with a wire extension (1,224 of 91,518 nets have one); the stage now takes out only
+  those wires. Routing every net again (attempt 3) converged but detoured 22 nets in the middle of the
+  channel and read -13.60 ns extracted. Keeping the other wires failed twice (attempts 4 and 5, over
+  540,000 markers after the first pass) because the extraction at the start of the same session had
+  reordered them; the stage now extracts in a session of its own and reads SPEF (commit a133cd3). The
+  sixth attempt (final-3e) kept every other wire and fell from 36,410 markers to 415 in 23 passes
+  (met1 to met3 shorts), the last pass taking 19 minutes, and was stopped (`runs/closure.rst`). The
+  likely cause, not checked against the markers' places (the stopped run wrote none), is the 3,120
+  cells that the setup repair upsized in the congested middle of the channel; a repair that resizes
+  fewer cells, or a setup margin at global route taken from the measured correlation, is the next
+  change.
 - **Setup** at the aged corner, -3.80 ns before the ECO. The worst paths run through the NCO's carry
   behind one data net that the router detoured to 3,550 um over a 290 um bounding box in front of the
   south history macro's pin edge, where the global route leaves its last overflow.
@@ -133,7 +141,7 @@ Icarus Verilog, Python 3 and the `signoff` command, which is the project's sign-
 | `make ci` | the test command: bench, mutants, coverage, the flow through global placement, the early sign-off run and the floorplan check; `.ci/run` calls it |
 | `make signoff` | every stage from synthesis to GDS and the hand-off views, then the full `signoff` run and the own checks |
 | `make gds` | synthesis, floorplan, power grid, scan replacement, placement, scan stitching, clock tree, global and detailed routing, ECO, fill and GDS |
-| `make eco` | the ECO stage on the routed database: extraction at the sign-off corners, slew, setup and hold repair, antenna repair on the routed wires, a detailed route of every net along its guides, extraction again; part of `make gds`. In final-3 its full reroute detoured 22 nets and made timing worse (`runs/closure.rst`) |
+| `make eco` | the ECO stage on the routed database: extraction at the sign-off corners in a session of its own, slew, setup and hold repair, a detailed route of the changed nets (and of the nets whose stored wires the router misreads) with every other wire kept, antenna repair on the routed wires, extraction again; part of `make gds`. Not yet seen to converge (`runs/closure.rst`, final-3e) |
 | `make handoff` | the views for chip integration in `build/handoff/`: GDS, netlists with and without supply pins, SPEF at the three extraction corners, SDC of each mode, LEF abstract and a Liberty model at each of the four corners (integration notes) |
 | `make congestion-picture` | draws `runs/congestion.png` from the global router's congestion report, over the macros |
 | `make power-report` | full-load and idle power at tt_025C_1v80 on the final netlist, split into clock tree, other standard cells, leakage and macros, with the activity of gate-level runs of the testbench |
