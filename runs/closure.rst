@@ -352,9 +352,10 @@ extended points and routed them again along the route stage's guides, keeping ev
 DRT-1010, 3,163 markers after the first pass and 196 after the second (16 minutes), and the total wire
 length unchanged (3,554,815 um against 3,554,314 um). What differed in the ECO was the extraction at its
 start: ``extract_parasitics`` orders the stored wires of every net (read back after it, a net's wire is
-marked ordered and its paths are written in another order, with junctions), and the router misreads
-ordered wires on a large scale (its first pass of attempt 4 read 889,523 um on met1 and 1,404,236 um on
-met2 where the stored route has 1,127,139 and 1,103,421). The ECO stage now extracts in a session of
+marked ordered and its paths are written in another order, with junctions), and the router then
+misreads them on a large scale: after its first pass attempt 4 counted 889,523 um of wire on met1 and
+1,404,236 um on met2, where the stored route has 1,127,139 and 1,103,421 and the trial, which read
+unordered wires, kept those figures. Attempt 6 below, with the extraction moved out, confirms it. The ECO stage now extracts in a session of
 its own (``flow/extract.tcl``) and reads the parasitics from SPEF, and it writes its database before the
 extraction that checks its result.
 
