@@ -354,8 +354,8 @@ length unchanged (3,554,815 um against 3,554,314 um). What differed in the ECO w
 start: ``extract_parasitics`` orders the stored wires of every net (read back after it, a net's wire is
 marked ordered and its paths are written in another order, with junctions), and the router then
 misreads them on a large scale: after its first pass attempt 4 counted 889,523 um of wire on met1 and
-1,404,236 um on met2, where the stored route has 1,127,139 and 1,103,421 and the trial, which read
-unordered wires, kept those figures. Attempt 6 below, with the extraction moved out, confirms it. The ECO stage now extracts in a session of
+1,404,236 um on met2, where the stored route has 1,126,692 and 1,102,528 and the trial, which read
+unordered wires, counted 1,127,139 and 1,103,421. Attempt 6 below, with the extraction moved out, confirms it. The ECO stage now extracts in a session of
 its own (``flow/extract.tcl``) and reads the parasitics from SPEF, and it writes its database before the
 extraction that checks its result.
 
