@@ -386,3 +386,16 @@ already filled the congested middle of the channel, and the setup repair upsized
 which widens their pins and blockages. A repair that resizes fewer cells (a setup margin at global
 route taken from the measured correlation, so that the routed database needs less), or routing the
 repaired region's nets again rather than only the repaired nets, is the next change.
+
+Where the markers are (trial ``build/trial/eco_markers``): the same detailed route, started again from
+``eco_repair.odb`` for four passes at 14 threads, gave the same counts (36,410, 7,435, 5,958, 2,698) and
+wrote its markers. Of the 2,698, 735 lie in the middle of the channel (x 1,170 to 2,050 um, y 500 to
+760 um), where 1,201 of the 3,245 cells that the ECO changed or added stand; the densest 200 um square
+(x 1,400, y 600) holds 494 markers and 512 changed cells. But 210 lie at x 1,000 to 1,200, y 1,000 to
+1,200 and 143 at x 800 to 1,000, y 1,200 to 1,400, along the north macro row, where the ECO changed no
+cell: those come from nets routed again for their extended points or along a pin-box guide that crosses
+the macros' pin edge. By layer: met1 1,409, met2 596, met3 370, met4 307. The tail of attempt 6 was not
+mapped, so which of the two groups held its last 415 markers is not known. Both point the same way for
+the next attempt: fewer and smaller repairs in the middle of the channel, and pin-box guides that stop
+short of the macros.
+

@@ -271,3 +271,15 @@ fast corner. Area is standard-cell area with taps. Records of the runs that deci
      - 415 markers after 23 passes (36,410 after the first)
      - not measured
      - :doc:`closure`
+   * - eco-markers
+     - trial: final-3e's detailed route started again from its saved database, four passes, markers
+       written
+     - four detailed-route passes
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 2,698 markers: 735 in the middle of the channel with 1,201 of the 3,245 changed cells, 353 along
+       the north macro row where no cell changed
+     - not measured
+     - :doc:`closure`
