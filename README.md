@@ -87,10 +87,11 @@ The block is not closed. What stands open:
   reordered them; the stage now extracts in a session of its own and reads SPEF (commit a133cd3). The
   sixth attempt (final-3e) kept every other wire and fell from 36,410 markers to 415 in 23 passes
   (met1 to met3 shorts), the last pass taking 19 minutes, and was stopped (`runs/closure.rst`). The
-  likely cause, not checked against the markers' places (the stopped run wrote none), is the 3,120
-  cells that the setup repair upsized in the congested middle of the channel; a repair that resizes
-  fewer cells, or a setup margin at global route taken from the measured correlation, is the next
-  change.
+  stopped run wrote no markers; a rerun of its first four passes (2,698 markers) put 735 of them in
+  the middle of the channel among 1,201 of the 3,245 cells the ECO changed, and 353 along the north
+  macro row where no cell changed. Fewer and smaller repairs in the middle of the channel (a setup
+  margin at global route taken from the measured correlation), and pin-box guides that stop short of
+  the macros, are the next change.
 - **Setup** at the aged corner, -3.80 ns before the ECO. The worst paths run through the NCO's carry
   behind one data net that the router detoured to 3,550 um over a 290 um bounding box in front of the
   south history macro's pin edge, where the global route leaves its last overflow.
