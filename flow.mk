@@ -38,8 +38,9 @@ FLOW_INPUTS_place := flow/place.tcl $(FLOW_TIMING) $(FLOW_BUILD)/stitch.odb
 FLOW_INPUTS_cts := flow/cts.tcl $(FLOW_TIMING) $(FLOW_BUILD)/place.odb
 FLOW_INPUTS_global_route := flow/global_route.tcl $(FLOW_TIMING) $(FLOW_BUILD)/cts.odb
 FLOW_INPUTS_route := flow/route.tcl $(FLOW_TIMING) $(FLOW_BUILD)/global_route.odb
+FLOW_INPUTS_eco_detour := flow/eco_detour.tcl flow/eco_common.tcl flow/net_names.tcl $(FLOW_TIMING) $(FLOW_BUILD)/route.odb
 FLOW_INPUTS_eco_repair := flow/eco_repair.tcl flow/eco_common.tcl flow/extract.tcl flow/net_names.tcl $(FLOW_TIMING) \
-	$(FLOW_BUILD)/route.odb
+	$(FLOW_BUILD)/eco_detour.odb
 FLOW_INPUTS_eco := flow/eco.tcl flow/eco_common.tcl flow/net_names.tcl $(FLOW_TIMING) $(FLOW_BUILD)/eco_repair.odb
 FLOW_INPUTS_final := flow/final.tcl $(FLOW_TIMING) $(FLOW_BUILD)/eco.odb
 FLOW_INPUTS_gds := $(FLOW_BUILD)/final.odb
@@ -60,6 +61,7 @@ FLOW_SETTING_place = settings $(call flow_settings,placement)
 FLOW_SETTING_cts = settings $(call flow_settings,clock tree)
 FLOW_SETTING_global_route = settings $(call flow_settings,routing)
 FLOW_SETTING_route = settings $(call flow_settings,routing)
+FLOW_SETTING_eco_detour = settings $(call flow_settings,routing)
 FLOW_SETTING_eco_repair = settings $(call flow_settings,routing)
 FLOW_SETTING_eco = settings $(call flow_settings,routing)
 FLOW_SETTING_final = settings $(call flow_settings,finishing)
@@ -81,7 +83,8 @@ $(FLOW_STAMPS)/place.sum: | $(FLOW_BUILD)/stitch.odb
 $(FLOW_STAMPS)/cts.sum: | $(FLOW_BUILD)/place.odb
 $(FLOW_STAMPS)/global_route.sum: | $(FLOW_BUILD)/cts.odb
 $(FLOW_STAMPS)/route.sum: | $(FLOW_BUILD)/global_route.odb
-$(FLOW_STAMPS)/eco_repair.sum: | $(FLOW_BUILD)/route.odb
+$(FLOW_STAMPS)/eco_detour.sum: | $(FLOW_BUILD)/route.odb
+$(FLOW_STAMPS)/eco_repair.sum: | $(FLOW_BUILD)/eco_detour.odb
 $(FLOW_STAMPS)/eco.sum: | $(FLOW_BUILD)/eco_repair.odb
 $(FLOW_STAMPS)/final.sum: | $(FLOW_BUILD)/eco.odb
 $(FLOW_STAMPS)/gds.sum: | $(FLOW_BUILD)/final.odb
@@ -127,6 +130,7 @@ place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 global_route: $(FLOW_BUILD)/global_route.odb
 route: $(FLOW_BUILD)/route.odb
+eco_detour: $(FLOW_BUILD)/eco_detour.odb
 eco_repair: $(FLOW_BUILD)/eco_repair.odb
 eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.odb
@@ -166,4 +170,4 @@ check-aging-fails:
 
 FORCE:
 
-.PHONY: views synth floorplan pdn scan global_place stitch place cts global_route route eco_repair eco final gds flow-ci check-floorplan check-floorplan-fails check-aging-fails FORCE
+.PHONY: views synth floorplan pdn scan global_place stitch place cts global_route route eco_detour eco_repair eco final gds flow-ci check-floorplan check-floorplan-fails check-aging-fails FORCE

@@ -1,59 +1,13 @@
-# ECO, second stage: the block is routed again in full along its guides, on the repaired database of
-# flow/eco_repair.tcl, and antennas are repaired on the routed wires.
+# ECO, third stage: the nets that the repair changed are routed again between the kept wires, along the
+# incremental global router's guides, and antennas are repaired on the routed wires.
+# Attempt 7 of final-3's ECO took out every wire of the repaired block and routed it all again along the
+# route stage's guides plus one over each changed net's pins: 55,092 markers after the first pass, 725
+# after the 20th, not converging. Here only the changed nets are laid again, and every other wire stays.
 set eco_input eco_repair.odb
 source flow/eco_common.tcl
 
-# port skew of clk
-# Run final-3r: the loops gate's enable register, a port register, took its clock 0.515 ns after the
-# mean of the port registers at ss_100C_1v60_aged (bound 0.5). It hangs on a clkbuf_8 leaf of the
-# ungated tree with three other registers. Its clock pin moves up to that leaf's own input net, one
-# buffer earlier; the register launches only the gate's enable, whose setup gains by as much.
-proc clock_pin_up {block inst_name} {
-    set inst [$block findInst $inst_name]
-    set pin [$inst findITerm CLK]
-    set leaf_net [$pin getNet]
-    set leaf NULL
-    foreach iterm [$leaf_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set leaf [$iterm getInst]
-        }
-    }
-    if {$leaf eq "NULL" || ![string match *clkbuf* [[$leaf getMaster] getName]]} {
-        error "$inst_name: the net on its clock pin is not driven by a clock buffer"
-    }
-    set upper [[$leaf findITerm A] getNet]
-    $pin disconnect
-    $pin connect $upper
-    # the upper net's guides end at its own leaves
-    pin_box_guides $upper
-    puts "clock pin of $inst_name moved from [$leaf_net getName] to [$upper getName]"
-}
-clock_pin_up $block {loops_gate_enable$_DFF_PN0_}
-
-# full route
-# Attempt 6 of final-3's ECO kept every wire that the repair had not touched and routed 10,642 nets
-# again between them. Its markers fell slowly (415 after 23 passes, a pass taking 19 minutes at the
-# end), with a third of them in the middle of the channel where the repair had resized most cells.
-# The route stage had converged from guides alone, so every signal and clock wire is taken out and the
-# detailed router lays the whole block again: untouched nets along their global-route guides, the
-# changed ones along those and a guide over their pins. This also leaves no stored wire for the
-# router's reader to misread.
-set taken 0
-set unguided 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr taken
-    }
-    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-        incr unguided [pin_box_guides $net]
-    }
-}
-puts "wires taken out: $taken; nets without guides that got one over their pins: $unguided"
 eco_detailed_route $block eco_route
+report_detours $block eco_route
 
 # antennas on the routed wires
 # The repair at global route works from guides, so the routed wires can still break the ratio. Diodes

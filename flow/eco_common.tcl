@@ -1,6 +1,7 @@
-# Session set-up and procedures shared by the two ECO stages: flow/eco_repair.tcl repairs the routed
-# database and takes out the wires of the nets it changed, and flow/eco.tcl routes the block again.
-# The caller names the database to read in eco_input.
+# Session set-up and procedures shared by the three ECO stages on the routed database: flow/eco_detour.tcl
+# routes the detoured nets again, flow/eco_repair.tcl repairs the block on the parasitics of those wires
+# and has the incremental global router guide the nets it changed, and flow/eco.tcl routes those nets
+# again between the kept wires. The caller names the database to read in eco_input.
 source flow/settings.tcl
 source flow/report.tcl
 set_thread_count $threads
@@ -94,6 +95,65 @@ proc pin_box_guides {net} {
     }
     return 1
 }
+# detoured nets
+# A signal net whose routed length exceeds four times its bounding box's half perimeter, and 400 um,
+# went round congestion (final-3: one net of the worst setup path ran 3,550 um over a 290 um box). Its
+# wire is taken out and its guide over its pins' box lets the detailed router take a direct path.
+proc wire_length {decoder wire} {
+    $decoder begin $wire
+    set length 0
+    set last {}
+    # opcodes 0 to 3 start a path, 4 and 5 are points, 12 ends the wire
+    while {[set opcode [$decoder next]] != 12} {
+        if {$opcode == 4 || $opcode == 5} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$last ne ""} {
+                set length [expr {$length + abs([lindex $point 0] - [lindex $last 0])
+                    + abs([lindex $point 1] - [lindex $last 1])}]
+            }
+            set last $point
+        } elseif {$opcode <= 3} {
+            set last {}
+        }
+    }
+    return $length
+}
+proc detoured_nets {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set decoder [odb::dbWireDecoder]
+    set found {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set length [expr {[wire_length $decoder $wire] / double($dbu)}]
+        if {$length < 400} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {[llength $xs] < 2} {
+            continue
+        }
+        set half_perimeter [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        if {$length > 4 * $half_perimeter} {
+            dict set found [$net getName] [format "%.0f %.0f" $length $half_perimeter]
+        }
+    }
+    return $found
+}
 # wires that the detailed router misreads
 # The router's reader of stored wires does not end a path at a point that carries a wire extension, and
 # joins that point to the next path's point into one segment that is neither horizontal nor vertical
@@ -130,4 +190,13 @@ proc eco_detailed_route {block tag} {
     puts "$tag: wires with extended points taken out: [llength $nets]"
     unmark_congested_guides $block
     detailed_route -output_drc $report_dir/${tag}_drc.rpt -verbose 1
+}
+
+proc report_detours {block tag} {
+    set detoured [detoured_nets $block]
+    puts "$tag: detoured nets: [dict size $detoured]"
+    dict for {name figures} $detoured {
+        puts "  detoured $name routed/box um $figures"
+    }
+    return $detoured
 }

@@ -1,11 +1,12 @@
-# ECO, first stage: extraction of the routed database, repair at the sign-off corners, legalization of
-# the changed cells, and the wires of every changed or detoured net taken out with a guide over its pins.
-set eco_input route.odb
+# ECO, second stage: extraction of the database whose detours the first stage removed, repair at the
+# sign-off corners, legalization of the changed cells, guides for the changed nets from the incremental
+# global router, and the wires of those nets taken out.
+set eco_input eco_detour.odb
 source flow/eco_common.tcl
 
-# The routed database is extracted in a session of its own (flow/extract.tcl), since extraction orders
-# the stored wires and the detailed router below misreads ordered wires.
-exec env EXTRACT_DB=$build_dir/route.odb EXTRACT_TAG=eco_before openroad -exit -no_init flow/extract.tcl \
+# The database is extracted in a session of its own (flow/extract.tcl), since extraction orders the
+# stored wires and the detailed router misreads ordered wires.
+exec env EXTRACT_DB=$build_dir/eco_detour.odb EXTRACT_TAG=eco_before openroad -exit -no_init flow/extract.tcl \
     > $build_dir/logs/eco_extract.log 2>@1
 read_corners eco_before
 
@@ -25,76 +26,40 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
 }
 
-# detoured nets
-# A signal net whose routed length exceeds four times its bounding box's half perimeter, and 400 um,
-# went round congestion (final-3: one net of the worst setup path ran 3,550 um over a 290 um box). Its
-# wires are taken out with the repaired nets', and its guide over its pins' box lets the detailed router
-# take a direct path.
-proc wire_length {decoder wire} {
-    $decoder begin $wire
-    set length 0
-    set last {}
-    # opcodes 0 to 3 start a path, 4 and 5 are points, 12 ends the wire
-    while {[set opcode [$decoder next]] != 12} {
-        if {$opcode == 4 || $opcode == 5} {
-            set point [lrange [$decoder getPoint] 0 1]
-            if {$last ne ""} {
-                set length [expr {$length + abs([lindex $point 0] - [lindex $last 0])
-                    + abs([lindex $point 1] - [lindex $last 1])}]
-            }
-            set last $point
-        } elseif {$opcode <= 3} {
-            set last {}
+# port skew of clk
+# Run final-3r: the loops gate's enable register, a port register, took its clock 0.515 ns after the
+# mean of the port registers at ss_100C_1v60_aged (bound 0.5). It hangs on a clkbuf_8 leaf of the
+# ungated tree with three other registers. Its clock pin moves up to that leaf's own input net, one
+# buffer earlier, ahead of the repairs, so that hold repair sees the earlier clock. The register
+# launches only the gate's enable, whose setup gains by as much.
+proc clock_pin_up {block inst_name} {
+    set inst [$block findInst $inst_name]
+    set pin [$inst findITerm CLK]
+    set leaf_net [$pin getNet]
+    set leaf NULL
+    foreach iterm [$leaf_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf [$iterm getInst]
         }
     }
-    return $length
-}
-proc detoured_nets {block} {
-    set dbu [$block getDbUnitsPerMicron]
-    set decoder [odb::dbWireDecoder]
-    set found {}
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-            continue
-        }
-        set length [expr {[wire_length $decoder $wire] / double($dbu)}]
-        if {$length < 400} {
-            continue
-        }
-        set xs {}
-        set ys {}
-        foreach iterm [$net getITerms] {
-            set box [[$iterm getInst] getBBox]
-            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
-        foreach bterm [$net getBTerms] {
-            set box [$bterm getBBox]
-            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
-        if {[llength $xs] < 2} {
-            continue
-        }
-        set half_perimeter [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-        if {$length > 4 * $half_perimeter} {
-            dict set found [$net getName] [format "%.0f %.0f" $length $half_perimeter]
-        }
+    if {$leaf eq "NULL" || ![string match *clkbuf* [[$leaf getMaster] getName]]} {
+        error "$inst_name: the net on its clock pin is not driven by a clock buffer"
     }
-    return $found
+    set upper [[$leaf findITerm A] getNet]
+    $pin disconnect
+    $pin connect $upper
+    puts "clock pin of $inst_name moved from [$leaf_net getName] to [$upper getName]"
+    return $leaf_net
 }
-set detoured [detoured_nets $block]
-puts "detoured nets: [dict size $detoured]"
-dict for {name figures} $detoured {
-    puts "  detoured $name routed/box um $figures"
-}
+set clock_leaf [clock_pin_up $block {loops_gate_enable$_DFF_PN0_}]
 
 # repair
+# The repairs run before the incremental global route starts: inside it, the router's update of a
+# repaired net stopped on a pin it had no segment for (GRT-0703, final-3's first ECO attempt).
 repair_design
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $eco_hold_margin
+global_route -start_incremental
 
 # Only new and resized cells move: the rest are locked around the legalization.
 set locked {}
@@ -113,8 +78,8 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# wires of every net whose pins changed or moved are routed again
-set touched [dict create]
+# nets whose pins changed or moved
+set touched [dict create [$clock_leaf getName] $clock_leaf]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
@@ -127,30 +92,31 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set repaired [dict size $touched]
-foreach name [dict keys $detoured] {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-        dict set touched $name $net
-    }
-}
-# Guides of the nets routed again
-# No incremental global route: each net routed again keeps the guides it had from the global route
-# stage, if it had any, and gets one more over its pins' bounding box widened by a gcell on every signal
-# layer, so that the router can take the direct path or the old one. (Attempts 4 and 5 of final-3's ECO,
-# one with the incremental router's guides and one with these, both started their detailed route from
-# over 540,000 markers; the cause was the extraction in the same session, which had reordered the kept
-# wires, see flow/extract.tcl.)
-set guided 0
+
+# guides of the changed nets
+# Reconnecting a pin marks its net for the incremental global router, which saw no repair. Attempt 3 of
+# final-3's ECO routed the whole block again along such guides and converged in 17 passes, where
+# attempts 6 and 7, with the old guides and one over the pins' box, stopped at 415 and 725 markers.
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+# The incremental router leaves out nets that the repairs created before it started: each gets a guide
+# over its pins' box.
+set guided 0
+foreach net [dict values $touched] {
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
         incr guided [pin_box_guides $net]
     }
 }
-puts "nets routed again: [dict size $touched] ($repaired repaired, the rest detoured), $guided with a guide over their pins"
+puts "nets routed again: [dict size $touched], $guided of them with a guide over their pins only"
 
 write_db $build_dir/eco_repair.odb
 estimate_parasitics -placement
