@@ -399,3 +399,27 @@ mapped, so which of the two groups held its last 415 markers is not known. Both 
 the next attempt: fewer and smaller repairs in the middle of the channel, and pin-box guides that stop
 short of the macros.
 
+
+ECO, seventh attempt (final-3f): the whole block routed again
+-------------------------------------------------------------
+
+Flow of commit 6ec260e, 14 threads. The ECO was split into a repair stage, whose database
+``eco_repair.odb`` is kept in the build folder, and a route stage. The repair stage's script is attempt
+6's up to the point where attempt 6 wrote that database, so attempt 6's ``eco_repair.odb`` was taken up
+again instead of repeating the 30-minute repair. The route stage moved the clock pin of the loops gate's
+enable register up one buffer (for the port skew of clk), took out all 81,889 signal and clock wires, and
+routed the block again along the route stage's guides, the changed nets with one more over their pins.
+
+Markers by pass: 55,092, 28,075, 24,977, 7,073, 2,600, 1,684, 1,452, 1,040, 992, 939, 914, 869, 799, 766,
+716, 683, 674, 1,198, 884 and 725 (the route stage from the same guides: 44,820, 25,557, 24,020, 5,204,
+1,154, 421, 197 and on to none). It was stopped after 20 passes, 87 minutes after the stage started, since from the eighth
+pass it lost only about 40 markers a pass. No marker report was written, and nothing was extracted.
+
+The three routes after this repair that did not converge (attempts 6 and 7, and the tail of the
+eco-markers trial) share two things: the 3,120 resized cells and the guides over the changed nets' pins.
+Attempt 3, which routed the whole block again after the same repair along the incremental global
+router's guides, converged in 17 passes, but with detours. The repair itself was sized on the route
+stage's wires, among them the 15 detoured nets: its 13 endpoints left at -1.04 ns all lie on the NCO's
+carry behind net258, whose wire no resizing shortens. The next attempt therefore routes the detoured
+nets again first, repairs on the parasitics of that route, and guides the changed nets by the
+incremental global router.

@@ -283,3 +283,14 @@ fast corner. Area is standard-cell area with taps. Records of the runs that deci
        the north macro row where no cell changed
      - not measured
      - :doc:`closure`
+   * - final-3f
+     - ECO attempt 7 (commit 6ec260e): attempt 6's repaired database, every wire taken out and the block
+       routed again along its guides
+     - detailed route stopped after 20 passes
+     - -1.04 on the repair's own estimate
+     - -63.7 on the repair's own estimate
+     - not measured
+     - none
+     - 725 markers after 20 passes (55,092 after the first)
+     - not measured
+     - :doc:`closure`
