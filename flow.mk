@@ -42,7 +42,8 @@ FLOW_INPUTS_eco_detour := flow/eco_detour.tcl flow/eco_common.tcl flow/net_names
 FLOW_INPUTS_eco_repair := flow/eco_repair.tcl flow/eco_common.tcl flow/extract.tcl flow/net_names.tcl $(FLOW_TIMING) \
 	$(FLOW_BUILD)/eco_detour.odb
 FLOW_INPUTS_eco := flow/eco.tcl flow/eco_common.tcl flow/net_names.tcl $(FLOW_TIMING) $(FLOW_BUILD)/eco_repair.odb
-FLOW_INPUTS_final := flow/final.tcl $(FLOW_TIMING) $(FLOW_BUILD)/eco.odb
+FLOW_INPUTS_eco_straight := flow/eco_straight.tcl flow/eco_common.tcl flow/net_names.tcl $(FLOW_TIMING) $(FLOW_BUILD)/eco.odb
+FLOW_INPUTS_final := flow/final.tcl $(FLOW_TIMING) $(FLOW_BUILD)/eco_straight.odb
 FLOW_INPUTS_gds := $(FLOW_BUILD)/final.odb
 
 # Each stage hashes flow/settings.tcl up to the end of its own section, so that a setting of a later
@@ -64,6 +65,7 @@ FLOW_SETTING_route = settings $(call flow_settings,routing)
 FLOW_SETTING_eco_detour = settings $(call flow_settings,routing)
 FLOW_SETTING_eco_repair = settings $(call flow_settings,routing)
 FLOW_SETTING_eco = settings $(call flow_settings,routing)
+FLOW_SETTING_eco_straight = settings $(call flow_settings,routing)
 FLOW_SETTING_final = settings $(call flow_settings,finishing)
 
 # A stage reruns when the content of its inputs changes. Each stamp holds their hashes and is only
@@ -86,7 +88,8 @@ $(FLOW_STAMPS)/route.sum: | $(FLOW_BUILD)/global_route.odb
 $(FLOW_STAMPS)/eco_detour.sum: | $(FLOW_BUILD)/route.odb
 $(FLOW_STAMPS)/eco_repair.sum: | $(FLOW_BUILD)/eco_detour.odb
 $(FLOW_STAMPS)/eco.sum: | $(FLOW_BUILD)/eco_repair.odb
-$(FLOW_STAMPS)/final.sum: | $(FLOW_BUILD)/eco.odb
+$(FLOW_STAMPS)/eco_straight.sum: | $(FLOW_BUILD)/eco.odb
+$(FLOW_STAMPS)/final.sum: | $(FLOW_BUILD)/eco_straight.odb
 $(FLOW_STAMPS)/gds.sum: | $(FLOW_BUILD)/final.odb
 
 # stages
@@ -133,6 +136,7 @@ route: $(FLOW_BUILD)/route.odb
 eco_detour: $(FLOW_BUILD)/eco_detour.odb
 eco_repair: $(FLOW_BUILD)/eco_repair.odb
 eco: $(FLOW_BUILD)/eco.odb
+eco_straight: $(FLOW_BUILD)/eco_straight.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
@@ -170,4 +174,4 @@ check-aging-fails:
 
 FORCE:
 
-.PHONY: views synth floorplan pdn scan global_place stitch place cts global_route route eco_detour eco_repair eco final gds flow-ci check-floorplan check-floorplan-fails check-aging-fails FORCE
+.PHONY: views synth floorplan pdn scan global_place stitch place cts global_route route eco_detour eco_repair eco eco_straight final gds flow-ci check-floorplan check-floorplan-fails check-aging-fails FORCE
