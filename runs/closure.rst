@@ -423,3 +423,33 @@ stage's wires, among them the 15 detoured nets: its 13 endpoints left at -1.04 n
 carry behind net258, whose wire no resizing shortens. The next attempt therefore routes the detoured
 nets again first, repairs on the parasitics of that route, and guides the changed nets by the
 incremental global router.
+
+ECO, eighth attempt (final-3g): detours first, incremental guides, kept wires
+---------------------------------------------------------------------------
+
+Flow of commits 9f2ace2 (the first three stages) and 8603ecc (the fourth), 14 threads, on final-3's
+routed database. The ECO now runs in four stages, each with its own database in the build folder.
+
+* ``eco_detour`` took out the wires of the route stage's 15 detoured nets (net258 among them) and the
+  1,224 wires with extended points, gave the 15 a guide over their pins next to their global-route
+  guides, and routed them between the kept wires: 3,563, 380, 213, 35 and no marker in five passes,
+  and no detoured net afterwards.
+* ``eco_repair`` extracted that database in a session of its own: -2.78 ns at ss_100C_1v60_aged
+  (u_fll.error[38]; final-3r's sign-off read -3.80 ns on the detoured wires) and -1.40 ns at
+  ss_100C_1v60. It moved the loops gate's enable register's clock pin up one buffer, then repaired
+  slew (318 resized, 83 buffers), setup (2,977 upsized, 33 cloned, 694 pin swaps, one buffer; -0.286 ns
+  on the repair's own estimate with 5 endpoints left, against -1.04 ns and 13 in attempt 6) and hold (5
+  buffers). The incremental global router guided the 9,585 changed nets (it ended with some congestion);
+  the 27 it left out got a guide over their pins.
+* ``eco`` routed those nets again between the kept wires, with the 738 wires with extended points:
+  29,213, 7,451, 6,026, 991, 136, 99, 39, 26, 26 and no marker in ten passes (against attempt 6's 415
+  after 23 with pin-box guides). The antenna check on the routed wires found 83 nets; two rounds of
+  repair inserted 241 and 10 diodes, and their detailed routes converged (10,005 to none in nine passes,
+  4,479 to none in seven), leaving no antenna net. But the route ran 58 changed nets beyond four times
+  their box, the worst 8,103 um over 323 um, and the stage's closing extraction read -17.83 ns at the
+  aged corner (TNS -852.7 ns) with slews to 10.24 ns on those nets.
+* ``eco_straight`` (new) found 49 such nets after the antenna rounds, took out their wires and routed
+  them along a guide over their pins: 4,862, 323, 153, 53 and no marker in five passes, no detoured net
+  afterwards, and two antenna nets on check_antennas.
+
+The fill and GDS stages followed, and the database was judged by a full ``signoff run`` (below).
