@@ -453,3 +453,62 @@ routed database. The ECO now runs in four stages, each with its own database in 
   afterwards, and two antenna nets on check_antennas.
 
 The fill and GDS stages followed, and the database was judged by a full ``signoff run`` (below).
+
+Sign-off of final-3g
+--------------------
+
+``signoff run signoff/kanun_demod.toml --record --out build/signoff/full -j 11`` on the GDS of the ECO's
+four stages (results in build/signoff/full, not committed; figures in ``runs/signoff.csv``): SIGNOFF
+OPEN, not signed off, 25 checks passed, open antenna, slack, clocks and electrical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - final-3g
+     - final-3r (before the ECO)
+   * - setup, func
+     - -3.85 ns aged (450 endpoints, TNS -331.4 ns), -2.37 ns at ss_100C_1v60
+     - -3.80 ns aged (682 endpoints, TNS -420.3 ns), -2.47 ns at ss_100C_1v60
+   * - hold, removal, output hold
+     - met at every corner and mode (worst +0.040 ns at ff_n40C_1v95)
+     - met
+   * - clocks
+     - 18 of 20: clock transition 197.4 ps at tt_025C_1v80 on loops_gate_enable$_DFF_PN0_/CLK (bar 150),
+       in func and shift; port skew of clk 0.440 ns passes
+     - 19 of 20: port skew of clk 0.515 ns
+   * - electrical
+     - 958 slew pins at the aged corner (worst 3.39 ns on scan_enable_0_160_buffer/A, a net with
+       antenna diodes), 18 capacitance (worst 192.5 fF)
+     - 2,108 slew pins (worst 9.23 ns), 17 capacitance
+   * - antenna
+     - 2 nets (_063490_ 400.45, net46 520.06, against 400 on met3)
+     - 73 nets
+   * - routing, LVS, DRC
+     - pass; DRC clean on the kit's deck (density not checked, SRAMs as black boxes, 2,730 s)
+     - pass
+   * - rtl, equiv, gatesim
+     - pass (rtl: 1,126 of 21,266 compare points on random cycles)
+     - pass
+   * - power, IR
+     - 112.0 mW at tt_025C_1v80 (clock tree 17.7 mW, SRAMs 33.4 mW); 0.05% (0.89 mV) on the worse rail
+     - 111 mW; 0.05%
+
+The worst setup path runs from rate_scale[11] through the predictor's multiplier to
+u_predictor.partial_high[28] (15.4 ns of data path against 11.5 ns available), with gates such as an
+xnor2_2 driving 66 fF at 1.39 ns of slew. The ECO's repair had estimated -0.29 ns on the parasitics of
+the first stage's route with the changed nets estimated; its route then lengthened many changed nets
+without reaching the detour threshold. Per-net lengths read from the databases before the repair
+(``eco_detour.odb``) and after the last stage (``final.odb``) give 3,517,766 um against 3,599,196 um in
+all, 213 nets grown beyond 1.5 times and by more than 100 um (55,460 um together, the most net302 from
+454 to 1,540 um over a 418 um box), and 255 nets longer than twice their bounding box and 200 um against
+115 before. The port skew fix passed its item but left the moved pin 160 um from its new clkbuf_16,
+where its transition breaks the 150 ps bar at tt_025C_1v80.
+
+Own checks on final-3g (``make -k handoff own-checks``): the abstract check passed; the trunk report
+failed with 72 segments off the rule (12 before the ECO: the ECO's routes laid clk_trunk_0_1_net and
+clk_trunk_0_2_net again with met1 and met2 jogs up to 238 um from a pin); clock skew and insertion
+failed at the two slow corners (skew 0.887 and 0.820 ns, insertion 5.400 and 4.930 ns) and passed at
+tt_025C_1v80 (0.484, 2.741) and ff_n40C_1v95 (0.328, 1.812); both broken clock cases were rejected;
+scan shift passed (16 chains, 6,942 flops, 1,108 shift cycles) and its broken chain was rejected; the
+four-state reset check passed and its flop without reset was found.

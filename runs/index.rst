@@ -294,3 +294,15 @@ fast corner. Area is standard-cell area with taps. Records of the runs that deci
      - 725 markers after 20 passes (55,092 after the first)
      - not measured
      - :doc:`closure`
+   * - final-3g
+     - ECO attempt 8 (commits 9f2ace2 and 8603ecc): detoured nets first, repair, incremental global-route
+       guides, kept-wire route, antenna rounds, detours of the ECO's route straightened; fill, GDS and a
+       full sign-off run
+     - GDS, ``signoff run``: SIGNOFF OPEN
+     - -3.85 (sign-off); -2.78 extracted after the first stage, -0.29 on the repair's own estimate
+     - -331.4 (sign-off)
+     - +0.040 (sign-off)
+     - not reported by the incremental global router
+     - 0 markers after each detailed route; DRC clean
+     - 697,922 (sign-off)
+     - :doc:`closure`

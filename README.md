@@ -8,7 +8,7 @@ blocks and PLHEADERs, and delivers phase-corrected 12-bit symbols in pairs at up
 
 ![routed kanun_demod](runs/final.png)
 
-The picture shows the routed metal of final-3r, the converged detailed route of run final-3 with fill
+The picture shows the routed metal of final-3g, the GDS of run final-3 after its ECO stages, with fill
 (met1 blue, met2 orange, met3 green, met4 red), on its 2.166 x 1.446 mm die: four delay-line macros and
 two history macros in rows on the north and south edges, the logic in the channel between them in
 data-flow order from the lanes in the west to the output derotator in the east, and the register file in
@@ -16,99 +16,91 @@ the widened gap of the south row next to the APB pins. The congestion left by th
 final-2 is `runs/congestion.png`.
 
 The design is not signed off. The RTL was frozen again at commit 48093b4 with registered clock-gate
-enables and the SRAMs deselected during scan shift. Run final-3 (flow of commit e41980e) carried it
-through a detailed route that converged to no marker. The last full `signoff run` is that of final-3r:
-final-3's converged route with fill and the ECO's net renaming applied outside the flow
-(`runs/closure.rst`), judged with a copy of the configuration that names those files. On it routing,
-DRC, LVS, hold, removal, output hold, clock transition, the pclk spread, power and IR drop pass, and setup,
-electrical limits, antennas and one port-skew item stay open in `signoff/pending`; they are the ones the
-ECO stage repairs, except the port skew.
+enables and the SRAMs deselected during scan shift. Run final-3 (stage inputs of commit e41980e up to
+the detailed route) carried it through a detailed route that converged to no marker, and the ECO stages
+of commit 8603ecc repaired that routed database in four steps: the route stage's 15 detoured nets routed
+again, slew, setup and hold repair on the parasitics of that route, the changed nets routed again between
+the kept wires along the incremental global router's guides, antenna repair, and a last route of the nets
+that the ECO's own route had detoured. Every detailed route in it converged to no marker. The figures
+below come from run final-3g, the full `signoff run` of that GDS, made by the flow of commit 8603ecc on
+the build folder's final-3 database.
 
-The ECO stage on the routed database has been rebuilt (commit a133cd3) after its first five attempts on
-final-3 failed: it keeps every wire it does not change, extracts in a session of its own because
-extraction reorders the stored wires that the detailed router then misreads, and takes out only the
-wires whose extended points the router cannot read (DRT-1010). Its sixth attempt (final-3e) routed the
-9,895 repaired or detoured nets and 747 nets with extended points from 36,410 markers after its first pass
-to 415 after its 23rd, but that pass took 19 minutes and the run was stopped before converging;
-its result has not been extracted or judged. The table below is therefore still final-3r's.
+On final-3g routing, LVS, hold, removal, output hold, the pclk spread, the port skew of clk, power and IR
+drop pass, and DRC PLACEHOLDER_DRC. Setup (-3.85 ns at the aged corner), slew and capacitance, two antenna
+nets and the clock transition at one register pin stay open in `signoff/pending`. The verdict was SIGNOFF
+FAIL. No release has been made.
 
 ## Targets and results
 
-Three runs give the figures, and each row names its run. final-1 is the full pass of the first frozen
+Four runs give the figures, and each row names its run. final-1 is the full pass of the first frozen
 RTL (stage inputs of commit c236bbb, RTL af3fa9a) with a full `signoff run` (`runs/signoff.rst`).
 final-2 and final-3 are closure runs of the refrozen RTL (commit 48093b4) with stage inputs of commits
-349b240 and e41980e, recorded in `runs/closure.rst`. final-3r is the full `signoff run` on final-3's
-converged route before its ECO (fill and net renaming added by a trial script, not by the flow). Bench,
-coverage and mutant figures come from the `signoff` checks named, run on the refrozen RTL. Run names are
-those of `runs/index.rst`.
+349b240 and e41980e, recorded in `runs/closure.rst`. final-3g is final-3's routed database after the ECO
+stages of commit 8603ecc, with fill and GDS, judged by a full `signoff run` with `--record`
+(`runs/signoff.csv`) and by the own checks (`make -k handoff own-checks`). Bench, coverage and mutant
+figures come from the `signoff` checks named, run on the refrozen RTL. Run names are those of
+`runs/index.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lane count | 3 to 5, nearest 39,000 cells at first synthesis | 3 (62,256 cells; 70,987 at four lanes) | synth-l3, synth-l4 |
 | sample throughput a lane | at least 80 MS/s | 80 (240 MS/s on three lanes) | bench `workload` |
 | symbol rate a lane | at least 36.2 MBd | 36.25 (108.75 MBd) | bench `workload` |
-| bench | every run passes, bit for bit against the model | 12 of 12 pass on the refrozen RTL | `make bench` |
-| coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | `make coverage` on the refrozen RTL |
-| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | `make mutants` on the refrozen RTL |
+| bench | every run passes, bit for bit against the model | 12 of 12 pass on the refrozen RTL | final-3g `signoff` bench |
+| coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | final-3g `signoff` coverage |
+| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | final-3g `signoff` mutants |
 | Gardner loop | at most 12 cycles | 11 (assertion in every run) | bench |
 | reference update | at most 26 cycles | 19 (assertion in every run) | bench |
 | synthesized size | 1.5 times the planned 78,000 cells | 86,867 cells | final-2, final-3 |
-| final netlist to RTL | proved | passes (7 of 7; 1,124 of 21,266 compare points rest on random cycles) | final-3r `signoff` rtl |
-| equivalence, function | pass | pass (6 of 6, scan_en and test_mode at 0) | final-3r `signoff` equiv |
-| setup, func, ss_100C_1v60_aged | WNS at least 0 | -3.80 ns (682 endpoints, TNS -420.3 ns); -2.47 ns at ss_100C_1v60; the ECO's repair reached -1.04 ns on its own estimate before its route stopped | final-3r `signoff`; final-3 ECO stage |
-| hold, every corner | at least 0 | met at every corner and mode, removal and output hold too | final-3r `signoff` |
-| transition, capacitance, fanout | 1.0 ns data, 0.5 ns clocks, 16 | 2,108 pins over 1.0 ns at the aged corner (worst 9.23 ns), 17 over capacitance; clock transition passes | final-3r `signoff` |
-| clock skew within clk | at most 0.6 ns | 0.948 aged, 0.879 ss, 0.512 tt, 0.363 ff (extracted) | final-3r `scripts/clock_skew.tcl` |
-| insertion delay | at most 3.5 ns | 5.351 aged, 4.886 ss, 2.717 tt, 1.798 ff (extracted) | final-3r `scripts/clock_skew.tcl` |
-| port skew of clk | at most 0.5 ns | 0.515 ns at the aged corner (loops gate's enable register); pclk passes | final-3r `signoff` clocks |
-| trunk on met3/met4 at double width | clean report | 12 segments off the rule (final-1: 21) | final-3r `scripts/trunk_report.tcl` |
+| final netlist to RTL | proved | passes (7 of 7; 1,126 of 21,266 compare points rest on random cycles) | final-3g `signoff` rtl |
+| equivalence, function | pass | pass (6 of 6, scan_en and test_mode at 0) | final-3g `signoff` equiv |
+| setup, func, ss_100C_1v60_aged | WNS at least 0 | -3.85 ns (450 endpoints, TNS -331.4 ns), -2.37 ns at ss_100C_1v60; before the ECO -3.80 ns (682 endpoints, TNS -420.3 ns) | final-3g `signoff`; final-3r `signoff` |
+| hold, every corner | at least 0 | met at every corner and mode (worst +0.040 ns at ff_n40C_1v95), removal and output hold too | final-3g `signoff` |
+| transition, capacitance, fanout | 1.0 ns data, 0.5 ns clocks, 16 | 958 pins over 1.0 ns at the aged corner (worst 3.39 ns, a scan-enable net; 2,108 before the ECO), 18 over capacitance; clock transition 197 ps at tt_025C_1v80 on the one clock pin the ECO moved (bar 150 ps) | final-3g `signoff` |
+| clock skew within clk | at most 0.6 ns | 0.887 aged, 0.820 ss, 0.484 tt, 0.328 ff (extracted) | final-3g `make clock-skew` |
+| insertion delay | at most 3.5 ns | 5.400 aged, 4.930 ss, 2.741 tt, 1.812 ff (extracted) | final-3g `make clock-skew` |
+| port skew of clk | at most 0.5 ns | 0.440 ns at the aged corner (0.515 before the ECO moved the loops gate's enable register up a level); pclk passes | final-3g `signoff` clocks |
+| trunk on met3/met4 at double width | clean report | 72 segments off the rule (12 before the ECO; final-1: 21) | final-3g `make trunk-report` |
 | outline | die at most 3,150,000 um2, ratio 1.45 to 1.55 | 2,165.7 x 1,445.5 um, 3,130,494 um2, 1.498 | final-2 floorplan |
 | starting utilization | 46% (cells and taps over free rows) | 45.3% at the floorplan, 55.1% after global route | final-3 |
 | global route | no overflow | 29 after the stage (final-2: 104) | final-3 |
-| routing | no marker, no open or short | 0 markers after 14 passes; the routing check passes | final-3 route stage, final-3r `signoff` |
-| antenna | no violation | 73 nets before the ECO's repair on the routed wires | final-3r `signoff` |
-| LVS | clean | clean (the SRAMs as black boxes) | final-3r `signoff` |
-| DRC | clean | clean on the kit's deck (density not checked, SRAMs as black boxes); final-1: 3,361 markers | final-3r `signoff` |
-| power, workload | reported | 111 mW at tt_025C_1v80 with the bench's activity (final-1: 113.1 mW) | final-3r `signoff` |
-| static IR drop | at most 2% a rail | 0.03% on VPWR (0.58 mV), 0.05% on VGND (0.89 mV), static | final-3r `signoff` |
+| routing | no marker, no open or short | 0 markers after each of the ECO's detailed routes; the routing check passes | final-3g `signoff` |
+| antenna | no violation | 2 nets (73 before the ECO) | final-3g `signoff` |
+| LVS | clean | clean (the SRAMs as black boxes) | final-3g `signoff` |
+| DRC | clean | clean on the kit's deck (density not checked, SRAMs as black boxes); final-1: 3,361 markers | final-3g `signoff` |
+| power, workload | reported | 112.0 mW at tt_025C_1v80 with the bench's activity (17.7 mW of it in the clock tree, 33.4 mW in the SRAMs) | final-3g `signoff` |
+| static IR drop | at most 2% a rail | 0.05% (0.89 mV) on the worse rail, static | final-3g `signoff` |
 | idle power | at most 15% of full load | not measured on a routed database (gate-level activity, `make idle-power`) | none |
-| scan | 16 chains, shift through every chain | not run on final-3; final-1: 16 chains, 6,818 flops, all shift clean | final-1 `make scan-shift` |
-| control outputs after reset | never unknown in a four-state run | not run on final-3; final-1 none unknown | final-1 `make reset-xcheck` |
-| gate-level simulation | pass | 24 of 24 | final-3r `signoff` gatesim |
+| scan | 16 chains, shift through every chain | 16 chains, 6,942 flops, all shift clean (1,108 shift cycles) | final-3g `make scan-shift` |
+| control outputs after reset | never unknown in a four-state run | none unknown | final-3g `make reset-xcheck` |
+| gate-level simulation | pass | 24 of 24 | final-3g `signoff` gatesim |
 
 The block is not closed. What stands open:
 
-- **ECO stage.** Its first run on final-3 repaired slew, setup (to -1.04 ns on its own estimate) and
-  hold, and its detailed route stopped with DRT-1010. The router's reader of stored wires does not end a
-  path at a point with a wire extension (1,224 of 91,518 nets have one); the stage now takes out only
-  those wires. Routing every net again (attempt 3) converged but detoured 22 nets in the middle of the
-  channel and read -13.60 ns extracted. Keeping the other wires failed twice (attempts 4 and 5, over
-  540,000 markers after the first pass) because the extraction at the start of the same session had
-  reordered them; the stage now extracts in a session of its own and reads SPEF (commit a133cd3). The
-  sixth attempt (final-3e) kept every other wire and fell from 36,410 markers to 415 in 23 passes
-  (met1 to met3 shorts), the last pass taking 19 minutes, and was stopped (`runs/closure.rst`). The
-  stopped run wrote no markers; a rerun of its first four passes (2,698 markers) put 735 of them in
-  the middle of the channel among 1,201 of the 3,245 cells the ECO changed, and 353 along the north
-  macro row where no cell changed. Fewer and smaller repairs in the middle of the channel (a setup
-  margin at global route taken from the measured correlation), and pin-box guides that stop short of
-  the macros, are the next change.
-- **Setup** at the aged corner, -3.80 ns before the ECO. The worst paths run through the NCO's carry
-  behind one data net that the router detoured to 3,550 um over a 290 um bounding box in front of the
-  south history macro's pin edge, where the global route leaves its last overflow.
-- **Clock tree.** The branch rule ended the detour of final-2 (routed skew at the aged corner 0.95 ns,
-  was 2.93), but at double width the long branch nets carry more capacitance, and skew at the two slow
-  corners (0.95 and 0.88 ns) and insertion at the slow corners (5.35 and 4.89 ns) miss their targets;
-  the port skew of clk misses by 15 ps. Double spacing without double width on branch nets is the next
-  change. Insertion at the aged corner has missed 3.5 ns in all seven trees tried (six before final-3)
-  (`runs/clock_tree.rst`, `runs/closure.rst`): a clkbuf_16 stage takes about 0.3 ns there even lightly
-  loaded, and the path needs input buffer, trunk, gate and four levels.
-- **Trunk report**: 12 segments off the rule, eight of them met2 jogs of the clk_buffered net and three
-  the met1 nets between the balancing buffers in front of two gates.
-- **Electrical limits and antennas**: 2,108 slew and 17 capacitance violations and 73 antenna nets
-  before the ECO, which repairs them.
-- **Hand-off views, idle power, scan shift and the four-state reset check** have not been run on final-3;
-  the hand-off views (`make handoff`) have been built only on a clock-tree database with estimated
-  parasitics, and no release has been made.
+- **Setup** at the aged corner, -3.85 ns in final-3g. The ECO's four stages converged (every detailed
+  route to no marker, no detour beyond four times a net's box left), and the route stage's detours are
+  gone: the extraction after the first ECO stage read -2.78 ns where final-3r read -3.80. The repair then
+  estimated -0.29 ns, but the route of the 9,585 nets it changed lengthened many of them: 213 nets
+  grew to over 1.5 times their length before the repair, and 255 nets run beyond twice their bounding
+  box against 115 before. The worst path now runs from rate_scale[11] through the predictor's multiplier,
+  with several gates driving 35 to 66 fF. Straightening nets beyond twice their box, or a repair that
+  changes fewer nets in the middle of the channel, is the next change (`runs/closure.rst`).
+- **Electrical limits**: 958 slew pins at the aged corner (2,108 before the ECO), the worst on scan-enable
+  nets with antenna diodes, and 18 capacitance pins.
+- **Antennas**: 2 nets (73 before the ECO), one of them routed again by the ECO's last stage after its
+  antenna rounds.
+- **Clock tree.** Skew at the two slow corners (0.89 and 0.82 ns) and insertion at the slow corners (5.40
+  and 4.93 ns) miss their targets. Insertion at the aged corner has missed 3.5 ns in all seven trees
+  tried (`runs/clock_tree.rst`, `runs/closure.rst`): a clkbuf_16 stage takes about 0.3 ns there even
+  lightly loaded, and the path needs input buffer, trunk, gate and four levels. The port skew of clk
+  passes since the ECO moved the loops gate's enable register up a level, but that pin's clock
+  transition is 197 ps at tt_025C_1v80 (bar 150 ps): it hangs 160 um from its new driver.
+- **Trunk report**: 72 segments off the rule after the ECO (12 before). The ECO's detailed routes laid
+  trunk nets again with met1 and met2 jogs up to 238 um from a pin (clk_trunk_0_1_net above all); the
+  rule's layers hold for the global router only.
+- **Hand-off views and idle power** were built and run on final-3g's database (`make -k handoff
+  own-checks`); no release has been made, since a release needs `make signoff` from a clean checkout,
+  which runs every stage again.
 - **pclk placement region**: a region for the 522 pclk registers in the APB gap made the placer diverge
   (GPL-0305), so they are placed freely with their own tree; their spread now passes.
 - **FLL pull-in** (design review S2): an offset of a whole turn per pilot period holds a false lock. The
@@ -142,7 +134,7 @@ Icarus Verilog, Python 3 and the `signoff` command, which is the project's sign-
 | `make ci` | the test command: bench, mutants, coverage, the flow through global placement, the early sign-off run and the floorplan check; `.ci/run` calls it |
 | `make signoff` | every stage from synthesis to GDS and the hand-off views, then the full `signoff` run and the own checks |
 | `make gds` | synthesis, floorplan, power grid, scan replacement, placement, scan stitching, clock tree, global and detailed routing, ECO, fill and GDS |
-| `make eco` | the ECO stage on the routed database: extraction at the sign-off corners in a session of its own, slew, setup and hold repair, a detailed route of the changed nets (and of the nets whose stored wires the router misreads) with every other wire kept, antenna repair on the routed wires, extraction again; part of `make gds`. Not yet seen to converge (`runs/closure.rst`, final-3e) |
+| `make eco_straight` | the ECO on the routed database in four stages, each with its own database: `eco_detour` routes again the nets the route stage detoured; `eco_repair` extracts in a session of its own, repairs slew, setup and hold, and has the incremental global router guide the changed nets; `eco` routes those nets again with every other wire kept, repairs antennas on the routed wires and extracts again; `eco_straight` routes again the nets that the ECO's own route detoured. Part of `make gds`; final-3g (`runs/closure.rst`) |
 | `make handoff` | the views for chip integration in `build/handoff/`: GDS, netlists with and without supply pins, SPEF at the three extraction corners, SDC of each mode, LEF abstract and a Liberty model at each of the four corners (integration notes) |
 | `make congestion-picture` | draws `runs/congestion.png` from the global router's congestion report, over the macros |
 | `make power-report` | full-load and idle power at tt_025C_1v80 on the final netlist, split into clock tree, other standard cells, leakage and macros, with the activity of gate-level runs of the testbench |
