@@ -128,10 +128,10 @@ output net up to the first buffer of its tree) routes on met3 and met4 at twice 
 spacing, and ``make trunk-report`` lists every trunk segment that is not. The chip's route from its clock
 source to the ``clk`` pin should follow the same rule.
 
-Before routing, the insertion delay of run final-2 was 5.04 ns at ss_100C_1v60_aged, 2.64 ns at
-tt_025C_1v80 and 1.82 ns at ff_n40C_1v95, against the specification's cap of 3.5 ns (``make clock-skew``
-measures it on the final database). After routing one branch of the lanes tree read 7.43 ns at the aged
-corner, so the routed figure is open. Port budgets count from the mean
+On the routed database of run final-3g (extracted, ``make clock-skew``) the insertion delay is 5.40 ns at
+ss_100C_1v60_aged, 4.93 ns at ss_100C_1v60, 2.74 ns at tt_025C_1v80 and 1.81 ns at ff_n40C_1v95, against
+the specification's cap of 3.5 ns, which the two slow corners miss; the skew among the clk registers is
+0.89, 0.82, 0.48 and 0.33 ns at the same corners (target 0.6 ns). Port budgets count from the mean
 arrival at the block's registers, so the chip top must balance its other sinks of each clock to that
 latency. The Liberty models carry the latency inside their arcs.
 
@@ -242,9 +242,9 @@ under the met4 obstruction.
 
 The specification allows a static drop of 2% of 1.8 V on each rail. The chip grid's drop up to the met5
 pins and the block's own drop from them add, so the chip grid may use the 2% less the block's figure. The
-block's drop was 0.89 mV (0.05%) in run final-1, at the workload's power with 4 mW added for each
-512x32 macro and 3 mW for each 256x32 macro as the specification gives (22 mW for the six). It has not
-been measured on final-2.
+block's drop was 0.89 mV (0.05%) on the worse rail in the sign-off run of final-3g, static, fed over all
+its met5 pins, at the workload's power of that run (112.0 mW at tt_025C_1v80, the SRAMs at what their
+Liberty states, 33.4 mW for the six).
 
 Abstract
 --------
@@ -266,9 +266,34 @@ and symbols flow. Idle is the window of the ``idle`` run with no valid samples a
 clock gates have closed, so the trunk, the gates, the ungated registers and leakage count. The SRAMs'
 power is their Liberty's.
 
-The figures have not been measured on a routed database. On the clock-tree database of run-2, with
-wires estimated from placement, full load read 75.18 mW in the standard cells (12.96 mW of it in the
-clock tree) and 12.00 mW in the SRAMs, and idle read 2.43 mW in the standard cells (3.23% of full load).
+On the routed database of run final-3g (``make power-report``, nom parasitics from ``make handoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - full load (mW)
+     - idle (mW)
+   * - clock tree (1,111 buffers, inverters and gates)
+     - 18.75
+     - 2.02
+   * - other standard cells
+     - 65.19
+     - 1.16
+   * - standard cells, leakage included
+     - 83.94
+     - 3.18
+   * - SRAMs, from their Liberty
+     - 12.00
+     - 0.09
+   * - total
+     - 95.94
+     - 3.27
+
+Idle standard-cell power is 3.79% of the full-load figure. The sign-off run's own power check, which
+takes its activity from its own run of the bench, read 112.0 mW in all, 33.4 mW of it in the SRAMs; the
+two sets of figures have not been reconciled. The specification's figures for the SRAMs are 4 mW for each
+512x32 macro and 3 mW for each 256x32 macro, 22 mW for the six.
 
 The specification limits idle standard-cell power to 15% of the full-load figure, which ``make
 idle-power`` checks.

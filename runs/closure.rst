@@ -512,3 +512,15 @@ failed at the two slow corners (skew 0.887 and 0.820 ns, insertion 5.400 and 4.9
 tt_025C_1v80 (0.484, 2.741) and ff_n40C_1v95 (0.328, 1.812); both broken clock cases were rejected;
 scan shift passed (16 chains, 6,942 flops, 1,108 shift cycles) and its broken chain was rejected; the
 four-state reset check passed and its flop without reset was found.
+
+Trial straight2: nets beyond twice their box
+--------------------------------------------
+
+To see whether the moderate detours can be straightened as the large ones were, a trial
+(``build/trial/straight2``, 8 threads, not a flow stage) ran the fourth stage again on
+``eco_straight.odb`` with the threshold at twice the bounding box and 200 um: 252 nets. Their detailed
+route fell from 9,106 markers after the first pass to 1,997, 1,428, 669, 516, 395, 359, 326, 323, 319,
+310, 302, 295, 284, 280, 275 and 267 after the 17th, and was stopped: like attempts 6 and 7, a route of
+some hundreds of nets along pin-box guides through the middle of the channel does not converge there.
+Nothing of it was extracted. Straightening at that threshold therefore needs guides that the global
+router has made against the congestion, not a box over the pins.

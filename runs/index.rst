@@ -306,3 +306,13 @@ fast corner. Area is standard-cell area with taps. Records of the runs that deci
      - 0 markers after each detailed route; DRC clean
      - 697,922 (sign-off)
      - :doc:`closure`
+   * - straight2
+     - trial: final-3g's fourth ECO stage again with the threshold at twice the box and 200 um (252 nets)
+     - detailed route stopped after 17 passes
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 267 markers after 17 passes (9,106 after the first)
+     - not measured
+     - :doc:`closure`
