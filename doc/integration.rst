@@ -70,8 +70,8 @@ clock-to-output arcs of every output as a table over load. The models leave out 
 ``make handoff-compare`` compares a setup and a hold arc of each of eight inputs and the clock-to-output
 arc of eight outputs in every model with ``report_checks`` on the routed database at the same corner,
 with the derates and uncertainty taken out as the model writer does, and fails on a missing model or arc
-or a value it cannot read. It has been run only on a clock-tree database with wires estimated from
-placement (96 arcs at four corners, all within 1 ps), not yet on a routed block.
+or a value it cannot read. On the routed database of run final-3g it passed on 96 arcs at four corners;
+the largest difference was 35 ps, on the clock-to-output arc of ``apb_pready`` at ss_100C_1v60_aged.
 
 Placement and pins
 ------------------

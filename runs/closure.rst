@@ -524,3 +524,89 @@ route fell from 9,106 markers after the first pass to 1,997, 1,428, 669, 516, 39
 some hundreds of nets along pin-box guides through the middle of the channel does not converge there.
 Nothing of it was extracted. Straightening at that threshold therefore needs guides that the global
 router has made against the congestion, not a box over the pins.
+
+Hand-off views and power on final-3g
+------------------------------------
+
+``make -k handoff own-checks`` (2 threads) built every view from final-3g's database: GDS, the netlists
+with and without supply pins, SPEF at max, nom and min, the SDC of func and shift, the LEF abstract
+(ABSTRACT PASS: 2,165.68 x 1,445.52 um, 224 signal pins on their sides and layers, 25 VPWR and 26 VGND
+straps on met5, obstructions on li1 and met1 to met4) and the four Liberty models. ``make
+handoff-compare`` compared 96 arcs of the models with ``report_checks`` on the routed database at each
+corner (MODEL COMPARISON PASS); the largest difference is 35 ps, on apb_pready's clock-to-output at the
+aged corner (5.036 ns in the model, 5.071 ns on the block). An excerpt at ss_100C_1v60_aged, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - arc
+     - clock
+     - model
+     - block
+   * - s_axis_tdata[0]
+     - setup
+     - clk
+     - -3.091
+     - -3.091
+   * - s_axis_tdata[0]
+     - hold
+     - clk
+     - 3.396
+     - 3.396
+   * - s_axis_tvalid
+     - setup
+     - clk
+     - 2.285
+     - 2.285
+   * - s_axis_tvalid
+     - hold
+     - clk
+     - 2.326
+     - 2.327
+   * - apb_psel
+     - setup
+     - pclk
+     - 9.495
+     - 9.495
+   * - apb_psel
+     - hold
+     - pclk
+     - 0.654
+     - 0.654
+   * - apb_pwdata[31]
+     - setup
+     - pclk
+     - 0.981
+     - 0.981
+   * - apb_pwdata[31]
+     - hold
+     - pclk
+     - -0.454
+     - -0.454
+   * - m_axis_tdata[0]
+     - clock to output
+     - clk
+     - 5.908
+     - 5.908
+   * - m_axis_tvalid
+     - clock to output
+     - clk
+     - 7.262
+     - 7.261
+   * - apb_prdata[0]
+     - clock to output
+     - pclk
+     - 3.763
+     - 3.762
+   * - apb_pready
+     - clock to output
+     - pclk
+     - 5.036
+     - 5.071
+
+The broken models and abstract were rejected (``make handoff-checks-fail``). Power on the final netlist
+with nom parasitics at tt_025C_1v80 and gate-level activity (``make power-report``): 83.94 mW in the
+standard cells at full load (18.75 mW of it in the clock tree), 12.00 mW in the SRAMs from their
+Liberty, 95.94 mW in all; idle 3.18 mW in the standard cells, 3.79% of full load (IDLE POWER PASS), and
+the idle run with its gated clocks forced open was rejected (``make idle-power-fails``).

@@ -70,7 +70,7 @@ figures come from the `signoff` checks named, run on the refrozen RTL. Run names
 | DRC | clean | clean on the kit's deck (density not checked, SRAMs as black boxes); final-1: 3,361 markers | final-3g `signoff` |
 | power, workload | reported | 112.0 mW at tt_025C_1v80 with the bench's activity (17.7 mW of it in the clock tree, 33.4 mW in the SRAMs) | final-3g `signoff` |
 | static IR drop | at most 2% a rail | 0.05% (0.89 mV) on the worse rail, static | final-3g `signoff` |
-| idle power | at most 15% of full load | not measured on a routed database (gate-level activity, `make idle-power`) | none |
+| idle power | at most 15% of full load | 3.79% (3.18 mW idle against 83.94 mW at full load in the standard cells, gate-level activity, nom parasitics, tt_025C_1v80) | final-3g `make idle-power` |
 | scan | 16 chains, shift through every chain | 16 chains, 6,942 flops, all shift clean (1,108 shift cycles) | final-3g `make scan-shift` |
 | control outputs after reset | never unknown in a four-state run | none unknown | final-3g `make reset-xcheck` |
 | gate-level simulation | pass | 24 of 24 | final-3g `signoff` gatesim |
@@ -83,8 +83,10 @@ The block is not closed. What stands open:
   estimated -0.29 ns, but the route of the 9,585 nets it changed lengthened many of them: 213 nets
   grew to over 1.5 times their length before the repair, and 255 nets run beyond twice their bounding
   box against 115 before. The worst path now runs from rate_scale[11] through the predictor's multiplier,
-  with several gates driving 35 to 66 fF. Straightening nets beyond twice their box, or a repair that
-  changes fewer nets in the middle of the channel, is the next change (`runs/closure.rst`).
+  with several gates driving 35 to 66 fF. A trial that routed the 252 nets beyond twice their box
+  again along guides over their pins stalled at 267 markers (straight2). Guides that the global router
+  makes against the congestion for those nets, or a repair that changes fewer nets in the middle of the
+  channel, is the next change (`runs/closure.rst`).
 - **Electrical limits**: 958 slew pins at the aged corner (2,108 before the ECO), the worst on scan-enable
   nets with antenna diodes, and 18 capacitance pins.
 - **Antennas**: 2 nets (73 before the ECO), one of them routed again by the ECO's last stage after its
@@ -98,9 +100,9 @@ The block is not closed. What stands open:
 - **Trunk report**: 72 segments off the rule after the ECO (12 before). The ECO's detailed routes laid
   trunk nets again with met1 and met2 jogs up to 238 um from a pin (clk_trunk_0_1_net above all); the
   rule's layers hold for the global router only.
-- **Hand-off views and idle power** were built and run on final-3g's database (`make -k handoff
-  own-checks`); no release has been made, since a release needs `make signoff` from a clean checkout,
-  which runs every stage again.
+- **Release 1.0** has not been made: a release needs `make signoff` from a clean checkout, which runs
+  every stage again. The hand-off views and the power figures were built on final-3g's database (`make
+  -k handoff own-checks`).
 - **pclk placement region**: a region for the 522 pclk registers in the APB gap made the placer diverge
   (GPL-0305), so they are placed freely with their own tree; their spread now passes.
 - **FLL pull-in** (design review S2): an offset of a whole turn per pilot period holds a false lock. The
