@@ -445,7 +445,10 @@ routed database. The ECO now runs in four stages, each with its own database in 
   29,213, 7,451, 6,026, 991, 136, 99, 39, 26, 26 and no marker in ten passes (against attempt 6's 415
   after 23 with pin-box guides). The antenna check on the routed wires found 83 nets; two rounds of
   repair inserted 241 and 10 diodes, and their detailed routes converged (10,005 to none in nine passes,
-  4,479 to none in seven), leaving no antenna net. But the route ran 58 changed nets beyond four times
+  4,479 to none in seven), leaving no antenna net. The stage's own count of wires taken out of nets
+  with new diodes read 0 in both rounds although diodes were inserted; the sign-off's routing and LVS
+  checks pass on the result, so the diodes are connected, but why the count missed those nets was not
+  examined. But the route ran 58 changed nets beyond four times
   their box, the worst 8,103 um over 323 um, and the stage's closing extraction read -17.83 ns at the
   aged corner (TNS -852.7 ns) with slews to 10.24 ns on those nets.
 * ``eco_straight`` (new) found 49 such nets after the antenna rounds, took out their wires and routed

@@ -25,10 +25,10 @@ that the ECO's own route had detoured. Every detailed route in it converged to n
 below come from run final-3g, the full `signoff run` of that GDS, made by the flow of commit 8603ecc on
 the build folder's final-3 database.
 
-On final-3g routing, LVS, hold, removal, output hold, the pclk spread, the port skew of clk, power and IR
-drop pass, and DRC PLACEHOLDER_DRC. Setup (-3.85 ns at the aged corner), slew and capacitance, two antenna
-nets and the clock transition at one register pin stay open in `signoff/pending`. The verdict was SIGNOFF
-FAIL. No release has been made.
+On final-3g routing, DRC, LVS, hold, removal, output hold, the pclk spread, the port skew of clk, power
+and IR drop pass. Setup (-3.85 ns at the aged corner), slew and capacitance, two antenna nets and the
+clock transition at one register pin stay open in `signoff/pending`, and the verdict was SIGNOFF OPEN
+(not signed off). No release has been made.
 
 ## Targets and results
 
@@ -74,6 +74,8 @@ figures come from the `signoff` checks named, run on the refrozen RTL. Run names
 | scan | 16 chains, shift through every chain | 16 chains, 6,942 flops, all shift clean (1,108 shift cycles) | final-3g `make scan-shift` |
 | control outputs after reset | never unknown in a four-state run | none unknown | final-3g `make reset-xcheck` |
 | gate-level simulation | pass | 24 of 24 | final-3g `signoff` gatesim |
+| timing models against the block | every arc of the compared ports within a few ps | 96 arcs at four corners, largest difference 35 ps (apb_pready clock to output, aged corner) | final-3g `make handoff-compare` |
+| LEF abstract against the database | outline, pins, straps, obstructions | passes (224 signal pins, 25 VPWR and 26 VGND straps on met5, li1 and met1 to met4 obstructed) | final-3g `make handoff` |
 
 The block is not closed. What stands open:
 
