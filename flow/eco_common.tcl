@@ -1,7 +1,8 @@
-# Session set-up and procedures shared by the three ECO stages on the routed database: flow/eco_detour.tcl
+# Session set-up and procedures shared by the four ECO stages on the routed database: flow/eco_detour.tcl
 # routes the detoured nets again, flow/eco_repair.tcl repairs the block on the parasitics of those wires
-# and has the incremental global router guide the nets it changed, and flow/eco.tcl routes those nets
-# again between the kept wires. The caller names the database to read in eco_input.
+# and has the incremental global router guide the nets it changed, flow/eco.tcl routes those nets again
+# between the kept wires and repairs antennas, and flow/eco_straight.tcl routes again the nets that
+# flow/eco.tcl detoured. The caller names the database to read in eco_input.
 source flow/settings.tcl
 source flow/report.tcl
 set_thread_count $threads
