@@ -43,7 +43,13 @@ FLOW_INPUTS_eco_repair := flow/eco_repair.tcl flow/eco_common.tcl flow/extract.t
 	$(FLOW_BUILD)/eco_detour.odb
 FLOW_INPUTS_eco := flow/eco.tcl flow/eco_common.tcl flow/net_names.tcl $(FLOW_TIMING) $(FLOW_BUILD)/eco_repair.odb
 FLOW_INPUTS_eco_straight := flow/eco_straight.tcl flow/eco_common.tcl flow/net_names.tcl $(FLOW_TIMING) $(FLOW_BUILD)/eco.odb
-FLOW_INPUTS_final := flow/final.tcl $(FLOW_TIMING) $(FLOW_BUILD)/eco_straight.odb
+FLOW_INPUTS_eco_paths := flow/eco_paths.tcl flow/eco_common.tcl flow/extract.tcl flow/net_names.tcl $(FLOW_TIMING) \
+	$(FLOW_BUILD)/eco_straight.odb
+FLOW_INPUTS_eco_finish := flow/eco_finish.tcl flow/eco_common.tcl flow/extract.tcl flow/net_names.tcl $(FLOW_TIMING) \
+	$(FLOW_BUILD)/eco_paths.odb
+FLOW_INPUTS_eco_close := flow/eco_close.tcl flow/eco_common.tcl flow/extract.tcl flow/net_names.tcl $(FLOW_TIMING) \
+	$(FLOW_BUILD)/eco_finish.odb
+FLOW_INPUTS_final := flow/final.tcl $(FLOW_TIMING) $(FLOW_BUILD)/eco_close.odb
 FLOW_INPUTS_gds := $(FLOW_BUILD)/final.odb
 
 # Each stage hashes flow/settings.tcl up to the end of its own section, so that a setting of a later
@@ -66,6 +72,9 @@ FLOW_SETTING_eco_detour = settings $(call flow_settings,routing)
 FLOW_SETTING_eco_repair = settings $(call flow_settings,routing)
 FLOW_SETTING_eco = settings $(call flow_settings,routing)
 FLOW_SETTING_eco_straight = settings $(call flow_settings,routing)
+FLOW_SETTING_eco_paths = settings $(call flow_settings,routing)
+FLOW_SETTING_eco_finish = settings $(call flow_settings,routing)
+FLOW_SETTING_eco_close = settings $(call flow_settings,routing)
 FLOW_SETTING_final = settings $(call flow_settings,finishing)
 
 # A stage reruns when the content of its inputs changes. Each stamp holds their hashes and is only
@@ -89,7 +98,10 @@ $(FLOW_STAMPS)/eco_detour.sum: | $(FLOW_BUILD)/route.odb
 $(FLOW_STAMPS)/eco_repair.sum: | $(FLOW_BUILD)/eco_detour.odb
 $(FLOW_STAMPS)/eco.sum: | $(FLOW_BUILD)/eco_repair.odb
 $(FLOW_STAMPS)/eco_straight.sum: | $(FLOW_BUILD)/eco.odb
-$(FLOW_STAMPS)/final.sum: | $(FLOW_BUILD)/eco_straight.odb
+$(FLOW_STAMPS)/eco_paths.sum: | $(FLOW_BUILD)/eco_straight.odb
+$(FLOW_STAMPS)/eco_finish.sum: | $(FLOW_BUILD)/eco_paths.odb
+$(FLOW_STAMPS)/eco_close.sum: | $(FLOW_BUILD)/eco_finish.odb
+$(FLOW_STAMPS)/final.sum: | $(FLOW_BUILD)/eco_close.odb
 $(FLOW_STAMPS)/gds.sum: | $(FLOW_BUILD)/final.odb
 
 # stages
@@ -137,6 +149,9 @@ eco_detour: $(FLOW_BUILD)/eco_detour.odb
 eco_repair: $(FLOW_BUILD)/eco_repair.odb
 eco: $(FLOW_BUILD)/eco.odb
 eco_straight: $(FLOW_BUILD)/eco_straight.odb
+eco_paths: $(FLOW_BUILD)/eco_paths.odb
+eco_finish: $(FLOW_BUILD)/eco_finish.odb
+eco_close: $(FLOW_BUILD)/eco_close.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
@@ -174,4 +189,4 @@ check-aging-fails:
 
 FORCE:
 
-.PHONY: views synth floorplan pdn scan global_place stitch place cts global_route route eco_detour eco_repair eco eco_straight final gds flow-ci check-floorplan check-floorplan-fails check-aging-fails FORCE
+.PHONY: views synth floorplan pdn scan global_place stitch place cts global_route route eco_detour eco_repair eco eco_straight eco_paths eco_finish eco_close final gds flow-ci check-floorplan check-floorplan-fails check-aging-fails FORCE

@@ -9,39 +9,7 @@ source flow/eco_common.tcl
 eco_detailed_route $block eco_route
 report_detours $block eco_route
 
-# antennas on the routed wires
-# The repair at global route works from guides, so the routed wires can still break the ratio. Diodes
-# go where the routed wires ask for them, the repaired nets are laid again, and the check follows.
-set antenna_nets [check_antennas -report_file $report_dir/eco_antenna_before.rpt]
-puts "antenna nets on the routed wires: $antenna_nets"
-for {set round 1} {$antenna_nets > 0 && $round <= $antenna_rounds} {incr round} {
-    set cells [dict create]
-    foreach inst [$block getInsts] {
-        dict set cells [$inst getName] 1
-    }
-    repair_antennas -iterations 1 -ratio_margin $antenna_margin
-    # the wires of nets that got a diode no longer reach it
-    set rerouted 0
-    foreach inst [$block getInsts] {
-        if {[dict exists $cells [$inst getName]]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                pin_box_guides $net
-                incr rerouted
-            }
-        }
-    }
-    puts "antenna round $round: wires taken out of nets with new diodes: $rerouted"
-    check_placement -verbose
-    eco_detailed_route $block eco_antenna_$round
-    set antenna_nets [check_antennas -report_file $report_dir/eco_antenna_$round.rpt]
-    puts "antenna nets after round $round: $antenna_nets"
-}
-puts "antenna nets after the ECO: $antenna_nets"
+antenna_rounds $block eco
 check_placement -verbose
 global_connect
 

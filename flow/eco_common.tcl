@@ -1,8 +1,11 @@
-# Session set-up and procedures shared by the four ECO stages on the routed database: flow/eco_detour.tcl
+# Session set-up and procedures shared by the ECO stages on the routed database: flow/eco_detour.tcl
 # routes the detoured nets again, flow/eco_repair.tcl repairs the block on the parasitics of those wires
 # and has the incremental global router guide the nets it changed, flow/eco.tcl routes those nets again
-# between the kept wires and repairs antennas, and flow/eco_straight.tcl routes again the nets that
-# flow/eco.tcl detoured. The caller names the database to read in eco_input.
+# between the kept wires and repairs antennas, flow/eco_straight.tcl routes again the nets that
+# flow/eco.tcl detoured, flow/eco_paths.tcl those of the failing setup paths that run well beyond their
+# box, flow/eco_finish.tcl repairs slew, capacitance, setup, hold and one clock pin on the routed
+# parasitics and routes what it changed, and flow/eco_close.tcl routes the failing paths' lengthened
+# nets again and repairs antennas. The caller names the database to read in eco_input.
 source flow/settings.tcl
 source flow/report.tcl
 set_thread_count $threads
@@ -119,6 +122,27 @@ proc wire_length {decoder wire} {
     }
     return $length
 }
+# half perimeter of the box over a net's pins, from the centres of its cells and ports, in database
+# units; empty for a net with fewer than two pins
+proc half_perimeter {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} {
+        return ""
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
 proc detoured_nets {block} {
     set dbu [$block getDbUnitsPerMicron]
     set decoder [odb::dbWireDecoder]
@@ -132,23 +156,11 @@ proc detoured_nets {block} {
         if {$length < 400} {
             continue
         }
-        set xs {}
-        set ys {}
-        foreach iterm [$net getITerms] {
-            set box [[$iterm getInst] getBBox]
-            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
-        foreach bterm [$net getBTerms] {
-            set box [$bterm getBBox]
-            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
-        if {[llength $xs] < 2} {
+        set half_perimeter [half_perimeter $net]
+        if {$half_perimeter eq ""} {
             continue
         }
-        set half_perimeter [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        set half_perimeter [expr {$half_perimeter / double($dbu)}]
         if {$length > 4 * $half_perimeter} {
             dict set found [$net getName] [format "%.0f %.0f" $length $half_perimeter]
         }
@@ -200,4 +212,202 @@ proc report_detours {block tag} {
         puts "  detoured $name routed/box um $figures"
     }
     return $detoured
+}
+
+# cells before a repair
+# Each cell is recorded with its master, its place and the net on each of its pins, since a pin swap or a
+# buffer changes a cell's nets while its master and place stay.
+proc cell_state {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] $nets]
+}
+proc cell_states {block} {
+    set states [dict create]
+    foreach inst [$block getInsts] {
+        dict set states [$inst getName] [cell_state $inst]
+    }
+    return $states
+}
+
+# Only new and resized cells move: the rest are locked around the legalization.
+proc legalize_changed {block before} {
+    global tie_cell legalize_displacement
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -masters $tie_cell -left 1 -right 1
+    # repeaters that repair drops on a net's route across a macro lie far from the nearest row
+    detailed_placement -max_displacement $legalize_displacement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# nets whose pins changed or moved, as a dictionary from name to net
+proc touched_nets {block before} {
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    return $touched
+}
+
+# guides of the changed nets
+# Reconnecting a pin marks its net for the incremental global router, which saw no repair. Attempt 3 of
+# final-3's ECO routed the whole block again along such guides and converged in 17 passes, where
+# attempts 6 and 7, with the old guides and one over the pins' box, stopped at 415 and 725 markers.
+# The caller has started the incremental global route before the legalization.
+proc guide_touched_nets {touched tag} {
+    global report_dir
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${tag}_congestion.rpt
+    # The incremental router leaves out nets that the repairs created before it started: each gets a
+    # guide over its pins' box.
+    set guided 0
+    foreach net [dict values $touched] {
+        if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+            incr guided [pin_box_guides $net]
+        }
+    }
+    puts "nets routed again: [dict size $touched], $guided of them with a guide over their pins only"
+}
+
+# antennas on the routed wires
+# The repair at global route works from guides, so the routed wires can still break the ratio. Diodes
+# go where the routed wires ask for them, the repaired nets are laid again, and the check follows.
+proc antenna_rounds {block tag} {
+    global report_dir antenna_rounds antenna_margin
+    set antenna_nets [check_antennas -report_file $report_dir/${tag}_antenna_before.rpt]
+    puts "antenna nets on the routed wires: $antenna_nets"
+    for {set round 1} {$antenna_nets > 0 && $round <= $antenna_rounds} {incr round} {
+        set cells [dict create]
+        foreach inst [$block getInsts] {
+            dict set cells [$inst getName] 1
+        }
+        repair_antennas -iterations 1 -ratio_margin $antenna_margin
+        # the wires of nets that got a diode no longer reach it
+        set rerouted 0
+        foreach inst [$block getInsts] {
+            if {[dict exists $cells [$inst getName]]} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    pin_box_guides $net
+                    incr rerouted
+                }
+            }
+        }
+        puts "antenna round $round: wires taken out of nets with new diodes: $rerouted"
+        check_placement -verbose
+        eco_detailed_route $block ${tag}_antenna_$round
+        set antenna_nets [check_antennas -report_file $report_dir/${tag}_antenna_$round.rpt]
+        puts "antenna nets after round $round: $antenna_nets"
+    }
+    puts "antenna nets after the ECO: $antenna_nets"
+    return $antenna_nets
+}
+
+# failing setup paths' lengthened nets
+# The database named by input is extracted in a session of its own, the nets of the failing paths at
+# the aged corner are read from the timing report, and each one whose wire runs beyond twice its pins'
+# half perimeter and 40 um longer than it is routed again along a guide over its pins' box.
+proc straighten_failing_paths {block input tag} {
+    global build_dir report_dir slow_corner
+    set dbu [$block getDbUnitsPerMicron]
+    exec env EXTRACT_DB=$build_dir/$input EXTRACT_TAG=${tag}_before openroad -exit -no_init \
+        flow/extract.tcl > $build_dir/logs/${tag}_extract.log 2>@1
+    read_corners ${tag}_before
+
+    set path_report $report_dir/${tag}_failing.rpt
+    report_checks -path_delay max -corner $slow_corner -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max 0 -fields {net} > $path_report
+    set path_nets [dict create]
+    set failing_paths 0
+    set file [open $path_report]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^Startpoint:} $line]} {
+            incr failing_paths
+        } elseif {[regexp {(\S+) \(net\)} $line -> name]} {
+            dict set path_nets $name 1
+        }
+    }
+    close $file
+    puts "failing paths at $slow_corner: $failing_paths, with [dict size $path_nets] nets"
+    if {$failing_paths > 0 && [dict size $path_nets] == 0} {
+        error "the failing paths' report of $path_report named no net"
+    }
+
+    set decoder [odb::dbWireDecoder]
+    set chosen {}
+    set unknown 0
+    set excess 0.0
+    foreach name [dict keys $path_nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\[ \\\[ \] \\\]} $name]]
+        }
+        if {$net eq "NULL"} {
+            incr unknown
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set length [expr {[wire_length $decoder $wire] / double($dbu)}]
+        set box [half_perimeter $net]
+        if {$box eq ""} {
+            continue
+        }
+        set box [expr {$box / double($dbu)}]
+        if {$length > 2 * $box && $length - $box > 40} {
+            lappend chosen $net
+            set excess [expr {$excess + $length - $box}]
+            puts [format "  lengthened %s routed/box um %.1f %.1f" [$net getName] $length $box]
+        }
+    }
+    if {$unknown > 0} {
+        error "$unknown nets of the failing paths' report are not in the database"
+    }
+    puts [format "nets of failing paths routed again: %d, %.0f um beyond their boxes" [llength $chosen] $excess]
+
+    foreach net $chosen {
+        odb::dbWire_destroy [$net getWire]
+        pin_box_guides $net
+    }
+    if {[llength $chosen] > 0} {
+        eco_detailed_route $block $tag
+    }
+    return [llength $chosen]
 }
