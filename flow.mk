@@ -47,8 +47,9 @@ FLOW_INPUTS_eco_paths := flow/eco_paths.tcl flow/eco_common.tcl flow/extract.tcl
 	$(FLOW_BUILD)/eco_straight.odb
 FLOW_INPUTS_eco_finish := flow/eco_finish.tcl flow/eco_common.tcl flow/extract.tcl flow/net_names.tcl $(FLOW_TIMING) \
 	$(FLOW_BUILD)/eco_paths.odb
+FLOW_INPUTS_eco_reroute := flow/eco_reroute.tcl flow/eco_common.tcl flow/net_names.tcl $(FLOW_TIMING) $(FLOW_BUILD)/eco_finish.odb
 FLOW_INPUTS_eco_close := flow/eco_close.tcl flow/eco_common.tcl flow/extract.tcl flow/net_names.tcl $(FLOW_TIMING) \
-	$(FLOW_BUILD)/eco_finish.odb
+	$(FLOW_BUILD)/eco_reroute.odb
 FLOW_INPUTS_final := flow/final.tcl $(FLOW_TIMING) $(FLOW_BUILD)/eco_close.odb
 FLOW_INPUTS_gds := $(FLOW_BUILD)/final.odb
 
@@ -74,6 +75,7 @@ FLOW_SETTING_eco = settings $(call flow_settings,routing)
 FLOW_SETTING_eco_straight = settings $(call flow_settings,routing)
 FLOW_SETTING_eco_paths = settings $(call flow_settings,routing)
 FLOW_SETTING_eco_finish = settings $(call flow_settings,routing)
+FLOW_SETTING_eco_reroute = settings $(call flow_settings,routing)
 FLOW_SETTING_eco_close = settings $(call flow_settings,routing)
 FLOW_SETTING_final = settings $(call flow_settings,finishing)
 
@@ -100,7 +102,8 @@ $(FLOW_STAMPS)/eco.sum: | $(FLOW_BUILD)/eco_repair.odb
 $(FLOW_STAMPS)/eco_straight.sum: | $(FLOW_BUILD)/eco.odb
 $(FLOW_STAMPS)/eco_paths.sum: | $(FLOW_BUILD)/eco_straight.odb
 $(FLOW_STAMPS)/eco_finish.sum: | $(FLOW_BUILD)/eco_paths.odb
-$(FLOW_STAMPS)/eco_close.sum: | $(FLOW_BUILD)/eco_finish.odb
+$(FLOW_STAMPS)/eco_reroute.sum: | $(FLOW_BUILD)/eco_finish.odb
+$(FLOW_STAMPS)/eco_close.sum: | $(FLOW_BUILD)/eco_reroute.odb
 $(FLOW_STAMPS)/final.sum: | $(FLOW_BUILD)/eco_close.odb
 $(FLOW_STAMPS)/gds.sum: | $(FLOW_BUILD)/final.odb
 
@@ -151,6 +154,7 @@ eco: $(FLOW_BUILD)/eco.odb
 eco_straight: $(FLOW_BUILD)/eco_straight.odb
 eco_paths: $(FLOW_BUILD)/eco_paths.odb
 eco_finish: $(FLOW_BUILD)/eco_finish.odb
+eco_reroute: $(FLOW_BUILD)/eco_reroute.odb
 eco_close: $(FLOW_BUILD)/eco_close.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
@@ -189,4 +193,4 @@ check-aging-fails:
 
 FORCE:
 
-.PHONY: views synth floorplan pdn scan global_place stitch place cts global_route route eco_detour eco_repair eco eco_straight eco_paths eco_finish eco_close final gds flow-ci check-floorplan check-floorplan-fails check-aging-fails FORCE
+.PHONY: views synth floorplan pdn scan global_place stitch place cts global_route route eco_detour eco_repair eco eco_straight eco_paths eco_finish eco_reroute eco_close final gds flow-ci check-floorplan check-floorplan-fails check-aging-fails FORCE

@@ -1,10 +1,10 @@
-# ECO, last stage: the nets of failing setup paths that the sixth stage's route laid round their box are
+# ECO, last stage: the nets of failing setup paths that the seventh stage's route laid round their box are
 # routed again directly, as in the fifth stage, then antennas are repaired on the routed wires and the
 # result is extracted and timed.
-set eco_input eco_finish.odb
+set eco_input eco_reroute.odb
 source flow/eco_common.tcl
 
-straighten_failing_paths $block eco_finish.odb eco_close
+straighten_failing_paths $block eco_reroute.odb eco_close
 report_detours $block eco_close_after
 antenna_rounds $block eco_close
 check_placement -verbose

@@ -4,8 +4,8 @@
 # between the kept wires and repairs antennas, flow/eco_straight.tcl routes again the nets that
 # flow/eco.tcl detoured, flow/eco_paths.tcl those of the failing setup paths that run well beyond their
 # box, flow/eco_finish.tcl repairs slew, capacitance, setup, hold and one clock pin on the routed
-# parasitics and routes what it changed, and flow/eco_close.tcl routes the failing paths' lengthened
-# nets again and repairs antennas. The caller names the database to read in eco_input.
+# parasitics with guides for what it changed, flow/eco_reroute.tcl routes those nets, and
+# flow/eco_close.tcl routes the failing paths' lengthened nets again and repairs antennas. The caller names the database to read in eco_input.
 source flow/settings.tcl
 source flow/report.tcl
 set_thread_count $threads
@@ -194,7 +194,8 @@ proc extended_point_nets {block} {
     return $found
 }
 
-proc eco_detailed_route {block tag} {
+# Further arguments go to detailed_route.
+proc eco_detailed_route {block tag args} {
     global report_dir
     set nets [extended_point_nets $block]
     foreach net $nets {
@@ -202,7 +203,25 @@ proc eco_detailed_route {block tag} {
     }
     puts "$tag: wires with extended points taken out: [llength $nets]"
     unmark_congested_guides $block
-    detailed_route -output_drc $report_dir/${tag}_drc.rpt -verbose 1
+    detailed_route -output_drc $report_dir/${tag}_drc.rpt -verbose 1 {*}$args
+}
+
+# Detoured nets are routed again along guides over their pins' boxes, for the given number of rounds at
+# most; the detours left are reported and returned.
+proc straighten_detours {block tag rounds} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set detoured [report_detours $block ${tag}_before_$round]
+        if {[dict size $detoured] == 0} {
+            break
+        }
+        foreach name [dict keys $detoured] {
+            set net [$block findNet $name]
+            odb::dbWire_destroy [$net getWire]
+            pin_box_guides $net
+        }
+        eco_detailed_route $block ${tag}_$round
+    }
+    return [report_detours $block ${tag}_after]
 }
 
 proc report_detours {block tag} {

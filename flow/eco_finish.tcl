@@ -1,5 +1,6 @@
-# ECO, sixth stage: repair of slew, capacitance, setup and hold on the parasitics of the routed ECO, a
-# clock leaf of its own for the loops gate's enable register, and a route of the nets that changed.
+# ECO, sixth stage: repair of slew, capacitance, setup and hold on the parasitics of the routed ECO and
+# a clock leaf of its own for the loops gate's enable register, with guides for the changed nets from
+# the incremental global router; flow/eco_reroute.tcl routes them.
 # Run final-3g, after the first four stages: 958 pins over the 1.0 ns transition limit and 18 over
 # capacitance at ss_100C_1v60_aged, mostly on nets that the ECO's route lengthened or gave diodes, and
 # on 79 of the second stage's 83 slew buffers, which repair_design took from the clock delay cells
@@ -86,21 +87,6 @@ legalize_changed $block $before
 set touched [dict merge $clock_nets [touched_nets $block $before]]
 guide_touched_nets $touched eco_finish
 
-eco_detailed_route $block eco_finish
-set detoured [report_detours $block eco_finish]
-for {set round 1} {[dict size $detoured] > 0 && $round <= 2} {incr round} {
-    foreach name [dict keys $detoured] {
-        set net [$block findNet $name]
-        odb::dbWire_destroy [$net getWire]
-        pin_box_guides $net
-    }
-    eco_detailed_route $block eco_finish_straight_$round
-    set detoured [report_detours $block eco_finish_straight_$round]
-}
-# antennas are repaired in the last stage, after its routes
-check_placement -verbose
-global_connect
-
+write_db $build_dir/eco_finish.odb
 estimate_parasitics -placement
 write_stage_report eco_finish
-write_db $build_dir/eco_finish.odb

@@ -7,19 +7,7 @@
 set eco_input eco.odb
 source flow/eco_common.tcl
 
-for {set round 1} {$round <= 2} {incr round} {
-    set detoured [report_detours $block eco_straight_before_$round]
-    if {[dict size $detoured] == 0} {
-        break
-    }
-    foreach name [dict keys $detoured] {
-        set net [$block findNet $name]
-        odb::dbWire_destroy [$net getWire]
-        pin_box_guides $net
-    }
-    eco_detailed_route $block eco_straight_$round
-}
-report_detours $block eco_straight_after
+straighten_detours $block eco_straight 2
 set antenna_nets [check_antennas -report_file $report_dir/eco_straight_antenna.rpt]
 puts "antenna nets after the ECO: $antenna_nets"
 check_placement -verbose
