@@ -425,8 +425,7 @@ proc straighten_failing_paths {block input tag} {
         odb::dbWire_destroy [$net getWire]
         pin_box_guides $net
     }
-    if {[llength $chosen] > 0} {
-        eco_detailed_route $block $tag
-    }
+    # The router runs even when no net is chosen, so that it takes any marker that an earlier stage left.
+    eco_detailed_route $block $tag
     return [llength $chosen]
 }
