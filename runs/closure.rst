@@ -613,3 +613,121 @@ with nom parasitics at tt_025C_1v80 and gate-level activity (``make power-report
 standard cells at full load (18.75 mW of it in the clock tree), 12.00 mW in the SRAMs from their
 Liberty, 95.94 mW in all; idle 3.18 mW in the standard cells, 3.79% of full load (IDLE POWER PASS), and
 the idle run with its gated clocks forced open was rejected (``make idle-power-fails``).
+
+ECO, ninth attempt (final-3h): failing paths straightened, repair on the routed parasitics
+------------------------------------------------------------------------------------------
+
+The per-net lengths of final-3g showed where its worst path lost its time. Of the path from
+rate_scale[11] to u_predictor.partial_high[28] (-3.85 ns), four nets had been lengthened by the ECO's
+route without reaching the detour rule (four times the box and 400 um): _073685_ (three pins over a
+41.5 um box) laid in 278.8 um, _073831_ (two pins, 9.5 um) in 164.6 um, _073832_ (23.2 um) in 160.5 um
+and _074143_ (25.8 um) in 124.3 um, each 21 to 23 um before the repair. Their guides from the incremental
+global router already went round the crowded gcells at the die's south edge (the guide of _073831_ runs
+down to y = 6 um, east to x = 1,566 um and up met4 to y = 89 um), and the detailed router followed them.
+The gates driving them took 0.7 to 1.2 ns each. The second finding was that 79 of the 83 slew buffers of
+``eco_repair`` are clkdlybuf4s15_1 and _2 clock delay cells (fanout2921 drives a scan-enable net of 17
+pins over a 350 x 225 um box at 3.39 ns of slew); repair_design took them from the library as buffers.
+
+Three stages follow ``eco_straight`` on final-3g's database, and the route stage between them gets a
+stage of its own after a crash:
+
+- ``eco_paths`` (commit ee5b344, 8 threads) extracts ``eco_straight.odb`` in a session of its own, reads
+  the nets of every failing path at ss_100C_1v60_aged from ``report_checks`` (457 paths, 4,309 nets),
+  and routes again, along a guide over its pins' box, each net that runs beyond twice its pins' half
+  perimeter and 40 um longer than it: 67 nets, 20,016 um beyond their boxes. The detailed route
+  converged in six passes (4,792, 402, 200, 105, 74, 0 markers) and left no detour; the wire length
+  fell to 3,580,665 um. Extracted, the aged corner read -2.22 ns and TNS -187.9 ns (final-3g: -3.85,
+  -331.4), and ss_100C_1v60 -0.89 ns (final-3g: -2.37). The worst path now ran from
+  u_predictor.slope_24[6] through unit-drive gates into 40 to 60 fF: an inv_1 with fanout 8 and
+  62 fF took 0.88 ns, nand2_1 gates into 43 to 47 fF 0.65 ns each.
+- ``eco_finish`` (commit 2492fc8, 14 threads) extracts ``eco_paths.odb``, gives the loops gate's enable
+  register a clkbuf_8 leaf of its own on clk_ungated_tree_level2_2_net beside the level-1 buffer that
+  drove it, swaps 82 slew buffers from clock delay cells to buf_4, and repairs with the delay cells and
+  the unit-drive buffers barred: repair_design found 766 slew, 15 capacitance and 7 fanout violations
+  and resized 673 cells and inserted 61 buffers (margins of 10%); repair_timing took the aged corner
+  from -2.220 to -0.409 ns on its own estimate (1,574 upsized, 799 pin swaps, 13 clones); hold repair
+  inserted 2 buffers. The incremental global router guided the 7,777 changed nets (34 of them got guides
+  over their pins only). A first version of this stage routed in the same session: 26,529, 5,662, 4,697,
+  812, 137 and 86 markers after passes 0 to 5, then the router stopped in its sixth pass, the first of
+  its guide-tile passes (``vector<bool>::_M_fill_insert``). The route therefore moved into a stage of
+  its own.
+
+Two trials ran beside these stages. straight3 repeated straight2 at 6 threads instead of 8, to see
+whether that route converges given more passes: its markers were those of straight2 pass for pass
+(9,106 after the first, 295 after the 13th), so the thread count does not change the router's course
+here, and it was stopped. trunk-a took the 15 trunk nets' wires out of ``eco_paths.odb``, had the
+incremental global router guide them (met3 and met4, the clock layer range), cut the guides' li1, met1
+and met2 parts to 3 um round the nets' pins and added a via stack and a met3 guide at each pin. The
+route converged in six passes, but the trunk report still found 69 segments off the rule (72 before):
+the router lays met1 and met2 jogs outside its guides. Guides do not hold the trunk to its layers, so the
+trunk needs a route that keeps the lower layers out, for instance as special wires, which was not tried.
+- ``eco_reroute`` (commit 2492fc8, 7 threads) routes the changed nets from ``eco_finish.odb`` in two
+  calls. The first ended after pass 5 as meant (26,529, 5,662, 4,697, 812, 137 and 86 markers). The
+  router keeps its pass limit within a session, so the second call, meant to finish, also stopped after
+  pass 5 (4,593, 461, 316, 167, 149, 126), and so did the detour round after it (56 nets beyond four times
+  their box: 5,601 to 174 markers); the second round found no detour. The stage wrote
+  ``eco_reroute.odb`` with 174 markers and 25 antenna nets, and then stopped on a line of its own script,
+  which had been edited while it ran (commit 3c21145 sets the limit back to 64 for the second call). This
+  database is not a result on its own: the last stage's route takes its markers.
+- ``eco_close`` (commit 3c21145, 14 threads) extracted ``eco_reroute.odb``: the aged corner read
+  -2.35 ns and TNS -275.5 ns, ss_100C_1v60 -1.47 ns, with 591 failing paths, and a recovery miss of
+  -0.03 ns on u_derotator.phase[9]'s reset. The repair's -0.41 ns had not survived its route: the worst
+  path from rate_scale[13] now crossed a nand2_1 into 76 fF (1.36 ns) and a nand2_2 into 77 fF
+  (1.27 ns). It chose 56 lengthened nets of those paths (22,545 um beyond their boxes) and routed them
+  together with the 174 markers left: 5,072, 496, 264, 161, 112 and 98 markers after passes 0 to 5, and
+  then the router stopped in its sixth pass again (``vector<bool>::_M_fill_insert``, its memory rising
+  from 8.9 to 21 GB within a minute). Both crashes came in the first guide-tile pass with markers
+  left after pass 5; a likely cause, not examined, is a worker sized by a guide
+  over the pins' box of a net whose pins lie far apart (34 of the sixth stage's nets got such guides).
+
+So the sixth to eighth stages have no result yet, and ``make gds`` fills and streams
+``eco_paths.odb``; ``make eco_close`` still builds them. Run final-3h is that GDS.
+
+Sign-off of final-3h
+--------------------
+
+``make -o build/kanun_demod/eco_paths.odb gds`` (commit 25f9c54, 14 threads; ``-o`` keeps make from
+building the ECO stages again) filled and streamed ``eco_paths.odb``, and a partial
+``signoff run --only`` judged it (``build/signoff/final3h``, ``-j 14``, about 21 minutes, LVS the
+longest at 1,255 s): SIGNOFF PARTIAL, with lock, design, placement, macros, grid, routing, corners,
+parasitics, sdc, constrained, exceptions, power, IR, equiv and LVS passed, and antenna, slack, clocks and
+electrical open. DRC, rtl, gatesim, structure, crossings, size, bench, coverage and mutants were left
+out for time; the cells and netlist are final-3g's, since ``eco_paths`` only routes. Against final-3g:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - final-3h
+     - final-3g
+   * - setup, ss_100C_1v60_aged
+     - -2.22 ns, 393 of 14,118 endpoints, 188 ns in all (worst u_predictor.slope_24[6] to
+       u_predictor.partial_high[28])
+     - -3.85 ns, 450 endpoints, 331.4 ns
+   * - setup, ss_100C_1v60
+     - -0.89 ns, 27 endpoints, 10.7 ns
+     - -2.37 ns
+   * - hold
+     - met everywhere, worst +0.041 ns at ff_n40C_1v95
+     - +0.040 ns
+   * - clocks
+     - 18 of 20: clock transition 197.2 ps at tt_025C_1v80 on loops_gate_enable$_DFF_PN0_/CLK in func and
+       shift; port skew of clk 0.438 ns passes
+     - the same pin at 197.4 ps; port skew 0.440 ns
+   * - electrical
+     - 901 slew pins at the aged corner (worst 3.38 ns on scan_enable_0_160_buffer/A), 422 at
+       ss_100C_1v60, 17 capacitance (worst fanout2915/X 192.5 fF)
+     - 958 slew pins, 18 capacitance
+   * - antenna
+     - 2 nets: _063490_ at 400.45 and net2470 at 447.58 (met3, against 400)
+     - 2 nets: _063490_, net46
+   * - routing, LVS, equiv
+     - pass; wire length 3,580,665 um, 680,925 vias
+     - pass; 3,599,196 um
+   * - power, IR
+     - 111.9 mW at tt_025C_1v80 (clock tree 17.7 mW, SRAMs 33.4 mW); 0.05% (0.89 mV)
+     - 112.0 mW; 0.05%
+
+The trunk report on final-3h (``scripts/trunk_report.tcl`` as ``make trunk-report`` runs it) found 63 segments off the rule (72 in final-3g).
+The other own checks, the hand-off views and the power report were not run again on final-3h; their
+figures in the README are final-3g's.

@@ -316,3 +316,46 @@ fast corner. Area is standard-cell area with taps. Records of the runs that deci
      - 267 markers after 17 passes (9,106 after the first)
      - not measured
      - :doc:`closure`
+   * - straight3
+     - trial: straight2 again at 6 threads, to see whether its route converges given more passes
+     - detailed route stopped after 13 passes
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - the same markers as straight2 pass for pass (9,106 after the first, 295 after the 13th)
+     - not measured
+     - :doc:`closure`
+   * - trunk-a
+     - trial: the 15 trunk nets on ``eco_paths.odb`` taken out and routed again along incremental
+       global-route guides whose li1, met1 and met2 parts are cut to 3 um round the pins
+     - detailed route converged (4,009 markers after the first pass, 0 after the sixth)
+     - not timed
+     - not timed
+     - not timed
+     - not reported
+     - trunk report: 69 segments off the rule (72 before): the router left the guides
+     - not measured
+     - :doc:`closure`
+   * - final-3h
+     - ECO attempt 9 (commit ee5b344): final-3g's database with the failing setup paths' lengthened nets
+       routed again along guides over their pins (67 nets); fill and GDS (commit 25f9c54) and a
+       partial sign-off run
+     - GDS, ``signoff run --only`` (no DRC): SIGNOFF PARTIAL
+     - -2.22 (sign-off)
+     - -188 (sign-off)
+     - +0.041 (sign-off)
+     - none
+     - 0 markers after 6 passes; DRC not run
+     - 697,922 (sign-off)
+     - :doc:`closure`
+   * - final-3h ECO stages 6 to 8
+     - eco_finish, eco_reroute and eco_close (commits 2492fc8 and 3c21145) on final-3h's database
+     - eco_close's detailed route stopped by a crash in its sixth pass
+     - -0.41 on the repair's own estimate; -2.35 extracted after eco_reroute
+     - -275.5 extracted after eco_reroute
+     - not measured
+     - not reported
+     - 174 markers left by eco_reroute; 98 after eco_close's fifth pass
+     - 728,417 after the repair (stage report, taps included)
+     - :doc:`closure`

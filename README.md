@@ -8,7 +8,7 @@ blocks and PLHEADERs, and delivers phase-corrected 12-bit symbols in pairs at up
 
 ![routed kanun_demod](runs/final.png)
 
-The picture shows the routed metal of final-3g, the GDS of run final-3 after its ECO stages, with fill
+The picture shows the routed metal of final-3h, the GDS of run final-3 after its ECO stages, with fill
 (met1 blue, met2 orange, met3 green, met4 red), on its 2.166 x 1.446 mm die: four delay-line macros and
 two history macros in rows on the north and south edges, the logic in the channel between them in
 data-flow order from the lanes in the west to the output derotator in the east, and the register file in
@@ -17,27 +17,41 @@ final-2 is `runs/congestion.png`.
 
 The design is not signed off. The RTL was frozen again at commit 48093b4 with registered clock-gate
 enables and the SRAMs deselected during scan shift. Run final-3 (stage inputs of commit e41980e up to
-the detailed route) carried it through a detailed route that converged to no marker, and the ECO stages
-of commit 8603ecc repaired that routed database in four steps: the route stage's 15 detoured nets routed
-again, slew, setup and hold repair on the parasitics of that route, the changed nets routed again between
-the kept wires along the incremental global router's guides, antenna repair, and a last route of the nets
-that the ECO's own route had detoured. Every detailed route in it converged to no marker. The figures
-below come from run final-3g, the full `signoff run` of that GDS, made by the flow of commit 8603ecc on
-the build folder's final-3 database.
+the detailed route) carried it through a detailed route that converged to no marker. The ECO stages of
+commit 8603ecc repaired that routed database in four steps (run final-3g): the route stage's 15 detoured
+nets routed again, slew, setup and hold repair on the parasitics of that route, the changed nets routed
+again between the kept wires along the incremental global router's guides with antenna repair, and a
+last route of the nets that the ECO's own route had detoured. A fifth stage, `eco_paths` (commit
+ee5b344), then routed again, along guides over their pins, the 67 nets of failing setup paths that the
+ECO's route had laid beyond twice their box (run final-3h). Every detailed route of these five stages
+converged to no marker. Three further stages (`eco_finish`, `eco_reroute`, `eco_close`) repair slew,
+capacitance, setup and the clock pin on the routed parasitics, but the detailed router stopped in them
+(`runs/closure.rst`), so `make gds` ends with `eco_paths` for now.
 
-On final-3g routing, DRC, LVS, hold, removal, output hold, the pclk spread, the port skew of clk, power
-and IR drop pass. Setup (-3.85 ns at the aged corner), slew and capacitance, two antenna nets and the
-clock transition at one register pin stay open in `signoff/pending`, and the verdict was SIGNOFF OPEN
-(not signed off). No release has been made.
+The figures of final-3h come from a partial `signoff run --only` of its GDS (lock, design, placement,
+macros, grid, routing, antenna, corners, parasitics, slack, clocks, electrical, sdc, constrained,
+exceptions, power, ir, equiv and lvs), made by the flow of commit 25f9c54 on the build folder's
+databases: final-3g's four ECO stages as the flow of commit 8603ecc built them (the later commits
+changed those scripts' comments and moved their code into shared procedures, which was not run again),
+and `eco_paths` as commit ee5b344 gives it. DRC, rtl, gatesim, structure, crossings, size, bench,
+coverage and mutants were not run on final-3h; their figures come from final-3g's full run, whose
+cells and connections are final-3h's (`eco_paths` only routes), and DRC's from final-3g's wires. On final-3h routing, LVS, equivalence, hold, the port
+skew of clk, power and IR pass. Setup (-2.22 ns at the aged corner, from -3.85 ns in final-3g), slew and
+capacitance, two antenna nets and the clock transition at one register pin stay open in
+`signoff/pending`. The last full verdict, final-3g's, was SIGNOFF OPEN (not signed off). No release has
+been made.
 
 ## Targets and results
 
-Four runs give the figures, and each row names its run. final-1 is the full pass of the first frozen
+Five runs give the figures, and each row names its run. final-1 is the full pass of the first frozen
 RTL (stage inputs of commit c236bbb, RTL af3fa9a) with a full `signoff run` (`runs/signoff.rst`).
 final-2 and final-3 are closure runs of the refrozen RTL (commit 48093b4) with stage inputs of commits
 349b240 and e41980e, recorded in `runs/closure.rst`. final-3g is final-3's routed database after the ECO
 stages of commit 8603ecc, with fill and GDS, judged by a full `signoff run` with `--record`
-(`runs/signoff.csv`) and by the own checks (`make -k handoff own-checks`). Bench, coverage and mutant
+(`runs/signoff.csv`) and by the own checks (`make -k handoff own-checks`). final-3h is final-3g's
+database after the `eco_paths` stage of commit ee5b344, with fill and GDS by the flow of commit
+25f9c54, judged by a partial `signoff run --only` (not recorded in `runs/signoff.csv`, which holds
+final-3g) and by the trunk report; the other own checks were not run on it. Bench, coverage and mutant
 figures come from the `signoff` checks named, run on the refrozen RTL. Run names are those of
 `runs/index.rst`.
 
@@ -53,23 +67,23 @@ figures come from the `signoff` checks named, run on the refrozen RTL. Run names
 | reference update | at most 26 cycles | 19 (assertion in every run) | bench |
 | synthesized size | 1.5 times the planned 78,000 cells | 86,867 cells | final-2, final-3 |
 | final netlist to RTL | proved | passes (7 of 7; 1,126 of 21,266 compare points rest on random cycles) | final-3g `signoff` rtl |
-| equivalence, function | pass | pass (6 of 6, scan_en and test_mode at 0) | final-3g `signoff` equiv |
-| setup, func, ss_100C_1v60_aged | WNS at least 0 | -3.85 ns (450 endpoints, TNS -331.4 ns), -2.37 ns at ss_100C_1v60; before the ECO -3.80 ns (682 endpoints, TNS -420.3 ns) | final-3g `signoff`; final-3r `signoff` |
-| hold, every corner | at least 0 | met at every corner and mode (worst +0.040 ns at ff_n40C_1v95), removal and output hold too | final-3g `signoff` |
-| transition, capacitance, fanout | 1.0 ns data, 0.5 ns clocks, 16 | 958 pins over 1.0 ns at the aged corner (worst 3.39 ns, a scan-enable net; 2,108 before the ECO), 18 over capacitance; clock transition 197 ps at tt_025C_1v80 on the one clock pin the ECO moved (bar 150 ps) | final-3g `signoff` |
+| equivalence, function | pass | pass (6 of 6, scan_en and test_mode at 0) | final-3h `signoff` equiv |
+| setup, func, ss_100C_1v60_aged | WNS at least 0 | -2.22 ns (393 endpoints, TNS -188 ns), -0.89 ns at ss_100C_1v60 (27 endpoints); final-3g -3.85 ns (450 endpoints, TNS -331.4 ns); before the ECO -3.80 ns | final-3h `signoff`; final-3g, final-3r `signoff` |
+| hold, every corner | at least 0 | met at every corner and mode (worst +0.041 ns at ff_n40C_1v95), removal and output hold too | final-3h `signoff` |
+| transition, capacitance, fanout | 1.0 ns data, 0.5 ns clocks, 16 | 901 pins over 1.0 ns at the aged corner (worst 3.38 ns, a scan-enable net; 958 in final-3g, 2,108 before the ECO), 17 over capacitance; clock transition 197 ps at tt_025C_1v80 on the one clock pin the ECO moved (bar 150 ps) | final-3h `signoff` |
 | clock skew within clk | at most 0.6 ns | 0.887 aged, 0.820 ss, 0.484 tt, 0.328 ff (extracted) | final-3g `make clock-skew` |
 | insertion delay | at most 3.5 ns | 5.400 aged, 4.930 ss, 2.741 tt, 1.812 ff (extracted) | final-3g `make clock-skew` |
-| port skew of clk | at most 0.5 ns | 0.440 ns at the aged corner (0.515 before the ECO moved the loops gate's enable register up a level); pclk passes | final-3g `signoff` clocks |
-| trunk on met3/met4 at double width | clean report | 72 segments off the rule (12 before the ECO; final-1: 21) | final-3g `make trunk-report` |
+| port skew of clk | at most 0.5 ns | 0.438 ns at the aged corner (0.515 before the ECO moved the loops gate's enable register up a level); pclk passes | final-3h `signoff` clocks |
+| trunk on met3/met4 at double width | clean report | 63 segments off the rule (72 in final-3g, 12 before the ECO; final-1: 21) | final-3h `make trunk-report` |
 | outline | die at most 3,150,000 um2, ratio 1.45 to 1.55 | 2,165.7 x 1,445.5 um, 3,130,494 um2, 1.498 | final-2 floorplan |
 | starting utilization | 46% (cells and taps over free rows) | 45.3% at the floorplan, 55.1% after global route | final-3 |
 | global route | no overflow | 29 after the stage (final-2: 104) | final-3 |
-| routing | no marker, no open or short | 0 markers after each of the ECO's detailed routes; the routing check passes | final-3g `signoff` |
-| antenna | no violation | 2 nets (73 before the ECO) | final-3g `signoff` |
-| LVS | clean | clean (the SRAMs as black boxes) | final-3g `signoff` |
-| DRC | clean | clean on the kit's deck (density not checked, SRAMs as black boxes); final-1: 3,361 markers | final-3g `signoff` |
-| power, workload | reported | 112.0 mW at tt_025C_1v80 with the bench's activity (17.7 mW of it in the clock tree, 33.4 mW in the SRAMs) | final-3g `signoff` |
-| static IR drop | at most 2% a rail | 0.05% (0.89 mV) on the worse rail, static | final-3g `signoff` |
+| routing | no marker, no open or short | 0 markers after each of the five ECO stages' detailed routes; the routing check passes | final-3h `signoff` |
+| antenna | no violation | 2 nets (_063490_ at 400.45, net2470 at 447.58 against 400; 73 before the ECO) | final-3h `signoff` |
+| LVS | clean | clean (the SRAMs as black boxes) | final-3h `signoff` |
+| DRC | clean | clean on the kit's deck (density not checked, SRAMs as black boxes); final-1: 3,361 markers; not run on final-3h | final-3g `signoff` |
+| power, workload | reported | 111.9 mW at tt_025C_1v80 with the bench's activity (17.7 mW of it in the clock tree, 33.4 mW in the SRAMs) | final-3h `signoff` |
+| static IR drop | at most 2% a rail | 0.05% (0.89 mV) on the worse rail, static | final-3h `signoff` |
 | idle power | at most 15% of full load | 3.79% (3.18 mW idle against 83.94 mW at full load in the standard cells, gate-level activity, nom parasitics, tt_025C_1v80) | final-3g `make idle-power` |
 | scan | 16 chains, shift through every chain | 16 chains, 6,942 flops, all shift clean (1,108 shift cycles) | final-3g `make scan-shift` |
 | control outputs after reset | never unknown in a four-state run | none unknown | final-3g `make reset-xcheck` |
@@ -79,29 +93,43 @@ figures come from the `signoff` checks named, run on the refrozen RTL. Run names
 
 The block is not closed. What stands open:
 
-- **Setup** at the aged corner, -3.85 ns in final-3g. The ECO's four stages converged (every detailed
-  route to no marker, no detour beyond four times a net's box left), and the route stage's detours are
-  gone: the extraction after the first ECO stage read -2.78 ns where final-3r read -3.80. The repair then
-  estimated -0.29 ns, but the route of the 9,585 nets it changed lengthened many of them: 213 nets
-  grew to over 1.5 times their length before the repair, and 255 nets run beyond twice their bounding
-  box against 115 before. The worst path now runs from rate_scale[11] through the predictor's multiplier,
-  with several gates driving 35 to 66 fF. A trial that routed the 252 nets beyond twice their box
-  again along guides over their pins stalled at 267 markers (straight2). Guides that the global router
-  makes against the congestion for those nets, or a repair that changes fewer nets in the middle of the
-  channel, is the next change (`runs/closure.rst`).
-- **Electrical limits**: 958 slew pins at the aged corner (2,108 before the ECO), the worst on scan-enable
-  nets with antenna diodes, and 18 capacitance pins.
-- **Antennas**: 2 nets (73 before the ECO), one of them routed again by the ECO's last stage after its
-  antenna rounds.
-- **Clock tree.** Skew at the two slow corners (0.89 and 0.82 ns) and insertion at the slow corners (5.40
-  and 4.93 ns) miss their targets. Insertion at the aged corner has missed 3.5 ns in all seven trees
-  tried (`runs/clock_tree.rst`, `runs/closure.rst`): a clkbuf_16 stage takes about 0.3 ns there even
-  lightly loaded, and the path needs input buffer, trunk, gate and four levels. The port skew of clk
-  passes since the ECO moved the loops gate's enable register up a level, but that pin's clock
-  transition is 197 ps at tt_025C_1v80 (bar 150 ps): it hangs 160 um from its new driver.
-- **Trunk report**: 72 segments off the rule after the ECO (12 before). The ECO's detailed routes laid
-  trunk nets again with met1 and met2 jogs up to 238 um from a pin (clk_trunk_0_1_net above all); the
-  rule's layers hold for the global router only.
+- **Setup** at the aged corner, -2.22 ns in final-3h (-3.85 ns in final-3g, -3.80 ns before the ECO).
+  Three different attempts with records in `runs/closure.rst` have missed it: the route stage's own
+  repair (final-3r), the ECO's repair on the routed parasitics with a kept-wire route (final-3g), and
+  the straightening of the failing paths' lengthened nets (final-3h). What limits it is the ECO's route:
+  each repair on the routed parasitics is lost again when the changed nets are routed through the
+  crowded middle and south of the channel, where the incremental global router's guides already go
+  round full gcells. The repair of final-3g estimated -0.29 ns and its route read -3.85 ns; the repair
+  of `eco_finish` estimated -0.41 ns on final-3h's database and its route read -2.35 ns. The worst path
+  runs from the predictor's slope and rate registers through its multiplier (about 48 gates) to
+  u_predictor.partial_high[28], with unit-drive gates into 40 to 77 fF. The next change is the crash of
+  the detailed router in the later ECO stages (below), then repair with straightening after every
+  route.
+- **Electrical limits**: 901 slew pins at the aged corner (958 in final-3g, 2,108 before the ECO), the
+  worst on scan-enable nets behind 79 slew buffers that the ECO's repair took from the clock delay cells
+  (clkdlybuf4s15), and 17 capacitance pins. `eco_finish` swaps those buffers and repairs slew on the
+  routed parasitics, but has no routed result yet.
+- **Antennas**: 2 nets in final-3h (_063490_, and net2470, which `eco_paths` routed again after the
+  antenna rounds). `eco_close` repairs antennas after its route, but has no result yet.
+- **The ECO's later stages.** In `eco_finish` (its first version, which routed in the same session) and
+  again in `eco_close`, the detailed router stopped in its sixth pass, its first guide-tile pass, with
+  markers left (`vector<bool>::_M_fill_insert`, its memory rising to 21 GB); `eco_reroute` ended with 174
+  markers, since the router keeps its pass limit within a session (`runs/closure.rst`). The cause was not
+  found; a guide over the pins' box of a net whose pins lie far apart is the likely one.
+- **Clock tree.** Skew at the two slow corners (0.89 and 0.82 ns in final-3g) and insertion at the slow
+  corners (5.40 and 4.93 ns) miss their targets; they were not measured on final-3h, whose clock nets
+  are final-3g's. Insertion at the aged corner has missed 3.5 ns in all seven trees tried
+  (`runs/clock_tree.rst`, `runs/closure.rst`): a clkbuf_16 stage takes about 0.3 ns there even lightly
+  loaded, and the path needs input buffer, trunk, gate and four levels. The port skew of clk passes
+  since the ECO moved the loops gate's enable register up a level, but that pin's clock transition is
+  197 ps at tt_025C_1v80 (bar 150 ps): it hangs 160 um from its new driver. `eco_finish` gives it a
+  clock leaf of its own, without a routed result yet.
+- **Trunk report**: 63 segments off the rule in final-3h (72 in final-3g, 12 before the ECO). The ECO's
+  detailed routes laid trunk nets again with met1 and met2 jogs up to 238 um from a pin
+  (clk_trunk_0_1_net above all). A trial (trunk-a) routed the 15 trunk nets again along guides cut to
+  met3 and met4 away from their pins and still found 69 segments: the router leaves its guides, so the
+  rule's layers hold for the global router only. A route that keeps the lower layers out of the trunk
+  has not been tried.
 - **Release 1.0** has not been made: a release needs `make signoff` from a clean checkout, which runs
   every stage again. The hand-off views and the power figures were built on final-3g's database (`make
   -k handoff own-checks`).
@@ -138,7 +166,8 @@ Icarus Verilog, Python 3 and the `signoff` command, which is the project's sign-
 | `make ci` | the test command: bench, mutants, coverage, the flow through global placement, the early sign-off run and the floorplan check; `.ci/run` calls it |
 | `make signoff` | every stage from synthesis to GDS and the hand-off views, then the full `signoff` run and the own checks |
 | `make gds` | synthesis, floorplan, power grid, scan replacement, placement, scan stitching, clock tree, global and detailed routing, ECO, fill and GDS |
-| `make eco_straight` | the ECO on the routed database in four stages, each with its own database: `eco_detour` routes again the nets the route stage detoured; `eco_repair` extracts in a session of its own, repairs slew, setup and hold, and has the incremental global router guide the changed nets; `eco` routes those nets again with every other wire kept, repairs antennas on the routed wires and extracts again; `eco_straight` routes again the nets that the ECO's own route detoured. Part of `make gds`; final-3g (`runs/closure.rst`) |
+| `make eco_paths` | the ECO on the routed database in five stages, each with its own database: `eco_detour` routes again the nets the route stage detoured; `eco_repair` extracts in a session of its own, repairs slew, setup and hold, and has the incremental global router guide the changed nets; `eco` routes those nets again with every other wire kept, repairs antennas on the routed wires and extracts again; `eco_straight` routes again the nets that the ECO's own route detoured; `eco_paths` extracts and routes again, along guides over their pins, the nets of failing setup paths that run beyond twice their box. Part of `make gds`; final-3h (`runs/closure.rst`) |
+| `make eco_close` | three further ECO stages after `eco_paths`, not yet part of `make gds`: `eco_finish` extracts, repairs slew, capacitance, setup and hold without the clock delay cells and gives the loops gate's enable register a clock leaf of its own; `eco_reroute` routes the nets it changed; `eco_close` straightens the failing paths' nets again, repairs antennas and extracts. The detailed router stopped in `eco_close` (`runs/closure.rst`), so they have no result yet |
 | `make handoff` | the views for chip integration in `build/handoff/`: GDS, netlists with and without supply pins, SPEF at the three extraction corners, SDC of each mode, LEF abstract and a Liberty model at each of the four corners (integration notes) |
 | `make congestion-picture` | draws `runs/congestion.png` from the global router's congestion report, over the macros |
 | `make power-report` | full-load and idle power at tt_025C_1v80 on the final netlist, split into clock tree, other standard cells, leakage and macros, with the activity of gate-level runs of the testbench |
