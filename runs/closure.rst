@@ -728,6 +728,11 @@ out for time; the cells and netlist are final-3g's, since ``eco_paths`` only rou
      - 111.9 mW at tt_025C_1v80 (clock tree 17.7 mW, SRAMs 33.4 mW); 0.05% (0.89 mV)
      - 112.0 mW; 0.05%
 
+A full ``signoff run --record`` followed (``build/signoff/final3h_full``, ``-j 7`` beside a CI run):
+SIGNOFF OPEN, with the figures above unchanged, and DRC, rtl (1,126 of 21,266 compare points on random
+cycles), gatesim (24 of 24), crossings, structure, size, bench, coverage and mutants passed as well;
+DRC: clean on the kit's deck (density not checked, SRAMs as black boxes). ``runs/signoff.csv`` now holds final-3h.
+
 The trunk report on final-3h (``scripts/trunk_report.tcl`` as ``make trunk-report`` runs it) found 63 segments off the rule (72 in final-3g).
 The other own checks, the hand-off views and the power report were not run again on final-3h; their
 figures in the README are final-3g's.

@@ -341,12 +341,12 @@ fast corner. Area is standard-cell area with taps. Records of the runs that deci
      - ECO attempt 9 (commit ee5b344): final-3g's database with the failing setup paths' lengthened nets
        routed again along guides over their pins (67 nets); fill and GDS (commit 25f9c54) and a
        partial sign-off run
-     - GDS, ``signoff run --only`` (no DRC): SIGNOFF PARTIAL
+     - GDS, ``signoff run --only``: SIGNOFF PARTIAL; then a full ``signoff run``: SIGNOFF OPEN
      - -2.22 (sign-off)
      - -188 (sign-off)
      - +0.041 (sign-off)
      - none
-     - 0 markers after 6 passes; DRC not run
+     - 0 markers after 6 passes; DRC clean on the kit's deck
      - 697,922 (sign-off)
      - :doc:`closure`
    * - final-3h ECO stages 6 to 8

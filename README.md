@@ -28,18 +28,14 @@ converged to no marker. Three further stages (`eco_finish`, `eco_reroute`, `eco_
 capacitance, setup and the clock pin on the routed parasitics, but the detailed router stopped in them
 (`runs/closure.rst`), so `make gds` ends with `eco_paths` for now.
 
-The figures of final-3h come from a partial `signoff run --only` of its GDS (lock, design, placement,
-macros, grid, routing, antenna, corners, parasitics, slack, clocks, electrical, sdc, constrained,
-exceptions, power, ir, equiv and lvs), made by the flow of commit 25f9c54 on the build folder's
-databases: final-3g's four ECO stages as the flow of commit 8603ecc built them (the later commits
-changed those scripts' comments and moved their code into shared procedures, which was not run again),
-and `eco_paths` as commit ee5b344 gives it. DRC, rtl, gatesim, structure, crossings, size, bench,
-coverage and mutants were not run on final-3h; their figures come from final-3g's full run, whose
-cells and connections are final-3h's (`eco_paths` only routes), and DRC's from final-3g's wires. On final-3h routing, LVS, equivalence, hold, the port
-skew of clk, power and IR pass. Setup (-2.22 ns at the aged corner, from -3.85 ns in final-3g), slew and
-capacitance, two antenna nets and the clock transition at one register pin stay open in
-`signoff/pending`. The last full verdict, final-3g's, was SIGNOFF OPEN (not signed off). No release has
-been made.
+The figures of final-3h come from a full `signoff run --record` of its GDS (`runs/signoff.csv`), made
+by the flow of commit 25f9c54 on the build folder's databases: final-3g's four ECO stages as the flow of
+commit 8603ecc built them (the later commits changed those scripts' comments and moved their code into
+shared procedures, which was not run again), and `eco_paths` as commit ee5b344 gives it. On final-3h
+routing, DRC, LVS, equivalence, rtl, gate-level simulation, hold, the port skew of clk, power and IR
+pass. Setup (-2.22 ns at the aged corner, from -3.85 ns in final-3g), slew and capacitance, two antenna
+nets and the clock transition at one register pin stay open in `signoff/pending`, and the verdict was
+SIGNOFF OPEN (not signed off). No release has been made.
 
 ## Targets and results
 
@@ -50,8 +46,8 @@ final-2 and final-3 are closure runs of the refrozen RTL (commit 48093b4) with s
 stages of commit 8603ecc, with fill and GDS, judged by a full `signoff run` with `--record`
 (`runs/signoff.csv`) and by the own checks (`make -k handoff own-checks`). final-3h is final-3g's
 database after the `eco_paths` stage of commit ee5b344, with fill and GDS by the flow of commit
-25f9c54, judged by a partial `signoff run --only` (not recorded in `runs/signoff.csv`, which holds
-final-3g) and by the trunk report; the other own checks were not run on it. Bench, coverage and mutant
+25f9c54, judged by a full `signoff run` with `--record` (`runs/signoff.csv` now holds final-3h) and
+by the trunk report; the other own checks were not run on it. Bench, coverage and mutant
 figures come from the `signoff` checks named, run on the refrozen RTL. Run names are those of
 `runs/index.rst`.
 
@@ -66,7 +62,7 @@ figures come from the `signoff` checks named, run on the refrozen RTL. Run names
 | Gardner loop | at most 12 cycles | 11 (assertion in every run) | bench |
 | reference update | at most 26 cycles | 19 (assertion in every run) | bench |
 | synthesized size | 1.5 times the planned 78,000 cells | 86,867 cells | final-2, final-3 |
-| final netlist to RTL | proved | passes (7 of 7; 1,126 of 21,266 compare points rest on random cycles) | final-3g `signoff` rtl |
+| final netlist to RTL | proved | passes (7 of 7; 1,126 of 21,266 compare points rest on random cycles) | final-3h `signoff` rtl |
 | equivalence, function | pass | pass (6 of 6, scan_en and test_mode at 0) | final-3h `signoff` equiv |
 | setup, func, ss_100C_1v60_aged | WNS at least 0 | -2.22 ns (393 endpoints, TNS -188 ns), -0.89 ns at ss_100C_1v60 (27 endpoints); final-3g -3.85 ns (450 endpoints, TNS -331.4 ns); before the ECO -3.80 ns | final-3h `signoff`; final-3g, final-3r `signoff` |
 | hold, every corner | at least 0 | met at every corner and mode (worst +0.041 ns at ff_n40C_1v95), removal and output hold too | final-3h `signoff` |
@@ -81,13 +77,13 @@ figures come from the `signoff` checks named, run on the refrozen RTL. Run names
 | routing | no marker, no open or short | 0 markers after each of the five ECO stages' detailed routes; the routing check passes | final-3h `signoff` |
 | antenna | no violation | 2 nets (_063490_ at 400.45, net2470 at 447.58 against 400; 73 before the ECO) | final-3h `signoff` |
 | LVS | clean | clean (the SRAMs as black boxes) | final-3h `signoff` |
-| DRC | clean | clean on the kit's deck (density not checked, SRAMs as black boxes); final-1: 3,361 markers; not run on final-3h | final-3g `signoff` |
+| DRC | clean | clean on the kit's deck (density not checked, SRAMs as black boxes); final-1: 3,361 markers | final-3h `signoff` |
 | power, workload | reported | 111.9 mW at tt_025C_1v80 with the bench's activity (17.7 mW of it in the clock tree, 33.4 mW in the SRAMs) | final-3h `signoff` |
 | static IR drop | at most 2% a rail | 0.05% (0.89 mV) on the worse rail, static | final-3h `signoff` |
 | idle power | at most 15% of full load | 3.79% (3.18 mW idle against 83.94 mW at full load in the standard cells, gate-level activity, nom parasitics, tt_025C_1v80) | final-3g `make idle-power` |
 | scan | 16 chains, shift through every chain | 16 chains, 6,942 flops, all shift clean (1,108 shift cycles) | final-3g `make scan-shift` |
 | control outputs after reset | never unknown in a four-state run | none unknown | final-3g `make reset-xcheck` |
-| gate-level simulation | pass | 24 of 24 | final-3g `signoff` gatesim |
+| gate-level simulation | pass | 24 of 24 | final-3h `signoff` gatesim |
 | timing models against the block | every arc of the compared ports within a few ps | 96 arcs at four corners, largest difference 35 ps (apb_pready clock to output, aged corner) | final-3g `make handoff-compare` |
 | LEF abstract against the database | outline, pins, straps, obstructions | passes (224 signal pins, 25 VPWR and 26 VGND straps on met5, li1 and met1 to met4 obstructed) | final-3g `make handoff` |
 
