@@ -73,32 +73,112 @@ set dbu [$block getDbUnitsPerMicron]
 set gcell [expr {round($gcell_size * $dbu)}]
 set die [$block getDieArea]
 set tech [ord::get_db_tech]
+# A net's guide covers its pins' box, one gcell beyond it, where that box spans at most
+# $pin_box_gcells gcells. A larger net gets a trunk and branches instead: a trunk three gcells wide along
+# the box's longer side, through the median of its pins, and a branch three gcells wide from each pin's
+# gcell to the trunk, so that the direct tree stays open to the router while no guide is wider than three
+# gcells across its run. The detailed router's guide-tile passes make one worker of each guide that a
+# marker touches: a box over pins 450 um apart (final-3h, eco_close: a net over a box of 953 um half
+# perimeter) grew the router to 21 GB and stopped it in vector<bool>::_M_fill_insert, in eco_finish's
+# first route and in eco_close.
+set pin_box_gcells 400
+proc guide_rect {net x0 y0 x1 y1} {
+    global tech die
+    set x0 [expr {max([$die xMin], $x0)}]
+    set y0 [expr {max([$die yMin], $y0)}]
+    set x1 [expr {min([$die xMax], $x1)}]
+    set y1 [expr {min([$die yMax], $y1)}]
+    foreach {name via} {li1 met1 met1 met2 met2 met3 met3 met4 met4 met4} {
+        odb::dbGuide_create $net [$tech findLayer $name] [$tech findLayer $via] [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+}
 proc pin_box_guides {net} {
-    global gcell die tech
+    global gcell pin_box_gcells
     set xs {}
     set ys {}
+    set points {}
     foreach iterm [$net getITerms] {
         set box [[$iterm getInst] getBBox]
         lappend xs [$box xMin] [$box xMax]
         lappend ys [$box yMin] [$box yMax]
+        lappend points [expr {([$box xMin] + [$box xMax]) / 2 / $gcell}] [expr {([$box yMin] + [$box yMax]) / 2 / $gcell}]
     }
     foreach bterm [$net getBTerms] {
         set box [$bterm getBBox]
         lappend xs [$box xMin] [$box xMax]
         lappend ys [$box yMin] [$box yMax]
+        lappend points [expr {([$box xMin] + [$box xMax]) / 2 / $gcell}] [expr {([$box yMin] + [$box yMax]) / 2 / $gcell}]
     }
     if {[llength $xs] == 0} {
         return 0
     }
-    set x0 [expr {max([$die xMin], ([tcl::mathfunc::min {*}$xs] / $gcell - 1) * $gcell)}]
-    set y0 [expr {max([$die yMin], ([tcl::mathfunc::min {*}$ys] / $gcell - 1) * $gcell)}]
-    set x1 [expr {min([$die xMax], ([tcl::mathfunc::max {*}$xs] / $gcell + 2) * $gcell)}]
-    set y1 [expr {min([$die yMax], ([tcl::mathfunc::max {*}$ys] / $gcell + 2) * $gcell)}]
-    foreach {name via} {li1 met1 met1 met2 met2 met3 met3 met4 met4 met4} {
-        odb::dbGuide_create $net [$tech findLayer $name] [$tech findLayer $via] [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    set gx0 [expr {[tcl::mathfunc::min {*}$xs] / $gcell - 1}]
+    set gy0 [expr {[tcl::mathfunc::min {*}$ys] / $gcell - 1}]
+    set gx1 [expr {[tcl::mathfunc::max {*}$xs] / $gcell + 2}]
+    set gy1 [expr {[tcl::mathfunc::max {*}$ys] / $gcell + 2}]
+    if {($gx1 - $gx0) * ($gy1 - $gy0) <= $pin_box_gcells} {
+        guide_rect $net [expr {$gx0 * $gcell}] [expr {$gy0 * $gcell}] [expr {$gx1 * $gcell}] [expr {$gy1 * $gcell}]
+        return 1
+    }
+    set px {}
+    set py {}
+    foreach {x y} $points {
+        lappend px $x
+        lappend py $y
+    }
+    set horizontal [expr {$gx1 - $gx0 >= $gy1 - $gy0}]
+    # the trunk's place across its run: the median of the pins' gcells
+    set across [lsort -integer [expr {$horizontal ? $py : $px}]]
+    set median [lindex $across [expr {[llength $across] / 2}]]
+    set rects [dict create]
+    if {$horizontal} {
+        set lo [tcl::mathfunc::min {*}$px]
+        set hi [tcl::mathfunc::max {*}$px]
+        dict set rects [list [expr {$lo - 1}] [expr {$median - 1}] [expr {$hi + 2}] [expr {$median + 2}]] 1
+        foreach x $px y $py {
+            dict set rects [list [expr {$x - 1}] [expr {min($y, $median) - 1}] [expr {$x + 2}] [expr {max($y, $median) + 2}]] 1
+        }
+    } else {
+        set lo [tcl::mathfunc::min {*}$py]
+        set hi [tcl::mathfunc::max {*}$py]
+        dict set rects [list [expr {$median - 1}] [expr {$lo - 1}] [expr {$median + 2}] [expr {$hi + 2}]] 1
+        foreach x $px y $py {
+            dict set rects [list [expr {min($x, $median) - 1}] [expr {$y - 1}] [expr {max($x, $median) + 2}] [expr {$y + 2}]] 1
+        }
+    }
+    foreach rect [dict keys $rects] {
+        lassign $rect x0 y0 x1 y1
+        guide_rect $net [expr {$x0 * $gcell}] [expr {$y0 * $gcell}] [expr {$x1 * $gcell}] [expr {$y1 * $gcell}]
     }
     return 1
 }
+
+# A guide wider than the pin-box rule allows, from a database written before it, is laid again as the
+# rule lays it, just before each detailed route.
+proc limit_wide_guides {block} {
+    global gcell pin_box_gcells
+    set limit [expr {$pin_box_gcells * $gcell * $gcell}]
+    set relaid 0
+    foreach net [$block getNets] {
+        set wide 0
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            if {[$box dx] > 3 * $gcell && [$box dy] > 3 * $gcell && double([$box dx]) * [$box dy] > $limit} {
+                set wide 1
+                break
+            }
+        }
+        if {$wide} {
+            foreach guide [$net getGuides] {
+                odb::dbGuide_destroy $guide
+            }
+            pin_box_guides $net
+            incr relaid
+        }
+    }
+    puts "nets whose wide guides were laid again as trunk and branches: $relaid"
+}
+
 # detoured nets
 # A signal net whose routed length exceeds four times its bounding box's half perimeter, and 400 um,
 # went round congestion (final-3: one net of the worst setup path ran 3,550 um over a 290 um box). Its
@@ -203,6 +283,7 @@ proc eco_detailed_route {block tag args} {
     }
     puts "$tag: wires with extended points taken out: [llength $nets]"
     unmark_congested_guides $block
+    limit_wide_guides $block
     detailed_route -output_drc $report_dir/${tag}_drc.rpt -verbose 1 {*}$args
 }
 
