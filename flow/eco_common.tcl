@@ -97,8 +97,9 @@ proc pin_box_guides {net} {
     set xs {}
     set ys {}
     set points {}
+    # a pin's own shapes, since a macro's pin lies on the macro's edge
     foreach iterm [$net getITerms] {
-        set box [[$iterm getInst] getBBox]
+        set box [$iterm getBBox]
         lappend xs [$box xMin] [$box xMax]
         lappend ys [$box yMin] [$box yMax]
         lappend points [expr {([$box xMin] + [$box xMax]) / 2 / $gcell}] [expr {([$box yMin] + [$box yMax]) / 2 / $gcell}]
