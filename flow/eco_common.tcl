@@ -82,6 +82,16 @@ set tech [ord::get_db_tech]
 # perimeter) grew the router to 21 GB and stopped it in vector<bool>::_M_fill_insert, in eco_finish's
 # first route and in eco_close.
 set pin_box_gcells 400
+# the macros' boxes in gcells, two gcells in from each edge, since a branch reaches a gcell beyond the
+# gcell of a pin on a macro's edge
+set macro_gcells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_gcells [list [expr {[$box xMin] / $gcell + 2}] [expr {[$box yMin] / $gcell + 2}] \
+            [expr {[$box xMax] / $gcell - 1}] [expr {[$box yMax] / $gcell - 1}]]
+    }
+}
 proc guide_rect {net x0 y0 x1 y1} {
     global tech die
     set x0 [expr {max([$die xMin], $x0)}]
@@ -128,30 +138,65 @@ proc pin_box_guides {net} {
         lappend py $y
     }
     set horizontal [expr {$gx1 - $gx0 >= $gy1 - $gy0}]
-    # the trunk's place across its run: the median of the pins' gcells
+    # The trunk's place across its run is the median of the pins' gcells, or the nearest place, up to
+    # three gcells beyond the pins, from which neither the trunk nor a branch crosses a macro.
     set across [lsort -integer [expr {$horizontal ? $py : $px}]]
     set median [lindex $across [expr {[llength $across] / 2}]]
-    set rects [dict create]
-    if {$horizontal} {
-        set lo [tcl::mathfunc::min {*}$px]
-        set hi [tcl::mathfunc::max {*}$px]
-        dict set rects [list [expr {$lo - 1}] [expr {$median - 1}] [expr {$hi + 2}] [expr {$median + 2}]] 1
-        foreach x $px y $py {
-            dict set rects [list [expr {$x - 1}] [expr {min($y, $median) - 1}] [expr {$x + 2}] [expr {max($y, $median) + 2}]] 1
-        }
-    } else {
-        set lo [tcl::mathfunc::min {*}$py]
-        set hi [tcl::mathfunc::max {*}$py]
-        dict set rects [list [expr {$median - 1}] [expr {$lo - 1}] [expr {$median + 2}] [expr {$hi + 2}]] 1
-        foreach x $px y $py {
-            dict set rects [list [expr {min($x, $median) - 1}] [expr {$y - 1}] [expr {max($x, $median) + 2}] [expr {$y + 2}]] 1
+    set candidates {}
+    for {set c [expr {[lindex $across 0] - 3}]} {$c <= [lindex $across end] + 3} {incr c} {
+        lappend candidates [list [expr {abs($c - $median)}] $c]
+    }
+    set chosen ""
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        set rects [trunk_rects $horizontal [lindex $candidate 1] $px $py]
+        if {![rects_cross_macro $rects]} {
+            set chosen $rects
+            break
         }
     }
-    foreach rect [dict keys $rects] {
+    if {$chosen eq ""} {
+        puts "  [$net getName]: every trunk place crosses a macro; the median is kept"
+        set chosen [trunk_rects $horizontal $median $px $py]
+    }
+    foreach rect $chosen {
         lassign $rect x0 y0 x1 y1
         guide_rect $net [expr {$x0 * $gcell}] [expr {$y0 * $gcell}] [expr {$x1 * $gcell}] [expr {$y1 * $gcell}]
     }
     return 1
+}
+
+# rectangles in gcells of a trunk at the given place across its run and a branch from each pin
+proc trunk_rects {horizontal place px py} {
+    set rects [dict create]
+    if {$horizontal} {
+        dict set rects [list [expr {[tcl::mathfunc::min {*}$px] - 1}] [expr {$place - 1}] \
+            [expr {[tcl::mathfunc::max {*}$px] + 2}] [expr {$place + 2}]] 1
+        foreach x $px y $py {
+            dict set rects [list [expr {$x - 1}] [expr {min($y, $place) - 1}] [expr {$x + 2}] [expr {max($y, $place) + 2}]] 1
+        }
+    } else {
+        dict set rects [list [expr {$place - 1}] [expr {[tcl::mathfunc::min {*}$py] - 1}] \
+            [expr {$place + 2}] [expr {[tcl::mathfunc::max {*}$py] + 2}]] 1
+        foreach x $px y $py {
+            dict set rects [list [expr {min($x, $place) - 1}] [expr {$y - 1}] [expr {max($x, $place) + 2}] [expr {$y + 2}]] 1
+        }
+    }
+    return [dict keys $rects]
+}
+
+# whether a rectangle in gcells reaches into a macro's inner box
+proc rects_cross_macro {rects} {
+    global macro_gcells
+    foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        foreach macro $macro_gcells {
+            lassign $macro mx0 my0 mx1 my1
+            if {$x0 < $mx1 && $x1 > $mx0 && $y0 < $my1 && $y1 > $my0} {
+                return 1
+            }
+        }
+    }
+    return 0
 }
 
 # A guide wider than the pin-box rule allows, from a database written before it, is laid again as the
