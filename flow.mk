@@ -50,7 +50,7 @@ FLOW_INPUTS_eco_finish := flow/eco_finish.tcl flow/eco_common.tcl flow/extract.t
 FLOW_INPUTS_eco_reroute := flow/eco_reroute.tcl flow/eco_common.tcl flow/net_names.tcl $(FLOW_TIMING) $(FLOW_BUILD)/eco_finish.odb
 FLOW_INPUTS_eco_close := flow/eco_close.tcl flow/eco_common.tcl flow/extract.tcl flow/net_names.tcl $(FLOW_TIMING) \
 	$(FLOW_BUILD)/eco_reroute.odb
-FLOW_INPUTS_final := flow/final.tcl $(FLOW_TIMING) $(FLOW_BUILD)/eco_paths.odb
+FLOW_INPUTS_final := flow/final.tcl $(FLOW_TIMING) $(FLOW_BUILD)/eco_close.odb
 FLOW_INPUTS_gds := $(FLOW_BUILD)/final.odb
 
 # Each stage hashes flow/settings.tcl up to the end of its own section, so that a setting of a later
@@ -104,7 +104,7 @@ $(FLOW_STAMPS)/eco_paths.sum: | $(FLOW_BUILD)/eco_straight.odb
 $(FLOW_STAMPS)/eco_finish.sum: | $(FLOW_BUILD)/eco_paths.odb
 $(FLOW_STAMPS)/eco_reroute.sum: | $(FLOW_BUILD)/eco_finish.odb
 $(FLOW_STAMPS)/eco_close.sum: | $(FLOW_BUILD)/eco_reroute.odb
-$(FLOW_STAMPS)/final.sum: | $(FLOW_BUILD)/eco_paths.odb
+$(FLOW_STAMPS)/final.sum: | $(FLOW_BUILD)/eco_close.odb
 $(FLOW_STAMPS)/gds.sum: | $(FLOW_BUILD)/final.odb
 
 # stages
