@@ -425,7 +425,7 @@ nets again first, repairs on the parasitics of that route, and guides the change
 incremental global router.
 
 ECO, eighth attempt (final-3g): detours first, incremental guides, kept wires
----------------------------------------------------------------------------
+-----------------------------------------------------------------------------
 
 Flow of commits 9f2ace2 (the first three stages) and 8603ecc (the fourth), 14 threads, on final-3's
 routed database. The ECO now runs in four stages, each with its own database in the build folder.
@@ -736,3 +736,110 @@ DRC: clean on the kit's deck (density not checked, SRAMs as black boxes). ``runs
 The trunk report on final-3h (``scripts/trunk_report.tcl`` as ``make trunk-report`` runs it) found 63 segments off the rule (72 in final-3g).
 The other own checks, the hand-off views and the power report were not run again on final-3h; their
 figures in the README are final-3g's.
+ECO, tenth attempt (final-3i): the router's crash, and the later stages routed
+------------------------------------------------------------------------------
+
+Cause of the crash. The detailed router's guide-tile passes (``guideTilesFlow`` in OpenROAD's
+``src/drt/src/dr/FlexDR.cpp``, read in its source) make one worker of each guide of each net that a
+marker touches, merging guides of one direction that overlap. A guide over the pins' box of a net whose
+pins lie far apart is then one worker of that size: ``eco_close`` chose nets with boxes of up to 953 um
+half perimeter (net1777, 3,122 um routed), and ``eco_finish`` gave guides over their pins to 34 new
+nets. Both crashes came in the first guide-tile pass.
+
+Fix (commits 8a62ee4, 7e8494b, b57bf77). A net whose pins' box spans more than 400 gcells (a box of
+about 138 um square) gets a trunk three gcells wide along the box's longer side, through the median of
+its pins, and a branch three gcells wide from each pin to it, in place of the one guide over the box.
+Before each detailed route, a net with a guide wider than that rule (older databases) gets its guides laid
+again the same way: 32 nets in ``eco_finish.odb``. Two faults of the first version showed in its routes,
+each ending after 64 passes with markers on one net inside an SRAM (met2 shorts with the macro): the
+place of a pin was its cell's box, so that a macro pin counted as the middle of the macro (net3000, 8
+markers); and a trunk could cross a macro (net3001, from u_delay.u_ram3's addr0[6] on its west edge to a
+buffer north of it, 4 markers). A pin's place is now its own shapes, and the trunk takes the place
+nearest the pins' median from which neither it nor a branch reaches into a macro's inner box. Those two
+routes were stopped; their records are the marker counts above.
+
+``eco_reroute`` (commit b57bf77, 14 threads, ``make -o build/kanun_demod/eco_paths.odb -o
+build/kanun_demod/eco_finish.odb eco_close``, so that final-3h's ``eco_finish.odb`` is kept) routed the
+7,777 changed nets in one call: 26,822, 5,693, 4,616, 587, 146, 34, 27 and 27 markers after passes 0 to 7,
+and none after pass 8, the first guide-tile passes included. Its detour round took 56 nets beyond four
+times their box (5,609 markers after pass 0, none after pass 7); a second round found none.
+33 nets break the antenna rule on its wires. Timed in the sign-off's own constraints of func at the aged
+corner (the effective SDC of final-3h's sign-off, with ``eco_close``'s extraction of this database), the
+worst register setup slack is -2.39 ns on u_predictor.partial_high[28], with 374 failing register
+endpoints and -207.8 ns in all, against -2.22 ns, 393 and -187.8 ns on ``eco_paths.odb`` in the same
+script (the sign-off's own figures for final-3h); the flow's own constraints, with scan_en free, read
+-2.49 ns. Pins over the transition or capacitance limit in that view fell from 1,225 to 671. The
+repair's gain (-0.41 ns on its own estimate) was lost in the route once more.
+
+``eco_close`` (commit b57bf77, 14 threads) extracted ``eco_reroute.odb``, read 605 failing paths at the
+aged corner in the flow's constraints (3,676 nets) and chose 53 nets of them laid beyond twice their box
+and 40 um over it (21,596 um beyond their boxes in all; the longest, net1777, 3,122 um over a box of
+953 um half perimeter). Along the new guides they routed in five passes (4,952, 483, 170, 20 and 0
+markers). 29 nets broke the antenna rule on the routed wires; the first antenna round inserted 110
+diodes and routed again (6,394 markers after pass 0, none after pass 7), leaving 2 nets;
+the second inserted 15 and left the same 2 (net1580, net2997). No net is beyond four times its box, and
+the wire length is 3,602,797 um (``eco_reroute`` 3,630,672). On its own extraction the aged corner reads
+-1.86 ns (TNS -110.3 ns) in the flow's constraints and ss_100C_1v60 -0.56 ns; the recovery miss of
+``eco_reroute`` (-0.03 ns) is gone. In the sign-off's constraints of func, as above: -1.86 ns on
+u_fll.error[38], 288 failing register endpoints, -110.3 ns in all (final-3h: -2.22 ns, 393, -187.8 ns).
+``final`` now reads ``eco_close.odb`` (commit f361044), and ``make gds`` builds all eight ECO stages.
+
+Trial trunk-b ran beside ``eco_reroute``: on ``eco_paths.odb``, the 15 trunk nets' wires were taken out
+and routed again with met3 and met4 as the only routing layers (``set_routing_layers``), 3 threads. The
+router left 665, 623 and 561 markers after passes 0 to 2 (the trunk's double width and spacing against
+the other nets' met3 and met4 wires), and was stopped after about an hour to give its threads to the
+stages.
+
+Sign-off of final-3i
+--------------------
+
+``make -o build/kanun_demod/eco_paths.odb -o build/kanun_demod/eco_finish.odb -o
+build/kanun_demod/eco_reroute.odb -o build/kanun_demod/eco_close.odb gds`` (commit f361044, 14 threads)
+filled and streamed ``eco_close.odb``, and a full ``signoff run --record`` judged it
+(``build/signoff/final3i_full``, ``-j 12``, about 45 minutes, DRC the longest at 2,520 s): SIGNOFF OPEN
+(not signed off), 25 checks passed, antenna, slack, clocks and electrical open. ``runs/signoff.csv`` now
+holds final-3i. Against final-3h:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - final-3i
+     - final-3h
+   * - setup, ss_100C_1v60_aged
+     - -1.87 ns, 287 of 14,118 endpoints, 110.6 ns in all (worst u_fll.operand_recip[7] to
+       u_fll.error[38])
+     - -2.22 ns, 393 endpoints, 188 ns
+   * - setup, ss_100C_1v60
+     - -0.56 ns, 3 endpoints, 0.70 ns
+     - -0.89 ns, 27 endpoints, 10.7 ns
+   * - hold
+     - met everywhere, worst +0.018 ns at ff_n40C_1v95
+     - +0.041 ns
+   * - clocks
+     - 18 of 20: clock transition 158.85 ps at tt_025C_1v80 on the 16 registers of pclk_tree_level0_27
+       in func and shift (its wire 254 um, 192 um in final-3h); port skew of clk 0.411 ns passes
+     - loops_gate_enable$_DFF_PN0_/CLK at 197.2 ps; port skew 0.438 ns
+   * - electrical
+     - 283 slew pins at the aged corner (worst _158289_/A 2.53 ns), 226 at ss_100C_1v60, 53 at
+       tt_025C_1v80, 4 SRAM address pins at ff_n40C_1v95 (0.103 ns against 0.04); 6 capacitance pins
+       (worst fanout2978/X 256.5 fF, and u_hist_track's dout0[18] and dout0[29])
+     - 901 slew pins at the aged corner, 112 at ff_n40C_1v95; 17 capacitance
+   * - antenna
+     - 2 nets: net1580 at 616.09 (met3, against 400) and net2997 at 8,541 (met4 at u_delay.u_ram0's web0,
+       against 3,623)
+     - 2 nets: _063490_ and net2470
+   * - routing, DRC, LVS, equiv, rtl, gatesim
+     - pass; wire length 3,602,797 um, 685,816 vias; rtl with 1,132 of 21,266 compare points on random
+       cycles; gatesim 24 of 24
+     - pass; 3,580,665 um
+   * - power, IR
+     - 112.6 mW at tt_025C_1v80 (clock tree 17.8 mW, SRAMs 33.4 mW); 0.05% (0.89 mV)
+     - 111.9 mW; 0.05%
+
+The own checks on final-3i (``make -o`` as above, ``-k handoff own-checks``, 3 threads beside the
+sign-off run): the trunk report found 79 segments off the rule (63 in final-3h); skew within clk 0.867,
+0.802, 0.470 and 0.319 ns and insertion 5.381, 4.912, 2.732 and 1.808 ns at the aged, ss, tt and ff
+corners (the slow corners fail, as in final-3g); scan shift passes (16 chains, 6,942 flops, 1,108 shift
+cycles); the four-state reset check passes; the floorplan check passes on the final database; the
+abstract check passes (224 pins, 25 VPWR and 26 VGND straps on met5).

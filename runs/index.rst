@@ -359,3 +359,38 @@ fast corner. Area is standard-cell area with taps. Records of the runs that deci
      - 174 markers left by eco_reroute; 98 after eco_close's fifth pass
      - 728,417 after the repair (stage report, taps included)
      - :doc:`closure`
+   * - reroute-a, reroute-b
+     - ``eco_reroute`` with the first and second versions of the trunk guides (commits 8a62ee4, 7e8494b)
+       on final-3h's ``eco_finish.odb``
+     - detailed route after 64 passes: 8 markers on net3000 (reroute-a), 4 on net3001 (reroute-b), all
+       met2 shorts inside an SRAM; both stopped
+     - not timed
+     - not timed
+     - not timed
+     - not reported
+     - 8 and 4 markers
+     - not measured
+     - :doc:`closure`
+   * - trunk-b
+     - trial: the 15 trunk nets on ``eco_paths.odb`` routed again with met3 and met4 as the only routing
+       layers
+     - detailed route stopped after pass 2 (665, 623, 561 markers)
+     - not timed
+     - not timed
+     - not timed
+     - not reported
+     - 561 markers when stopped
+     - not measured
+     - :doc:`closure`
+   * - final-3i
+     - ECO attempt 10 (commits 8a62ee4 to f361044): final-3h's ``eco_finish.odb`` routed by
+       ``eco_reroute`` with trunk guides, the failing paths' lengthened nets straightened and antennas
+       repaired by ``eco_close``; fill and GDS; full sign-off run
+     - GDS, ``signoff run --record``: SIGNOFF OPEN
+     - -1.87 (sign-off)
+     - -110.6 (sign-off)
+     - +0.018 (sign-off)
+     - none
+     - 0 markers after each route (9 passes, 8, 5, 8 and 6); DRC clean on the kit's deck
+     - 707,420 (sign-off)
+     - :doc:`closure`
