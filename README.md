@@ -84,11 +84,11 @@ refrozen RTL. Run names are those of `runs/index.rst`.
 | DRC | clean | clean on the kit's deck (density not checked, SRAMs as black boxes); final-1: 3,361 markers | final-3i `signoff` |
 | power, workload | reported | 112.6 mW at tt_025C_1v80 with the bench's activity (17.8 mW of it in the clock tree, 33.4 mW in the SRAMs) | final-3i `signoff` |
 | static IR drop | at most 2% a rail | 0.05% (0.89 mV) on the worse rail, static | final-3i `signoff` |
-| idle power | at most 15% of full load | 3.79% (3.18 mW idle against 83.94 mW at full load in the standard cells, gate-level activity, nom parasitics, tt_025C_1v80) | final-3g `make idle-power` |
+| idle power | at most 15% of full load | 3.80% (3.21 mW idle against 84.54 mW at full load in the standard cells, gate-level activity, nom parasitics, tt_025C_1v80) | final-3i `make idle-power` |
 | scan | 16 chains, shift through every chain | 16 chains, 6,942 flops, all shift clean (1,108 shift cycles) | final-3i `make scan-shift` |
 | control outputs after reset | never unknown in a four-state run | none unknown | final-3i `make reset-xcheck` |
 | gate-level simulation | pass | 24 of 24 | final-3i `signoff` gatesim |
-| timing models against the block | every arc of the compared ports within a few ps | 96 arcs at four corners, largest difference 35 ps (apb_pready clock to output, aged corner) | final-3g `make handoff-compare` |
+| timing models against the block | every arc of the compared ports within a few ps | 96 arcs at four corners, largest difference 25 ps (apb_pready clock to output, aged corner) | final-3i `make handoff-compare` |
 | LEF abstract against the database | outline, pins, straps, obstructions | passes (224 signal pins, 25 VPWR and 26 VGND straps on met5, li1 and met1 to met4 obstructed) | final-3i `make handoff` |
 
 The block is not closed. What stands open:
