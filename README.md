@@ -26,17 +26,18 @@ paths laid beyond twice their box; `eco_finish` repairs slew, capacitance, setup
 the routed parasitics without the clock delay cells and gives the loops gate's enable register a clock
 leaf of its own; `eco_reroute` routes the nets it changed; and `eco_close` straightens the failing
 paths' lengthened nets again and repairs antennas. Every detailed route of these stages converged to
-no marker. The later three had stopped in the router until commit 8a62ee4 found the cause: a guide over
-the pins' box of a net whose pins lie far apart became one huge worker in the router's guide-tile
-passes; such nets now get a trunk and branches that keep clear of the macros.
+no marker. The later three stopped in the router until its cause was found and fixed (commit 8a62ee4
+and the two after it): a guide over the pins' box of a net whose pins lie far apart became one huge
+worker in the router's guide-tile passes; such nets now get a trunk and branches that keep clear of the
+macros.
 
 The figures of run final-3i come from a full `signoff run --record` of its GDS (`runs/signoff.csv`),
 made by the flow of commit f361044 on the build folder's databases: final-3g's first four ECO stages as
 the flow of commit 8603ecc built them and `eco_paths` as commit ee5b344 gave it (the later commits
 changed those stages' shared procedures, including the guides over a net's pins, which was not run
 again on them), `eco_finish` as commit 2492fc8 gave it, and `eco_reroute` and `eco_close` as commit
-b57bf77 gives them. On final-3i routing, DRC (the kit's deck, density not checked, SRAMs as black boxes), LVS, equivalence, rtl, gate-level simulation,
-hold, power and IR pass. Setup (-1.87 ns at the aged corner, from -2.22 ns in final-3h), slew and
+b57bf77 gives them. On final-3i routing, DRC (the kit's deck, density not checked, SRAMs as black
+boxes), LVS, equivalence, rtl, gate-level simulation, hold, power and IR pass. Setup (-1.87 ns at the aged corner, from -2.22 ns in final-3h), slew and
 capacitance, two antenna nets and the clock transition at 16 pclk register pins stay open in
 `signoff/pending`, and the verdict was SIGNOFF OPEN (not signed off). No release has been made.
 
