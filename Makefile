@@ -191,10 +191,11 @@ idle-power-fails: $(POWER_DIR)/idle.saif $(POWER_DIR)/workload_power.log
 own-checks: trunk-report clock-skew clock-checks-fail outline scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails \
 	power-report idle-power idle-power-fails handoff-compare handoff-checks-fail
 
-# sign-off from a clean checkout: every stage to GDS and the hand-off views, the full run, then the own checks
+# sign-off from a clean checkout: every stage to GDS and the hand-off views, the full run (its figures
+# written to runs/signoff.csv), then the own checks
 signoff: gds handoff
 	@status=0; \
-	$(SIGNOFF) --out build/signoff/full || status=1; \
+	$(SIGNOFF) --record -j $(THREADS) --out build/signoff/full || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

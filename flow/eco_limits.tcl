@@ -1,5 +1,4 @@
-# ECO, ninth stage: the electrical limits and the failing setup paths on the routed wires, mostly by
-# sizing. Run final-3i (the eight stages before this one): at ss_100C_1v60_aged 283 pins over the 1.0 ns
+# ECO, ninth stage: the electrical limits on the routed wires, mostly by sizing. Run final-3i (the eight stages before this one): at ss_100C_1v60_aged 283 pins over the 1.0 ns
 # transition limit and 6 over capacitance, and setup at -1.87 ns. The worst nets were long nets of
 # earlier repairs whose buffers the legalization had moved away from the route over a macro (a clkbuf_2
 # driving 1,213 um to an SRAM data pin, a buf_2 driving 18 reset pins over 1,037 um), SRAM data outputs
@@ -7,10 +6,10 @@
 # hold (0.21 ns against the SRAM's 0.04 ns), two nets over an antenna ratio after the diode rounds, and
 # 16 register clock pins at 158.9 ps of transition at tt_025C_1v80 under one leaf (the sign-off bar is
 # 150 ps). In order: tie cells beside their pins; a buffer beside each overloaded SRAM output and each
-# pin still over an antenna ratio; the next clock buffer up on leaves over the clock target; setup by
-# sizing and pin swaps only; drivers of nets over the slew and capacitance targets sized up where they
-# stand; buffers for what sizing cannot mend; hold; then a route of the changed nets between the kept
-# wires, with the detour and antenna rounds of the earlier stages.
+# pin still over an antenna ratio; the next clock buffer up on leaves over the clock target; drivers of
+# nets over the slew and capacitance targets sized up where they stand; buffers for what sizing cannot
+# mend; hold; then a route of the changed nets between the kept wires, with the detour and antenna rounds
+# of the earlier stages. Setup is not repaired here (step 4 says why).
 set eco_input eco_close.odb
 source flow/eco_common.tcl
 
@@ -22,6 +21,8 @@ set sizing_rounds 6
 set clock_target_ps 140
 # tie cells further than this from the macro pin that they hold are moved beside it
 set tie_distance_um 60.0
+# and only where a row lies at least this much nearer to the pin
+set tie_gain_um 20.0
 set output_buffer sky130_fd_sc_hd__buf_4
 set clock_upsize {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
@@ -55,6 +56,12 @@ proc limit_violators {} {
 # 1. tie cells beside the macro pins that they hold
 # A tie cell's net is constant, but its wire still gives the macro pin a transition in timing.
 set moved_ties 0
+set kept_ties 0
+set row_boxes {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $tie_cell} {
         continue
@@ -82,18 +89,26 @@ foreach inst [$block getInsts] {
         if {$distance <= $tie_distance_um} {
             continue
         }
-        # just outside the macro's edge nearest the pin; the legalization takes it to the nearest row
-        set macro_box [[$macro_pin getInst] getBBox]
-        set edges [list \
-            [expr {$px - [$macro_box xMin]}] [list [expr {[$macro_box xMin] - 2 * $dbu - [$cell_box getDX]}] $py] \
-            [expr {[$macro_box xMax] - $px}] [list [expr {[$macro_box xMax] + 2 * $dbu}] $py] \
-            [expr {$py - [$macro_box yMin]}] [list $px [expr {[$macro_box yMin] - 2 * $dbu - [$cell_box getDY]}]] \
-            [expr {[$macro_box yMax] - $py}] [list $px [expr {[$macro_box yMax] + 2 * $dbu}]]]
+        # The nearest point of any row to the pin: rows stop at the macros, so a pin on a macro's edge
+        # that faces the die edge has its nearest row at one of the macro's corners. In the first run of
+        # this stage (final-3j) the ties of such pins went to a point beside the pin outside the rows, and
+        # the legalization took them 500 to 700 um away, further than they had stood; a tie now moves
+        # only where a row lies nearer to its pin than the tie does.
         set best ""
-        foreach {gap place} $edges {
+        foreach row $row_boxes {
+            lassign $row x0 y0 x1 y1
+            set x [expr {min(max($px, $x0), $x1 - [$cell_box getDX])}]
+            set y $y0
+            set gap [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
             if {$best eq "" || $gap < [lindex $best 0]} {
-                set best [list $gap $place]
+                set best [list $gap [list $x $y]]
             }
+        }
+        if {[lindex $best 0] + $tie_gain_um > $distance} {
+            incr kept_ties
+            puts [format "  tie %s for %s/%s kept %.0f um away: the nearest row is %.0f um away" [$inst getName] \
+                [[$macro_pin getInst] getName] [[$macro_pin getMTerm] getName] $distance [lindex $best 0]]
+            continue
         }
         $inst setLocation {*}[lindex $best 1]
         $inst setPlacementStatus PLACED
@@ -102,7 +117,7 @@ foreach inst [$block getInsts] {
             [[$macro_pin getInst] getName] [[$macro_pin getMTerm] getName] $distance]
     }
 }
-puts "tie cells moved beside their macro pins: $moved_ties"
+puts "tie cells moved beside their macro pins: $moved_ties; kept where they stand: $kept_ties"
 
 # 2. SRAM outputs over their capacitance limit drive one buffer beside the pin
 set buffered_outputs 0
@@ -205,18 +220,23 @@ while {[gets $file line] >= 0} {
 close $file
 puts "clock leaves sized up: $sized_leaves"
 
-# 4. setup by sizing and pin swaps only, with neither new buffers nor removed ones
-# Sizing keeps each net's extracted parasitics, so the repair is timed on the routed wires (run final-3i
-# before this stage: -1.86 ns and 292 endpoints at the aged corner on its own extraction).
+# 4. no setup repair here
+# The first run of this stage (final-3j) sized 885 cells and swapped the pins of 737 for setup here, and
+# timed the result at -0.50 ns on the kept extraction; after the route of the 4,312 changed nets its own
+# extraction read -2.30 ns at the aged corner, against -1.86 ns before the stage. The resized cells' pins
+# stand elsewhere, so their nets are routed again between the kept wires, and in the crowded channel
+# they detour: on the worst path after the stage, 9 of its 40 nets carried over 50% more capacitance
+# than before it (a nand2 output from 4.9 to 43.8 fF, a 16-load inverter output from 50 to 94 fF). The
+# stage therefore changes only the cells that the electrical limits name. Delay cells and the weakest
+# buffers stay out of the repairs below, and the delay cells come back for hold.
 set delay_cells [get_lib_cells {*/sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal*}]
 set weak_buffers [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__buf_1}]
 set_dont_use $delay_cells
 set_dont_use $weak_buffers
-repair_timing -setup -setup_margin 0.0 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
 # 5. drivers of nets over the transition or capacitance target sized up where they stand
 # A buffer of the clock family on a signal net joins the buf family. Sizing keeps each net's extracted
-# parasitics, so each round is timed on the routed wires.
+# parasitics (replace_cell leaves a net's SPEF in place), so each round is timed on the kept wires.
 proc larger_masters {master} {
     global dont_use_cells
     if {![regexp {^sky130_fd_sc_hd__(.+)_([0-9]+)$} $master -> base size]} {

@@ -35,6 +35,11 @@ lib = { ss_100C_1v60_aged = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p
 name = ["u_delay.u_ram*.u_macro/addr0*", "u_delay.u_ram*.u_macro/wmask0*", "u_hist_*.u_macro/addr0*", "u_hist_*.u_macro/wmask0*"]
 reason = "the SRAM Liberty limits address and mask transition to 0.04 ns, which no standard cell can drive; the SDC's 1.0 ns limit holds instead"
 
+# the unused read port's address pins are held constant by tie cells
+[[timing.macro_pin]]
+name = ["u_delay.u_ram*.u_macro/addr1*", "u_hist_*.u_macro/addr1*"]
+reason = "the read port 1 address pins are tied constant by conb_1 cells, whose wire alone gives them a transition in timing; on the macros' die-edge sides the nearest row lies 90 to 440 um from the pins, so no tie cell can stand nearer, and the SDC's 1.0 ns limit holds as on the port 0 address pins"
+
 # shift mode keeps the functional port budgets of the mission mode
 [[timing.port]]
 name = "s_axis_*"
