@@ -420,12 +420,36 @@ fast corner. Area is standard-cell area with taps. Records of the runs that deci
      - 733,298 (stage report, taps included)
      - :doc:`closure`
    * - final-4
-     - ``make signoff THREADS=10`` on a clean clone (commit cb4f61a, then a1023ec and fc70f9f)
-     - stopped during ``eco``, after ``eco_repair``
+     - ``make signoff THREADS=10`` on a clean clone (commit cb4f61a, then a1023ec and fc70f9f), and
+       ``make eco_close`` at commit 225e732
+     - stopped in ``eco_reroute`` by the router's connectivity error (DRT-0206 on net _064212_ after
+       pass 3); build folder lost with its machine
      - -0.788 after ``eco_repair`` (stage report, placement-estimated wires)
      - -9.46 (same)
      - +0.091 (same)
      - 29
      - 0 markers after 14 passes of the route stage
      - 718,917 (stage report)
+     - :doc:`closure`
+   * - final-3k
+     - ``eco_limits`` of commit 1aa9168 (no setup repair) on final-3i's ``eco_close.odb``, 4 threads;
+       fill at 14 threads
+     - fill; GDS started; build folder lost with its machine before any reading of its routed timing
+     - -0.718 (final stage report, placement-estimated wires)
+     - not read
+     - not read
+     - none
+     - not read
+     - not read
+     - :doc:`closure`
+   * - final-5
+     - ``make signoff THREADS=14`` on a clean clone of commit 1aa9168
+     - ``eco_reroute`` running when the records were written (4 h 27 min to its start)
+     - -0.714 after ``eco_finish`` (stage report, placement-estimated wires)
+     - -3.84 (same)
+     - -0.034 (same)
+     - 29
+     - 0 markers after 14 passes of the route stage and after the last pass of each detailed route
+       of ``eco_detour``, ``eco``, ``eco_straight`` and ``eco_paths`` (their logs)
+     - 728,027 after ``eco_finish`` (stage report, taps included)
      - :doc:`closure`

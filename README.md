@@ -43,7 +43,13 @@ capacitance, two antenna nets and the clock transition at 16 pclk register pins 
 fc70f9f), now follows `eco_close` and mends the electrical limits and setup mostly by sizing. Run
 final-3j is final-3i's database after it, judged by `signoff run --only
 slack,clocks,electrical,antenna,routing` (no full run, no `--record`): antennas and clocks pass there,
-slew falls to 223 pins and capacitance to 1, but setup is worse, -2.30 ns. No release has been made.
+slew falls to 223 pins and capacitance to 1, but setup is worse, -2.30 ns. Since commit 1aa9168
+`eco_limits` no longer repairs setup (its route lost the sizing's gain), and moves a tie cell only where
+a row lies at least 20 um nearer; run final-3k of that stage was lost with its machine before its routed
+timing was read. No release has been made: `make signoff` from a clean checkout stopped in
+`eco_reroute` with the router's connectivity error (run final-4, DRT-0206), and run final-5 (a clean
+clone of commit 1aa9168, 14 threads) reproduced every stage to `eco_finish` and had just begun
+`eco_reroute` when these records were written (`runs/closure.rst`).
 
 ## Targets and results
 
@@ -60,7 +66,9 @@ with fill and GDS by the flow of commit f361044, judged by a full `signoff run` 
 own-checks`). final-3j is final-3i's database after the `eco_limits` stage of commit fc70f9f, with fill
 and GDS, judged by `signoff run --only slack,clocks,electrical,antenna,routing` (not recorded; DRC,
 LVS, power and the own checks not run on it); the figures of the other checks stay final-3i's. final-4
-is the release run, stopped after its second ECO stage. Bench, coverage and mutant figures come from the `signoff` checks named, run on the
+is a release run, stopped in `eco_reroute` by the router's connectivity error, and final-5 one from
+commit 1aa9168 that had reached `eco_reroute` when these records were written; neither gives a sign-off
+figure. Bench, coverage and mutant figures come from the `signoff` checks named, run on the
 refrozen RTL. Run names are those of `runs/index.rst`.
 
 | target | specification | measured | run |
@@ -141,11 +149,14 @@ The block is not closed. What stands open:
   met3 and met4 (trial trunk-a) did not keep the router on them, and a route of the trunk nets with met3
   and met4 as the only routing layers (trial trunk-b) did not converge in the time it had (561 markers
   after three passes).
-- **Release 1.0** has not been made. It needs `make signoff` from a clean checkout, which takes about
-  nine hours at 10 threads. Run final-4 started it on a clean clone (commit cb4f61a, then a1023ec and
-  fc70f9f, whose stamps kept the stages already run): it reproduced final-3's figures to the end of the
-  detailed route and ran `eco_detour` and `eco_repair` with the trunk guides, and was stopped during
-  `eco` (`runs/closure.rst`); `make signoff` on its build folder continues it. The hand-off views and
+- **Release 1.0** has not been made. It needs `make signoff` from a clean checkout, which takes 8 to 9
+  hours at 14 threads (run final-5: 4 h 27 min from an empty build folder to the start of
+  `eco_reroute`), more than one working session of the machine. Run final-4 (a clean clone of commit
+  cb4f61a, then a1023ec, fc70f9f and 225e732, whose stamps kept the stages already run) reproduced
+  final-3's figures to the end of the detailed route and ran every ECO stage to `eco_finish`; in
+  `eco_reroute` the detailed router stopped after its fourth pass with `[ERROR DRT-0206]
+  checkConnectivity error` on net _064212_, and the stage has no recovery from that error. A release run
+  needs that recovery and a shorter chain of ECO stages; neither has been done. The hand-off views and
   the power figures were built on final-3i's database (`make -k handoff own-checks`).
 - **pclk placement region**: a region for the 522 pclk registers in the APB gap made the placer diverge
   (GPL-0305), so they are placed freely with their own tree; their spread now passes.
@@ -180,7 +191,7 @@ Icarus Verilog, Python 3 and the `signoff` command, which is the project's sign-
 | `make ci` | the test command: bench, mutants, coverage, the flow through global placement, the early sign-off run and the floorplan check; `.ci/run` calls it |
 | `make signoff` | every stage from synthesis to GDS and the hand-off views, then the full `signoff` run and the own checks |
 | `make gds` | synthesis, floorplan, power grid, scan replacement, placement, scan stitching, clock tree, global and detailed routing, ECO, fill and GDS |
-| `make eco_limits` | the ECO on the routed database in nine stages, each with its own database: `eco_detour` routes again the nets the route stage detoured; `eco_repair` extracts in a session of its own, repairs slew, setup and hold, and has the incremental global router guide the changed nets; `eco` routes those nets again with every other wire kept, repairs antennas on the routed wires and extracts again; `eco_straight` routes again the nets that the ECO's own route detoured; `eco_paths` extracts and routes again, along guides over their pins, the nets of failing setup paths that run beyond twice their box; `eco_finish` extracts, repairs slew, capacitance, setup and hold without the clock delay cells and gives the loops gate's enable register a clock leaf of its own; `eco_reroute` routes the nets it changed; `eco_close` straightens the failing paths' nets again, repairs antennas and extracts; `eco_limits` moves tie cells beside the SRAM pins they hold, buffers overloaded SRAM outputs and pins still over an antenna ratio, sizes clock leaves over 140 ps at tt_025C_1v80, repairs setup by sizing and pin swaps only, sizes up the drivers of nets over the slew and capacitance targets, buffers what sizing cannot mend, repairs hold, routes the changed nets and repairs antennas. A net whose pins' box spans more than 400 gcells is guided by a trunk and branches clear of the macros. Part of `make gds`; final-3i and final-3j (`runs/closure.rst`) |
+| `make eco_limits` | the ECO on the routed database in nine stages, each with its own database: `eco_detour` routes again the nets the route stage detoured; `eco_repair` extracts in a session of its own, repairs slew, setup and hold, and has the incremental global router guide the changed nets; `eco` routes those nets again with every other wire kept, repairs antennas on the routed wires and extracts again; `eco_straight` routes again the nets that the ECO's own route detoured; `eco_paths` extracts and routes again, along guides over their pins, the nets of failing setup paths that run beyond twice their box; `eco_finish` extracts, repairs slew, capacitance, setup and hold without the clock delay cells and gives the loops gate's enable register a clock leaf of its own; `eco_reroute` routes the nets it changed; `eco_close` straightens the failing paths' nets again, repairs antennas and extracts; `eco_limits` moves tie cells beside the SRAM pins they hold, buffers overloaded SRAM outputs and pins still over an antenna ratio, sizes clock leaves over 140 ps at tt_025C_1v80, sizes up the drivers of nets over the slew and capacitance targets, buffers what sizing cannot mend, repairs hold, routes the changed nets and repairs antennas. A net whose pins' box spans more than 400 gcells is guided by a trunk and branches clear of the macros. Part of `make gds`; final-3i and final-3j (`runs/closure.rst`) |
 | `make handoff` | the views for chip integration in `build/handoff/`: GDS, netlists with and without supply pins, SPEF at the three extraction corners, SDC of each mode, LEF abstract and a Liberty model at each of the four corners (integration notes) |
 | `make congestion-picture` | draws `runs/congestion.png` from the global router's congestion report, over the macros |
 | `make power-report` | full-load and idle power at tt_025C_1v80 on the final netlist, split into clock tree, other standard cells, leakage and macros, with the activity of gate-level runs of the testbench |
@@ -192,5 +203,6 @@ Icarus Verilog, Python 3 and the `signoff` command, which is the project's sign-
 Every stage writes its database to `build/kanun_demod/` and reruns only when the content of its inputs
 changes. `make signoff` from an empty build folder takes about nine hours at `THREADS=10` (run final-4:
 synthesis to the end of `eco_repair`, the ECO's second stage, in 3 h 05 min, of which global and
-detailed routing took 53 and 75 minutes); a stopped run continues from the last stage that wrote its
+detailed routing took 53 and 75 minutes) and 8 to 9 hours at `THREADS=14` (run final-5: 4 h 27 min to
+the start of `eco_reroute`); a stopped run continues from the last stage that wrote its
 database when `make signoff` is called again on the same build folder.
