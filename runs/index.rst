@@ -444,7 +444,8 @@ fast corner. Area is standard-cell area with taps. Records of the runs that deci
      - :doc:`closure`
    * - final-5
      - ``make signoff THREADS=14`` on a clean clone of commit 1aa9168
-     - ``eco_reroute`` running when the records were written (4 h 27 min to its start)
+     - stopped in ``eco_reroute`` by the router's connectivity error (DRT-0206 on net _064212_, as in
+       final-4), 4 h 27 min after its start; build folder lost with its machine
      - -0.714 after ``eco_finish`` (stage report, placement-estimated wires)
      - -3.84 (same)
      - -0.034 (same)

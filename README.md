@@ -48,8 +48,8 @@ slew falls to 223 pins and capacitance to 1, but setup is worse, -2.30 ns. Since
 a row lies at least 20 um nearer; run final-3k of that stage was lost with its machine before its routed
 timing was read. No release has been made: `make signoff` from a clean checkout stopped in
 `eco_reroute` with the router's connectivity error (run final-4, DRT-0206), and run final-5 (a clean
-clone of commit 1aa9168, 14 threads) reproduced every stage to `eco_finish` and had just begun
-`eco_reroute` when these records were written (`runs/closure.rst`).
+clone of commit 1aa9168, 14 threads) reproduced every stage to `eco_finish` and stopped in
+`eco_reroute` with the same error on the same net (`runs/closure.rst`).
 
 ## Targets and results
 
@@ -67,8 +67,7 @@ own-checks`). final-3j is final-3i's database after the `eco_limits` stage of co
 and GDS, judged by `signoff run --only slack,clocks,electrical,antenna,routing` (not recorded; DRC,
 LVS, power and the own checks not run on it); the figures of the other checks stay final-3i's. final-4
 is a release run, stopped in `eco_reroute` by the router's connectivity error, and final-5 one from
-commit 1aa9168 that had reached `eco_reroute` when these records were written; neither gives a sign-off
-figure. Bench, coverage and mutant figures come from the `signoff` checks named, run on the
+commit 1aa9168 that stopped there with the same error; neither gives a sign-off figure. Bench, coverage and mutant figures come from the `signoff` checks named, run on the
 refrozen RTL. Run names are those of `runs/index.rst`.
 
 | target | specification | measured | run |
