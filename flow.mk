@@ -47,10 +47,10 @@ FLOW_INPUTS_eco_paths := flow/eco_paths.tcl flow/eco_common.tcl flow/extract.tcl
 	$(FLOW_BUILD)/eco_straight.odb
 FLOW_INPUTS_eco_finish := flow/eco_finish.tcl flow/eco_common.tcl flow/extract.tcl flow/net_names.tcl $(FLOW_TIMING) \
 	$(FLOW_BUILD)/eco_paths.odb
-FLOW_INPUTS_eco_reroute := flow/eco_reroute.tcl flow/eco_common.tcl flow/net_names.tcl $(FLOW_TIMING) $(FLOW_BUILD)/eco_finish.odb
-FLOW_INPUTS_eco_close := flow/eco_close.tcl flow/eco_common.tcl flow/extract.tcl flow/net_names.tcl $(FLOW_TIMING) \
+FLOW_INPUTS_eco_reroute := flow/eco_reroute.tcl flow/route_resume.tcl flow/eco_common.tcl flow/net_names.tcl $(FLOW_TIMING) $(FLOW_BUILD)/eco_finish.odb
+FLOW_INPUTS_eco_close := flow/eco_close.tcl flow/route_resume.tcl flow/eco_common.tcl flow/extract.tcl flow/net_names.tcl $(FLOW_TIMING) \
 	$(FLOW_BUILD)/eco_reroute.odb
-FLOW_INPUTS_eco_limits := flow/eco_limits.tcl flow/eco_limits_clock.tcl flow/eco_common.tcl flow/extract.tcl \
+FLOW_INPUTS_eco_limits := flow/eco_limits.tcl flow/eco_limits_clock.tcl flow/route_resume.tcl flow/eco_common.tcl flow/extract.tcl \
 	flow/net_names.tcl $(FLOW_TIMING) $(FLOW_BUILD)/eco_close.odb
 FLOW_INPUTS_final := flow/final.tcl $(FLOW_TIMING) $(FLOW_BUILD)/eco_limits.odb
 FLOW_INPUTS_gds := $(FLOW_BUILD)/final.odb

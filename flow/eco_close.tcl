@@ -3,6 +3,8 @@
 # result is extracted and timed.
 set eco_input eco_reroute.odb
 source flow/eco_common.tcl
+source flow/route_resume.tcl
+resume_in_session
 
 straighten_failing_paths $block eco_reroute.odb eco_close
 report_detours $block eco_close_after

@@ -12,6 +12,8 @@
 # of the earlier stages. Setup is not repaired here (step 4 says why).
 set eco_input eco_close.odb
 source flow/eco_common.tcl
+source flow/route_resume.tcl
+resume_in_session
 
 # targets of this stage
 # a tenth under the limits, for what the route and diodes add to the changed nets
