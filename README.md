@@ -49,7 +49,13 @@ a row lies at least 20 um nearer; run final-3k of that stage was lost with its m
 timing was read. No release has been made: `make signoff` from a clean checkout stopped in
 `eco_reroute` with the router's connectivity error (run final-4, DRT-0206), and run final-5 (a clean
 clone of commit 1aa9168, 14 threads) reproduced every stage to `eco_finish` and stopped in
-`eco_reroute` with the same error on the same net (`runs/closure.rst`).
+`eco_reroute` with the same error on the same net (`runs/closure.rst`). Since commits 7940cc4 and
+7b4f7ff the ECO stages after `eco_finish` resume from that error (`flow/route_resume.tcl`): the broken
+nets named in the log lose their wire and the route goes on from the state that the router wrote.
+Run final-6, the release run of a clean clone (14 threads, started from commit 86f86b9 and taking
+7b4f7ff before its route stage), met the error again in `eco_reroute`'s third pass on _064212_; the
+stage resumed and its route converged to no marker in eight passes, and the run was still going when
+these records were written (`runs/closure.rst`).
 
 ## Targets and results
 
@@ -67,7 +73,9 @@ own-checks`). final-3j is final-3i's database after the `eco_limits` stage of co
 and GDS, judged by `signoff run --only slack,clocks,electrical,antenna,routing` (not recorded; DRC,
 LVS, power and the own checks not run on it); the figures of the other checks stay final-3i's. final-4
 is a release run, stopped in `eco_reroute` by the router's connectivity error, and final-5 one from
-commit 1aa9168 that stopped there with the same error; neither gives a sign-off figure. Bench, coverage and mutant figures come from the `signoff` checks named, run on the
+commit 1aa9168 that stopped there with the same error; final-6 is the release run of commit 7b4f7ff
+that resumed from it and had not ended when these records were written. None of the three gives a
+sign-off figure. Bench, coverage and mutant figures come from the `signoff` checks named, run on the
 refrozen RTL. Run names are those of `runs/index.rst`.
 
 | target | specification | measured | run |
@@ -149,13 +157,19 @@ The block is not closed. What stands open:
   and met4 as the only routing layers (trial trunk-b) did not converge in the time it had (561 markers
   after three passes).
 - **Release 1.0** has not been made. It needs `make signoff` from a clean checkout, which takes 8 to 9
-  hours at 14 threads (run final-5: 4 h 27 min from an empty build folder to the start of
-  `eco_reroute`), more than one working session of the machine. Run final-4 (a clean clone of commit
+  hours at 14 threads (run final-6: 4 h 24 min from an empty build folder to the end of
+  `eco_finish`), more than one working session of the machine. Run final-6 is that run for commit
+  7b4f7ff: it resumed from the router's connectivity error in `eco_reroute` and was still running when
+  these records were written; it continues from its last written database when `make signoff` is
+  called again on the same build folder, and its figures, verdict and release record come from
+  there. Run final-4 (a clean clone of commit
   cb4f61a, then a1023ec, fc70f9f and 225e732, whose stamps kept the stages already run) reproduced
   final-3's figures to the end of the detailed route and ran every ECO stage to `eco_finish`; in
   `eco_reroute` the detailed router stopped after its fourth pass with `[ERROR DRT-0206]
-  checkConnectivity error` on net _064212_, and the stage has no recovery from that error. A release run
-  needs that recovery and a shorter chain of ECO stages; neither has been done. The hand-off views and
+  checkConnectivity error` on net _064212_; final-5 stopped there too. The ECO stages after
+  `eco_finish` now resume from that error (final-6: one resume, then no marker after eight passes); the
+  in-session resume of `eco_close` and `eco_limits` has not yet met the real router. A shorter chain of
+  ECO stages has not been made. The hand-off views and
   the power figures were built on final-3i's database (`make -k handoff own-checks`).
 - **pclk placement region**: a region for the 522 pclk registers in the APB gap made the placer diverge
   (GPL-0305), so they are placed freely with their own tree; their spread now passes.
@@ -190,7 +204,7 @@ Icarus Verilog, Python 3 and the `signoff` command, which is the project's sign-
 | `make ci` | the test command: bench, mutants, coverage, the flow through global placement, the early sign-off run and the floorplan check; `.ci/run` calls it |
 | `make signoff` | every stage from synthesis to GDS and the hand-off views, then the full `signoff` run and the own checks |
 | `make gds` | synthesis, floorplan, power grid, scan replacement, placement, scan stitching, clock tree, global and detailed routing, ECO, fill and GDS |
-| `make eco_limits` | the ECO on the routed database in nine stages, each with its own database: `eco_detour` routes again the nets the route stage detoured; `eco_repair` extracts in a session of its own, repairs slew, setup and hold, and has the incremental global router guide the changed nets; `eco` routes those nets again with every other wire kept, repairs antennas on the routed wires and extracts again; `eco_straight` routes again the nets that the ECO's own route detoured; `eco_paths` extracts and routes again, along guides over their pins, the nets of failing setup paths that run beyond twice their box; `eco_finish` extracts, repairs slew, capacitance, setup and hold without the clock delay cells and gives the loops gate's enable register a clock leaf of its own; `eco_reroute` routes the nets it changed; `eco_close` straightens the failing paths' nets again, repairs antennas and extracts; `eco_limits` moves tie cells beside the SRAM pins they hold, buffers overloaded SRAM outputs and pins still over an antenna ratio, sizes clock leaves over 140 ps at tt_025C_1v80, sizes up the drivers of nets over the slew and capacitance targets, buffers what sizing cannot mend, repairs hold, routes the changed nets and repairs antennas. A net whose pins' box spans more than 400 gcells is guided by a trunk and branches clear of the macros. Part of `make gds`; final-3i and final-3j (`runs/closure.rst`) |
+| `make eco_limits` | the ECO on the routed database in nine stages, each with its own database: `eco_detour` routes again the nets the route stage detoured; `eco_repair` extracts in a session of its own, repairs slew, setup and hold, and has the incremental global router guide the changed nets; `eco` routes those nets again with every other wire kept, repairs antennas on the routed wires and extracts again; `eco_straight` routes again the nets that the ECO's own route detoured; `eco_paths` extracts and routes again, along guides over their pins, the nets of failing setup paths that run beyond twice their box; `eco_finish` extracts, repairs slew, capacitance, setup and hold without the clock delay cells and gives the loops gate's enable register a clock leaf of its own; `eco_reroute` routes the nets it changed; `eco_close` straightens the failing paths' nets again, repairs antennas and extracts; `eco_limits` moves tie cells beside the SRAM pins they hold, buffers overloaded SRAM outputs and pins still over an antenna ratio, sizes clock leaves over 140 ps at tt_025C_1v80, sizes up the drivers of nets over the slew and capacitance targets, buffers what sizing cannot mend, repairs hold, routes the changed nets and repairs antennas. A net whose pins' box spans more than 400 gcells is guided by a trunk and branches clear of the macros. After the router's connectivity error (DRT-0206), `eco_reroute`, `eco_close` and `eco_limits` take out the broken nets' wires and route again, at most three times (`flow/route_resume.tcl`). Part of `make gds`; final-3i and final-3j (`runs/closure.rst`) |
 | `make handoff` | the views for chip integration in `build/handoff/`: GDS, netlists with and without supply pins, SPEF at the three extraction corners, SDC of each mode, LEF abstract and a Liberty model at each of the four corners (integration notes) |
 | `make congestion-picture` | draws `runs/congestion.png` from the global router's congestion report, over the macros |
 | `make power-report` | full-load and idle power at tt_025C_1v80 on the final netlist, split into clock tree, other standard cells, leakage and macros, with the activity of gate-level runs of the testbench |
@@ -202,6 +216,6 @@ Icarus Verilog, Python 3 and the `signoff` command, which is the project's sign-
 Every stage writes its database to `build/kanun_demod/` and reruns only when the content of its inputs
 changes. `make signoff` from an empty build folder takes about nine hours at `THREADS=10` (run final-4:
 synthesis to the end of `eco_repair`, the ECO's second stage, in 3 h 05 min, of which global and
-detailed routing took 53 and 75 minutes) and 8 to 9 hours at `THREADS=14` (run final-5: 4 h 27 min to
-the start of `eco_reroute`); a stopped run continues from the last stage that wrote its
+detailed routing took 53 and 75 minutes) and 8 to 9 hours at `THREADS=14` (runs final-5 and final-6: 4 h 27
+and 4 h 24 min to the end of `eco_finish`); a stopped run continues from the last stage that wrote its
 database when `make signoff` is called again on the same build folder.
