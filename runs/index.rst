@@ -457,8 +457,9 @@ fast corner. Area is standard-cell area with taps. Records of the runs that deci
    * - final-6
      - ``make signoff THREADS=14`` on a clean clone of commit 86f86b9, taking commit 7b4f7ff (the
        resume from the router's connectivity error) before its route stage
-     - ``eco_reroute`` resumed once from DRT-0206 on _064212_, its route converged to 0 markers in 8
-       passes; running when the records were written
+     - ``eco_reroute`` resumed once from DRT-0206 on _064212_ and ended (its route converged to 0
+       markers in 8 passes, its straightening route in 7); ``eco_close`` running when the records
+       were written
      - -0.714 after ``eco_finish`` (stage report, placement-estimated wires)
      - -3.84 (same)
      - -0.034 (same)

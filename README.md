@@ -54,8 +54,8 @@ clone of commit 1aa9168, 14 threads) reproduced every stage to `eco_finish` and 
 nets named in the log lose their wire and the route goes on from the state that the router wrote.
 Run final-6, the release run of a clean clone (14 threads, started from commit 86f86b9 and taking
 7b4f7ff before its route stage), met the error again in `eco_reroute`'s third pass on _064212_; the
-stage resumed and its route converged to no marker in eight passes, and the run was still going when
-these records were written (`runs/closure.rst`).
+stage resumed, its route converged to no marker in eight passes and the stage ended; the run was in
+`eco_close` when these records were written (`runs/closure.rst`).
 
 ## Targets and results
 
@@ -159,8 +159,8 @@ The block is not closed. What stands open:
 - **Release 1.0** has not been made. It needs `make signoff` from a clean checkout, which takes 8 to 9
   hours at 14 threads (run final-6: 4 h 24 min from an empty build folder to the end of
   `eco_finish`), more than one working session of the machine. Run final-6 is that run for commit
-  7b4f7ff: it resumed from the router's connectivity error in `eco_reroute` and was still running when
-  these records were written; it continues from its last written database when `make signoff` is
+  7b4f7ff: it resumed from the router's connectivity error, finished `eco_reroute` and was in
+  `eco_close` when these records were written; it continues from its last written database when `make signoff` is
   called again on the same build folder, and its figures, verdict and release record come from
   there. Run final-4 (a clean clone of commit
   cb4f61a, then a1023ec, fc70f9f and 225e732, whose stamps kept the stages already run) reproduced
