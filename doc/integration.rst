@@ -7,8 +7,9 @@ signal routing on met1 to met4. The chip grid joins it on met5. The ports and re
 the kanun-DEMOD interface document, and the design in the kanun-DEMOD specification. Figures name the
 run whose database and hand-off views (``make handoff``) gave them.
 
-The block is not signed off. Its open items are listed in the README and in the sign-off pending list,
-and they apply to every view below.
+The block is not signed off. These notes describe release 1.0 (commit 7b4f7ff), whose views and
+figures come from its release run, final-6. The open items of that run are listed in the README and
+in the sign-off pending list, and they apply to every view below.
 
 Views
 -----
@@ -70,8 +71,9 @@ clock-to-output arcs of every output as a table over load. The models leave out 
 ``make handoff-compare`` compares a setup and a hold arc of each of eight inputs and the clock-to-output
 arc of eight outputs in every model with ``report_checks`` on the routed database at the same corner,
 with the derates and uncertainty taken out as the model writer does, and fails on a missing model or arc
-or a value it cannot read. On the routed database of run final-3i it passed on 96 arcs at four corners;
-the largest difference was 25 ps, on the clock-to-output arc of ``apb_pready`` at ss_100C_1v60_aged.
+or a value it cannot read. On the routed database of run final-6 it passed on 96 arcs at four corners;
+the largest difference was 32 ps, on the clock-to-output arc of ``apb_pready`` at ss_100C_1v60_aged
+(4.604 ns in the model, 4.636 ns on the block). That arc differed by 7 to 32 ps at the four corners, and every other arc by at most 2 ps.
 
 Placement and pins
 ------------------
@@ -128,10 +130,10 @@ output net up to the first buffer of its tree) routes on met3 and met4 at twice 
 spacing, and ``make trunk-report`` lists every trunk segment that is not. The chip's route from its clock
 source to the ``clk`` pin should follow the same rule.
 
-On the routed database of run final-3i (extracted, ``make clock-skew``) the insertion delay is 5.38 ns at
-ss_100C_1v60_aged, 4.91 ns at ss_100C_1v60, 2.73 ns at tt_025C_1v80 and 1.81 ns at ff_n40C_1v95, against
+On the routed database of run final-6 (extracted, ``make clock-skew``) the insertion delay is 5.43 ns at
+ss_100C_1v60_aged, 4.95 ns at ss_100C_1v60, 2.73 ns at tt_025C_1v80 and 1.81 ns at ff_n40C_1v95, against
 the specification's cap of 3.5 ns, which the two slow corners miss; the skew among the clk registers is
-0.87, 0.80, 0.47 and 0.32 ns at the same corners (target 0.6 ns). Port budgets count from the mean
+0.92, 0.85, 0.48 and 0.33 ns at the same corners (target 0.6 ns). Port budgets count from the mean
 arrival at the block's registers, so the chip top must balance its other sinks of each clock to that
 latency. The Liberty models carry the latency inside their arcs.
 
@@ -242,9 +244,9 @@ under the met4 obstruction.
 
 The specification allows a static drop of 2% of 1.8 V on each rail. The chip grid's drop up to the met5
 pins and the block's own drop from them add, so the chip grid may use the 2% less the block's figure. The
-block's drop was 0.89 mV (0.05%) on the worse rail in the sign-off run of final-3i, static, fed over all
-its met5 pins, at the workload's power of that run (112.6 mW at tt_025C_1v80, the SRAMs at what their
-Liberty states, 33.4 mW for the six).
+block's drop was 0.89 mV (0.05%) on the worse rail (VGND; VPWR 0.57 mV) in the sign-off run of final-6,
+static, fed over all its met5 pins, at the workload's power of that run (112.8 mW at tt_025C_1v80, the
+SRAMs at what their Liberty states, 33.4 mW for the six).
 
 Abstract
 --------
@@ -266,7 +268,7 @@ and symbols flow. Idle is the window of the ``idle`` run with no valid samples a
 clock gates have closed, so the trunk, the gates, the ungated registers and leakage count. The SRAMs'
 power is their Liberty's.
 
-On the routed database of run final-3i (``make power-report``, nom parasitics from ``make handoff``):
+On the routed database of run final-6 (``make power-report``, nom parasitics from ``make handoff``):
 
 .. list-table::
    :header-rows: 1
@@ -275,23 +277,23 @@ On the routed database of run final-3i (``make power-report``, nom parasitics fr
      - full load (mW)
      - idle (mW)
    * - clock tree (1,112 buffers, inverters and gates)
-     - 18.80
-     - 2.05
+     - 18.96
+     - 2.07
    * - other standard cells
-     - 65.74
+     - 65.81
      - 1.16
    * - standard cells, leakage included
-     - 84.54
-     - 3.21
+     - 84.77
+     - 3.23
    * - SRAMs, from their Liberty
      - 12.00
      - 0.09
    * - total
-     - 96.54
-     - 3.30
+     - 96.76
+     - 3.32
 
-Idle standard-cell power is 3.80% of the full-load figure. The sign-off run's own power check, which
-takes its activity from its own run of the bench, read 112.6 mW in all, 33.4 mW of it in the SRAMs; the
+Idle standard-cell power is 3.81% of the full-load figure. The sign-off run's own power check, which
+takes its activity from its own run of the bench, read 112.8 mW in all, 33.4 mW of it in the SRAMs; the
 two sets of figures have not been reconciled. The specification's figures for the SRAMs are 4 mW for each
 512x32 macro and 3 mW for each 256x32 macro, 22 mW for the six.
 

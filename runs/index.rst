@@ -455,16 +455,15 @@ fast corner. Area is standard-cell area with taps. Records of the runs that deci
      - 728,027 after ``eco_finish`` (stage report, taps included)
      - :doc:`closure`
    * - final-6
-     - ``make signoff THREADS=14`` on a clean clone of commit 86f86b9, taking commit 7b4f7ff (the
-       resume from the router's connectivity error) before its route stage
-     - ``eco_reroute`` resumed once from DRT-0206 on _064212_ and ended (its route converged to 0
-       markers in 8 passes, its straightening route in 7); ``eco_close`` running when the records
-       were written
-     - -0.714 after ``eco_finish`` (stage report, placement-estimated wires)
-     - -3.84 (same)
-     - -0.034 (same)
+     - release 1.0: ``make signoff THREADS=14`` on a clean clone of commit 86f86b9, taking commit
+       7b4f7ff (the resume from the router's connectivity error) before its route stage; stopped during
+       ``eco_close`` and continued in the same build folder
+     - GDS, hand-off views, full ``signoff run --record`` (SIGNOFF OPEN: slack and electrical open,
+       27 checks pass) and the own checks (trunk report and slow-corner skew and insertion fail)
+     - -2.209 (sign-off, routed; -0.722 in the final stage report on placement-estimated wires)
+     - -115.1 (297 endpoints, sign-off)
+     - +0.030 (sign-off, every corner and mode)
      - 29
-     - 0 markers after 14 passes of the route stage, and after the resumed route of ``eco_reroute``
-       (its log)
-     - 728,027 after ``eco_finish`` (stage report, taps included)
-     - :doc:`closure`
+     - 0 markers after every detailed route; DRC clean on the kit's deck
+     - 708,205 (sign-off)
+     - :doc:`release`, :doc:`closure`

@@ -1,0 +1,166 @@
+Release 1.0
+===========
+
+Release 1.0 of ``kanun_demod`` is commit 7b4f7ff, built and judged by run final-6: ``make signoff
+THREADS=14`` on a clean clone of the repository with an empty build folder. **The block is not signed
+off.** The sign-off verdict of that run is::
+
+    SIGNOFF OPEN kanun_demod (not signed off): 27 passed; open: slack, electrical; not applicable:
+    frozen, rebuilt, levels, faults, record
+
+Setup at the two slow corners and the electrical limits (slew and capacitance) miss their targets and
+stand as open items in the sign-off pending list, each with its best figure and cause. Of the own
+checks, the clock skew and insertion at the two slow corners and the trunk report fail. Every other
+check of the sign-off run and every other own check passes. ``signoff run signoff/kanun_demod.toml
+--release`` was not run, since items are open.
+
+How the run was made
+--------------------
+
+The clone started at commit 86f86b9 at 16:12 UTC on 22 December 2026 and took commit 7940cc4 at once
+and commit 7b4f7ff (the resume from the router's connectivity error, ``flow/route_resume.tcl``) during
+global routing. Make was started again at 17:25 UTC at the start of the route stage, so that it read the
+new stage inputs; no input of a stage that had run changed, and the stamps kept those stages. The run
+was stopped during ``eco_close``. ``make signoff THREADS=14`` was called again in the same build folder
+at 22:02 UTC, with the clone at commit 1c082a7, whose changes since 7b4f7ff are records only
+(``README.md``, ``runs/closure.rst``, ``runs/index.rst``); the stamps, which hash each stage's inputs,
+kept every stage to ``eco_reroute``, and ``eco_close`` ran again from ``eco_reroute.odb``. So every
+stage input, every script and every check of the run is that of commit 7b4f7ff.
+
+The stages to ``eco_reroute`` are recorded under final-6 in the closure record. From there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - UTC
+     - what it did
+     - routed timing after it (its own extraction, the flow's constraints)
+   * - ``eco_close``
+     - 22:02 to 22:50
+     - found 1,612 failing paths at the aged corner and straightened 57 of their nets routed beyond twice
+       their box (net3014: 3,447 um over a 1,032 um box); route 5,015, 460, 158, 7 and 0 markers; 39
+       antenna nets on the routed wires, two diode rounds (routes converged in 7 and 6 passes) left 2
+     - setup -1.87 ns at ss_100C_1v60_aged (u_fll.operand_recip to u_fll.error[38]) and -0.58 ns at
+       ss_100C_1v60; hold -0.02 ns at ff_n40C_1v95 (u_delay.u_ram0.csb, scan data input); before the
+       stage -3.57 ns, TNS -836 ns
+   * - ``eco_limits``
+     - 22:50 to 23:26
+     - moved 2 tie cells beside their SRAM pins and kept 30 (no row nearer); buffered 6 SRAM outputs and
+       the 2 antenna pins; 13 clock leaves to clkbuf_16; 99 drivers sized up in four rounds, 36 already at
+       their largest size; ``repair_design`` resized 23 cells; route 8,448, 962, 639, 82, 16, 10, 9, 9 and
+       0 markers; no detoured net; 6 antenna nets, none after one diode round (route 4,592 ... 0 in six
+       passes). The in-session resume was not needed: no connectivity error in either stage
+     - setup -2.20 ns at ss_100C_1v60_aged and -0.88 ns at ss_100C_1v60; hold +0.03 ns at ff_n40C_1v95
+   * - ``final``, ``gds``
+     - 23:26 to 23:28
+     - fill; GDS stream
+     - stage report on placement-estimated wires: -0.722 ns, TNS -2.45 ns
+   * - hand-off views
+     - 23:28 to 23:39
+     - netlists, SPEF at max, nom and min, SDC of func and shift, LEF abstract (ABSTRACT PASS, 224 pins),
+       Liberty models at four corners, each in a session of its own corner
+     -
+   * - sign-off run
+     - 23:39 to 00:20
+     - ``signoff run --record -j 14``, every check; 22 figures written to ``runs/signoff.csv``
+     -
+   * - own checks
+     - 00:20 to 01:04
+     - ``make -k own-checks``
+     -
+
+The run took about nine hours of running at 14 threads: from its start to the stop in ``eco_close``,
+and 3 h 02 min after the call at 22:02 UTC, which ended at 01:04 UTC on 23 December.
+
+Sign-off run
+------------
+
+``signoff run signoff/kanun_demod.toml --record -j 14`` (signoff 1.6d) on the final GDS and database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, size, bench (16 of 16), grid, structure, coverage, antenna, placement, crossings,
+       equiv, macros, mutants, parasitics, corners, exceptions, constrained, clocks, sdc, routing, gatesim
+       (24 of 24), power, ir, rtl, lvs, drc (3 of 3), goals
+     - pass (27 checks)
+   * - slack: setup, func, ss_100C_1v60_aged
+     - open: -2.209 ns, u_fll.operand_recip[5] to u_fll.error[38]; 297 of 14,119 endpoints miss, by
+       115.1 ns in all
+   * - slack: setup, func, ss_100C_1v60
+     - open: -0.889 ns on the same path; 14 endpoints, 2.2 ns in all
+   * - slack: hold, every corner and mode
+     - pass; worst +0.030 ns
+   * - electrical: slew, func and shift
+     - open: 201 pins over 1.0 ns at ss_100C_1v60_aged (worst scan_enable_0_412_buffer/A 2.604 ns, on a
+       scan-enable net), 141 at ss_100C_1v60 (2.412 ns), 52 at tt_025C_1v80 (1.411 ns); none at
+       ff_n40C_1v95
+   * - electrical: capacitance, func and shift, both slow corners
+     - open: 2 pins (fanout3057/X 215.7 fF against 198.7 fF, u_regs.held_fll_ki[1] 167.6 against 163 fF)
+   * - figures
+     - cells 86,867 synthesized, cell area 708,210 um2, wire length 3.609 million um, power 112.78 mW at
+       tt_025C_1v80, die 3,130,494 um2 at a ratio of 1.498, 240 MS/s in and 108.75 MBd out
+   * - notes of the run
+     - rtl: 1,138 of 21,266 compare points rest on 20,000 random cycles; equivalence and rtl compare
+       with scan_en and test_mode at 0; LVS and DRC take the SRAMs as black boxes; mutants: five
+       survivors (three of 30, two of 20 in control), each named in the test plan
+
+Own checks
+----------
+
+``make -k own-checks`` on the same database and views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - trunk report (``make trunk-report``)
+     - **fails**: 15 trunk nets, 182 vias, 50 segments taken as pin access, 69 segments off met3 and
+       met4 or narrower than the rule away from pins (final-3i 79). The worst lie on clk_trunk_2_2_net,
+       met1 and met2 jogs reaching 190 um from the nearest pin; clk_trunk_0_1_net carries 78.9 um of met1
+   * - skew and insertion (``make clock-skew``, extracted, func constraints with their derates)
+     - **fails** at the slow corners: skew 0.924 ns and insertion 5.430 ns at ss_100C_1v60_aged, 0.851 and
+       4.954 ns at ss_100C_1v60 (limits 0.6 and 3.5 ns); passes at tt_025C_1v80 (0.481 and 2.731 ns) and
+       ff_n40C_1v95 (0.327 and 1.808 ns); 6,426 sinks, 6 of them SRAM clock pins
+   * - the clock checks' failing cases (``make clock-checks-fail``)
+     - pass: the broken trunk and the late sink were rejected
+   * - outline and floorplan (``make outline``)
+     - pass: macros on their channel edges, cells legal and held to the halos, 57.0% of the free rows
+   * - scan shift (``make scan-shift``, its failing case too)
+     - pass: 16 chains, 6,942 flops, 1,108 shift cycles, no bit differs; the broken chain was rejected
+   * - four-state reset (``make reset-xcheck``, its failing case too)
+     - pass: m_axis_tvalid, m_axis_tuser, apb_pready, apb_pslverr and irq_lock known for 6,168 ns after
+       the release of rst_n; the output flop without reset was found
+   * - power (``make power-report``, gate-level activity, nom parasitics, tt_025C_1v80)
+     - full load 96.76 mW: clock tree 18.96 mW (1,112 buffers, inverters and gates), other standard cells
+       65.81 mW, standard cells 84.77 mW with leakage, SRAMs 12.00 mW from their Liberty; idle 3.32 mW,
+       3.23 mW of it in the standard cells (clock tree 2.07 mW)
+   * - idle power (``make idle-power``, its failing case too)
+     - pass: idle standard-cell power is 3.81% of full load (limit 15%); the idle run with its gated
+       clocks forced open was rejected
+   * - timing models against the block (``make handoff-compare``, its failing case too)
+     - pass: 96 arcs at four corners; the largest difference 32 ps on apb_pready's clock-to-output arc
+       at ss_100C_1v60_aged (4.604 ns in the model, 4.636 ns on the block), every other arc within 2 ps;
+       the broken models and abstract were rejected
+   * - LEF abstract against the database (``make handoff``)
+     - pass: 2,165.68 x 1,445.52 um, 224 pins
+
+``make signoff`` therefore ended with an error, as it does when an own check fails.
+
+Open items
+----------
+
+- **Setup**: -2.209 ns at the aged corner in this run; the best figure stays -1.87 ns (final-3i).
+  Five attempts with records in the closure record missed it; what limits it is the ECO route through
+  the crowded channel, which loses each repair's gain. This run's ``eco_close`` read -1.87 ns on its own
+  extraction, and ``eco_limits``, which sizes drivers for slew and capacitance and routes the changed
+  nets, took it to -2.20 ns.
+- **Electrical limits**: 201 slew pins at the aged corner (final-3j 223), 2 capacitance pins; the worst
+  are scan-enable and reset nets whose drivers are at their largest size.
+- **Clock tree**: skew and insertion at the two slow corners.
+- **Trunk report**: 69 segments off the rule.
+- The FLL false lock (design review case S2) and the mutant survivors stand as before.
