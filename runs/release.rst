@@ -1,9 +1,9 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``kanun_demod`` is commit 7b4f7ff, built and judged by run final-6: ``make signoff
-THREADS=14`` on a clean clone of the repository with an empty build folder. **The block is not signed
-off.** The sign-off verdict of that run is::
+Release 1.0 of ``kanun_demod`` is commit 7b4f7ff (tag ``v1.0``), built and judged by run final-6:
+``make signoff THREADS=14`` on a clean clone of the repository with an empty build folder. **The block
+is not signed off.** The sign-off verdict of that run is::
 
     SIGNOFF OPEN kanun_demod (not signed off): 27 passed; open: slack, electrical; not applicable:
     frozen, rebuilt, levels, faults, record

@@ -6,8 +6,8 @@ ss Liberty aged by 8%). It takes three complex 8-bit samples a cycle (240 MS/s),
 Doppler and its rate, recovers symbol timing with a Gardner loop, tracks the residual phase on the pilot
 blocks and PLHEADERs, and delivers phase-corrected 12-bit symbols in pairs at up to 108.75 MBd.
 
-**The block is not signed off.** Release 1.0 is commit 7b4f7ff. Its release run, final-6, is `make
-signoff THREADS=14` on a clean clone with an empty build folder (`runs/release.rst`). It carried the
+**The block is not signed off.** Release 1.0 is commit 7b4f7ff (tag `v1.0`). Its release run,
+final-6, is `make signoff THREADS=14` on a clean clone with an empty build folder (`runs/release.rst`). It carried the
 design from synthesis to GDS, the hand-off views, a full `signoff run --record` and the own checks. The
 verdict is `SIGNOFF OPEN kanun_demod (not signed off): 27 passed; open: slack, electrical`:
 
