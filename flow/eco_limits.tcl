@@ -355,9 +355,57 @@ proc legalize_moved {block before} {
 }
 legalize_moved $block $before
 set touched [touched_nets $block $before]
+
+# 7a. clock nets that the stage changes keep their routed length
+# Run final-6: step 3 sized two leaves under u_gate_loops_u_cell_tree_level1_6 to clkbuf_16, the
+# legalization moved them by up to 22 um, and the route of that net between the kept wires took its
+# extracted capacitance at the aged corner from 154 to 306 fF. The input transition of its leaves rose
+# from 0.28 to 0.51 ns, the launch clock of u_fll.operand_recip came 0.31 ns later, and the worst setup
+# path went from -1.87 to -2.21 ns with its data path unchanged. The detour rounds leave clock nets out,
+# so each changed clock net's routed length is kept here, and a clock net that the route makes more than
+# a quarter and 20 um longer is routed again along a guide over its pins' box.
+set decoder [odb::dbWireDecoder]
+set clock_lengths [dict create]
+dict for {name net} $touched {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+        dict set clock_lengths $name [expr {[wire_length $decoder [$net getWire]] / double($dbu)}]
+    }
+}
+puts "changed clock nets with a route before the stage: [dict size $clock_lengths]"
+
+proc longer_clock_nets {block lengths tag} {
+    set decoder [odb::dbWireDecoder]
+    set dbu [$block getDbUnitsPerMicron]
+    set longer {}
+    dict for {name before} $lengths {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            error "$tag: clock net $name has no wire after the route"
+        }
+        set after [expr {[wire_length $decoder [$net getWire]] / double($dbu)}]
+        set mark ""
+        if {$after > 1.25 * $before && $after > $before + 20} {
+            lappend longer $net
+            set mark " (longer)"
+        }
+        puts [format "  %s: clock net %s routed %.1f um, %.1f um before the stage%s" $tag $name $after $before $mark]
+    }
+    puts "$tag: clock nets longer than before: [llength $longer]"
+    return $longer
+}
+
 guide_touched_nets $touched eco_limits
 eco_detailed_route $block eco_limits
 straighten_detours $block eco_limits_straight 2
+set longer [longer_clock_nets $block $clock_lengths eco_limits_clock_before]
+if {[llength $longer] > 0} {
+    foreach net $longer {
+        odb::dbWire_destroy [$net getWire]
+        pin_box_guides $net
+    }
+    eco_detailed_route $block eco_limits_clock
+    longer_clock_nets $block $clock_lengths eco_limits_clock_after
+}
 antenna_rounds $block eco_limits
 check_placement -verbose
 global_connect

@@ -151,6 +151,36 @@ Own checks
 
 ``make signoff`` therefore ended with an error, as it does when an own check fails.
 
+The trunk report's list of trunk nets (``scripts/trunk_report.tcl`` on ``final.odb``, wire length in um
+by layer; excerpt of the run's output):
+
+.. code-block:: text
+
+    net                            driven by                         met1      met2      met3      met4   total um
+    clk                            port clk                           0.0       1.9      34.0      17.7       53.5
+    clk_buffered                   clk_input_buffer                  31.8      27.9     561.5      10.2      631.4
+    clk_trunk_0_1_net              clk_trunk_0_1                     78.9      16.0     419.0       0.0      513.9
+    clk_trunk_0_2_net              clk_trunk_0_2                      8.2      14.0     467.9      29.9      520.0
+    clk_back                       u_gate_back.u_cell                 4.6      12.0     246.2      17.9      280.8
+    clk_trunk_1_1_net              clk_trunk_1_1                      5.4       8.2     187.9       4.8      206.2
+    clk_trunk_1_2_net              clk_trunk_1_2                      3.7       4.8     169.2       0.0      177.7
+    u_gate_lanes_u_cell_delay_0_net u_gate_lanes_u_cell_delay_0       16.9       0.0       0.0       0.0       16.9
+    u_gate_lanes_u_cell_delay_1_net u_gate_lanes_u_cell_delay_1        1.8       8.8      10.8       0.0       21.4
+    clk_lanes                      u_gate_lanes.u_cell                3.7       6.8      99.3       8.8      118.7
+    clk_trunk_2_1_net              clk_trunk_2_1                     13.8      16.0     581.1       2.7      613.7
+    clk_trunk_2_2_net              clk_trunk_2_2                      6.0      32.3     374.3     570.9      983.5
+    u_gate_loops_u_cell_delay_0_net u_gate_loops_u_cell_delay_0       16.8       0.0       0.0       0.0       16.8
+    u_gate_loops_u_cell_delay_1_net u_gate_loops_u_cell_delay_1        0.0       0.7       8.3       6.8       15.8
+    clk_loops                      u_gate_loops.u_cell                5.4       4.8      28.1      10.9       49.1
+
+    15 trunk nets, 182 vias, 50 segments taken as pin access, 69 offending segments
+
+The 69 offending segments by net: clk_trunk_0_1_net 17, clk_buffered 9, clk_trunk_1_1_net 9,
+clk_trunk_2_1_net 9, clk_back 6, clk_trunk_0_2_net 6, clk_trunk_2_2_net 5, clk_trunk_1_2_net 4, and one
+each on clk_lanes and the nets after the first delay cell of each gate (u_gate_lanes_u_cell_delay_0_net,
+u_gate_lanes_u_cell_delay_1_net, u_gate_loops_u_cell_delay_0_net). The two delay-cell nets of 16.8 and
+16.9 um lie wholly on met1; why the router laid them there was not examined.
+
 Open items
 ----------
 
