@@ -151,6 +151,35 @@ Own checks
 
 ``make signoff`` therefore ended with an error, as it does when an own check fails.
 
+Excerpt of ``make handoff-compare`` (model and block in ns; the block is timed on the routed database
+at the same corner without derates or uncertainty, outputs loaded with 15 fF; 5 of the 24 arcs at
+each corner):
+
+.. code-block:: text
+
+    corner             port             check            clock     model    block     diff
+    ss_100C_1v60_aged  s_axis_tdata[0]  setup            clk      -3.078   -3.078   -0.000
+    ss_100C_1v60_aged  apb_psel         hold             pclk      0.700    0.700    0.000
+    ss_100C_1v60_aged  m_axis_tvalid    clock to output  clk       7.503    7.503    0.000
+    ss_100C_1v60_aged  apb_prdata[31]   clock to output  pclk      3.687    3.686    0.001
+    ss_100C_1v60_aged  apb_pready       clock to output  pclk      4.604    4.636   -0.032
+    ss_100C_1v60       s_axis_tdata[0]  setup            clk      -2.776   -2.776   -0.000
+    ss_100C_1v60       apb_psel         hold             pclk      0.597    0.597    0.000
+    ss_100C_1v60       m_axis_tvalid    clock to output  clk       6.839    6.839    0.000
+    ss_100C_1v60       apb_prdata[31]   clock to output  pclk      3.373    3.373    0.001
+    ss_100C_1v60       apb_pready       clock to output  pclk      4.205    4.235   -0.030
+    tt_025C_1v80       s_axis_tdata[0]  setup            clk      -1.623   -1.623   -0.000
+    tt_025C_1v80       apb_psel         hold             pclk      0.329    0.329    0.000
+    tt_025C_1v80       m_axis_tvalid    clock to output  clk       3.670    3.670    0.000
+    tt_025C_1v80       apb_prdata[31]   clock to output  pclk      1.811    1.811    0.001
+    tt_025C_1v80       apb_pready       clock to output  pclk      2.259    2.273   -0.014
+    ff_n40C_1v95       s_axis_tdata[0]  setup            clk      -1.109   -1.109    0.000
+    ff_n40C_1v95       apb_psel         hold             pclk      0.266    0.266   -0.000
+    ff_n40C_1v95       m_axis_tvalid    clock to output  clk       2.358    2.358    0.000
+    ff_n40C_1v95       apb_prdata[31]   clock to output  pclk      1.174    1.173    0.000
+    ff_n40C_1v95       apb_pready       clock to output  pclk      1.447    1.453   -0.007
+    MODEL COMPARISON PASS: 96 arcs at 4 corners
+
 The trunk report's list of trunk nets (``scripts/trunk_report.tcl`` on ``final.odb``, wire length in um
 by layer; excerpt of the run's output):
 
