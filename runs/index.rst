@@ -467,3 +467,14 @@ fast corner. Area is standard-cell area with taps. Records of the runs that deci
      - 0 markers after every detailed route; DRC clean on the kit's deck
      - 708,205 (sign-off)
      - :doc:`release`, :doc:`closure`
+   * - final-6a
+     - final-6's build folder after ``eco_close``, with ``eco_limits`` of commit 9d7f293 (changed clock
+       nets routed again where the stage lengthened them), 14 threads
+     - GDS; ``signoff run --only slack,clocks,electrical,antenna,routing`` (not recorded)
+     - -1.898 (sign-off, routed)
+     - -109.5 (297 endpoints, sign-off)
+     - passes (sign-off)
+     - 29
+     - 0 markers after each route of the stage
+     - not read
+     - :doc:`closure`

@@ -69,7 +69,7 @@ from the `signoff` checks of final-6, which ran them on the frozen RTL. Run name
 | synthesized size | 1.5 times the planned 78,000 cells | 86,867 cells (83,512 without buffers and ties) | final-6 `signoff` size |
 | final netlist to RTL | proved | passes (7 of 7; 1,138 of 21,266 compare points rest on 20,000 random cycles) | final-6 `signoff` rtl |
 | equivalence, function | pass | pass (6 of 6, scan_en and test_mode at 0) | final-6 `signoff` equiv |
-| setup, func, ss_100C_1v60_aged | WNS at least 0 | **open**: -2.209 ns (297 of 14,119 endpoints, TNS -115.1 ns), worst u_fll.operand_recip[5] to u_fll.error[38]; -0.889 ns at ss_100C_1v60 (14 endpoints); best -1.87 ns in final-3i (287 endpoints, TNS -110.6 ns) | final-6 `signoff`; final-3i `signoff` |
+| setup, func, ss_100C_1v60_aged | WNS at least 0 | **open**: -2.209 ns (297 of 14,119 endpoints, TNS -115.1 ns), worst u_fll.operand_recip[5] to u_fll.error[38]; -0.889 ns at ss_100C_1v60 (14 endpoints); best -1.87 ns in final-3i (287 endpoints, TNS -110.6 ns); -1.898 ns in trial final-6a (commit 9d7f293) | final-6 `signoff`; final-3i `signoff`; final-6a `signoff --only` |
 | hold, every corner | at least 0 | met at every corner and mode, worst +0.030 ns; removal and output hold too | final-6 `signoff` |
 | transition, capacitance, fanout | 1.0 ns data, 0.5 ns clocks, 16 | **open**: 201 pins over 1.0 ns at the aged corner (worst 2.604 ns, scan_enable_0_412_buffer/A), 141 at ss_100C_1v60, 52 at tt_025C_1v80, none at ff_n40C_1v95; 2 pins over capacitance (fanout3057/X 215.7 fF against 198.7 fF); fanout passes; clock transition passes at every corner | final-6 `signoff` |
 | clock transition at the registers, tt_025C_1v80 | at most 150 ps | 133.4 ps | final-6 `signoff` clocks |
@@ -104,7 +104,8 @@ What stands open:
     - a second repair and straightening (final-3i);
     - sizing only on the kept parasitics (final-3j).
   - What limits it is the ECO's route. Each repair on the routed parasitics is lost again when the changed nets are routed through the crowded channel.
-  - In final-6, `eco_close` read -1.87 ns on its own extraction. `eco_limits` then sized drivers for slew and capacitance and routed the changed nets, which took it to -2.20 ns.
+  - In final-6, `eco_close` read -1.87 ns on its own extraction, and `eco_limits` took it to -2.20 ns. The data path did not change. Two clock leaves that the stage had sized were moved, and the route of their parent clock net, u_gate_loops_u_cell_tree_level1_6, took it from 456 to 1,127 um. That delayed the worst path's launch clock by 0.31 ns.
+  - Since commit 9d7f293 the stage routes such clock nets again along their pins' box. Trial final-6a ran it on final-6's database and read -1.898 ns at sign-off (`signoff --only slack,clocks,electrical,antenna,routing`, not part of release 1.0).
   - The worst path is the FLL's 16 x 25 multiply, from u_fll.operand_recip to u_fll.error. The predictor's multiplier paths follow.
   - A repair that keeps its gain needs room in the channel, which means placing and routing again. Alternatively, the RTL could capture the rarely loaded multiplier operands over two cycles, with an assertion. That changes the correction latency in the model and the specification.
   - Neither was tried.
