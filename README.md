@@ -19,7 +19,8 @@ verdict is `SIGNOFF OPEN kanun_demod (not signed off): 27 passed; open: slack, e
 Every other sign-off check passes: DRC, LVS, equivalence, rtl, bench, coverage, mutants, gate-level
 simulation, hold, clocks, antenna, routing, power and IR. The other own checks pass too. The figures
 in this README come from final-6, at commit 7b4f7ff, unless a row names another run; `runs/signoff.csv`
-holds that run's recorded figures.
+holds that run's recorded figures. Of the later commits, only 9d7f293 changes the flow (`eco_limits`, trial
+final-6a); the others change records. No `make signoff` of a commit after 7b4f7ff has been run.
 
 ![routed kanun_demod](runs/final.png)
 
