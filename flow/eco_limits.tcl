@@ -236,6 +236,17 @@ set weak_buffers [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__
 set_dont_use $delay_cells
 set_dont_use $weak_buffers
 
+# The database names a net of a bus bit with its brackets escaped (u_regs.held_fll_ki\[1\]), and the
+# timer without: before this, the sizing below found no database net for such a name and skipped the
+# register outputs of bus bits (final-6: 11 such nets among those over the slew limit at sign-off).
+proc db_net_of {block name} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    return $net
+}
+
 # 5. drivers of nets over the transition or capacitance target sized up where they stand
 # A buffer of the clock family on a signal net joins the buf family. Sizing keeps each net's extracted
 # parasitics (replace_cell leaves a net's SPEF in place), so each round is timed on the kept wires.
@@ -269,67 +280,6 @@ proc larger_masters {master} {
     }
     return $masters
 }
-set_max_transition $slew_target [current_design]
-set sized [dict create]
-set largest [dict create]
-for {set round 1} {$round <= $sizing_rounds} {incr round} {
-    set drivers [dict create]
-    foreach name [limit_violators] {
-        set pin [get_pins -quiet $name]
-        if {$pin eq ""} {
-            continue
-        }
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} {
-            continue
-        }
-        set db_net [$block findNet [get_full_name $net]]
-        if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
-            continue
-        }
-        set driver [$db_net getFirstOutput]
-        if {$driver eq "NULL"} {
-            continue
-        }
-        set inst [$driver getInst]
-        if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $tie_cell} {
-            continue
-        }
-        dict set drivers [$inst getName] $inst
-    }
-    set changed 0
-    dict for {name inst} $drivers {
-        set master [[$inst getMaster] getName]
-        set masters [larger_masters $master]
-        if {[llength $masters] == 0} {
-            dict set largest $name $master
-            continue
-        }
-        replace_cell $name [lindex $masters 0]
-        dict set sized $name [lindex $masters 0]
-        incr changed
-    }
-    puts "sizing round $round: [dict size $drivers] drivers over the targets, $changed sized up"
-    if {$changed == 0} {
-        break
-    }
-}
-set_max_transition 1.0 [current_design]
-puts "drivers sized up: [dict size $sized]; at their largest size: [dict size $largest]"
-dict for {name master} $largest {
-    puts "  at its largest size: $name $master"
-}
-
-# 6. what sizing cannot mend, with buffers, then hold
-# A tenth of margin leaves room for what the route and antenna diodes add to the repaired nets.
-repair_design -slew_margin 10 -cap_margin 10
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $eco_hold_margin
-report_tns
-report_check_types -max_slew -max_capacitance -violators
-
-# 7. route of the changed nets between the kept wires
-global_route -start_incremental
 proc legalize_moved {block before} {
     global tie_cell legalize_displacement
     set locked {}
@@ -353,26 +303,6 @@ proc legalize_moved {block before} {
     # are placed.
     set_placement_padding -masters $tie_cell -left 0 -right 0
 }
-legalize_moved $block $before
-set touched [touched_nets $block $before]
-
-# 7a. clock nets that the stage changes keep their routed length
-# Run final-6: step 3 sized two leaves under u_gate_loops_u_cell_tree_level1_6 to clkbuf_16, the
-# legalization moved them by up to 22 um, and the route of that net between the kept wires took its
-# extracted capacitance at the aged corner from 154 to 306 fF. The input transition of its leaves rose
-# from 0.28 to 0.51 ns, the launch clock of u_fll.operand_recip came 0.31 ns later, and the worst setup
-# path went from -1.87 to -2.21 ns with its data path unchanged. The detour rounds leave clock nets out,
-# so each changed clock net's routed length is kept here, and a clock net that the route makes more than
-# a quarter and 20 um longer is routed again along a guide over its pins' box.
-set decoder [odb::dbWireDecoder]
-set clock_lengths [dict create]
-dict for {name net} $touched {
-    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
-        dict set clock_lengths $name [expr {[wire_length $decoder [$net getWire]] / double($dbu)}]
-    }
-}
-puts "changed clock nets with a route before the stage: [dict size $clock_lengths]"
-
 proc longer_clock_nets {block lengths tag} {
     set decoder [odb::dbWireDecoder]
     set dbu [$block getDbUnitsPerMicron]
@@ -394,19 +324,224 @@ proc longer_clock_nets {block lengths tag} {
     return $longer
 }
 
-guide_touched_nets $touched eco_limits
-eco_detailed_route $block eco_limits
-straighten_detours $block eco_limits_straight 2
-set longer [longer_clock_nets $block $clock_lengths eco_limits_clock_before]
-if {[llength $longer] > 0} {
-    foreach net $longer {
-        odb::dbWire_destroy [$net getWire]
-        pin_box_guides $net
+# 6. what sizing cannot mend: a repeater on the net
+# Run final-6: at the end of this stage 36 drivers stood at their largest size over the targets (buf_16
+# on routes of 1,700 to 3,000 um over boxes of 730 to 1,370 um, gates of drive 4 on 100 to 1,150 um,
+# register outputs of 330 to 950 um), and repair_design, which this step ran before, added buffers on
+# nets that it timed with wire-load models (EST-0027, since the nets of the kept extraction have no
+# estimate), so that it took 84 violations for mended and inserted buf_2 cells that then drove routes of
+# 1,100 to 1,230 um (fanout3057, fanout3064 and fanout3065, 48 of the 201 pins over the slew limit at
+# sign-off). Each net whose driver has no larger size here gets one buffer instead: a buffer drives the
+# long wire from the middle of the way between its driver and its loads' centroid, a gate or a register
+# drives one beside itself on a route of up to repeater_beside_um and from the middle on a longer one.
+# The repeater stands at the nearest point of a row outside the macros, and the next pass sizes it on
+# its routed wire.
+set repeater_beside_um 800.0
+set repeater_cell sky130_fd_sc_hd__buf_8
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    eco_detailed_route $block eco_limits_clock
-    longer_clock_nets $block $clock_lengths eco_limits_clock_after
 }
-antenna_rounds $block eco_limits
+# the nearest point to (x, y) where a cell of the given width stands in a row and outside every macro
+proc row_point {x y width} {
+    global row_boxes macro_boxes
+    set best ""
+    foreach row $row_boxes {
+        lassign $row x0 y0 x1 y1
+        set cx [expr {min(max($x, $x0), $x1 - $width)}]
+        set inside 0
+        foreach macro $macro_boxes {
+            lassign $macro m0 n0 m1 n1
+            if {$cx + $width > $m0 && $cx < $m1 && $y1 > $n0 && $y0 < $n1} {
+                set inside 1
+                break
+            }
+        }
+        if {$inside} {
+            continue
+        }
+        set gap [expr {abs($x - $cx) + abs($y - $y0)}]
+        if {$best eq "" || $gap < [lindex $best 0]} {
+            set best [list $gap $cx $y0]
+        }
+    }
+    return [lrange $best 1 2]
+}
+proc box_centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc insert_repeaters {block nets pass} {
+    global dbu repeater_beside_um repeater_cell
+    set decoder [odb::dbWireDecoder]
+    set width [[[ord::get_db] findMaster $repeater_cell] getWidth]
+    set count 0
+    dict for {name sta_name} $nets {
+        set net [$block findNet $name]
+        set driver [$net getFirstOutput]
+        lassign [box_centre [[$driver getInst] getBBox]] dx dy
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $driver && [$iterm isInputSignal]} {
+                lassign [box_centre [$iterm getBBox]] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs] == 0} {
+            continue
+        }
+        set lx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+        set ly [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+        set routed 0.0
+        if {[$net getWire] ne "NULL"} {
+            set routed [expr {[wire_length $decoder [$net getWire]] / double($dbu)}]
+        }
+        set master [[$driver getInst] getMaster]
+        if {[regexp {__(clk)?buf_} [$master getName]] || $routed > $repeater_beside_um} {
+            set where middle
+            set point [row_point [expr {round(($dx + $lx) / 2)}] [expr {round(($dy + $ly) / 2)}] $width]
+        } else {
+            set where beside
+            set point [row_point $dx $dy $width]
+        }
+        if {$point eq ""} {
+            error "eco_limits: no row point for a repeater on $name"
+        }
+        set buffer_name [string map {. _ / _ [ _ ] _ \\ _ $ _} $name]_repeater_$pass
+        insert_buffer -net $sta_name -buffer_cell $repeater_cell \
+            -location [list [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]] \
+            -buffer_name $buffer_name -net_name ${buffer_name}_net
+        incr count
+        puts [format "  repeater %s on %s (%s %s, %d loads, routed %.0f um) %s" $buffer_name $name \
+            [[$driver getInst] getName] [$master getName] [llength $xs] $routed $where]
+    }
+    return $count
+}
+
+# passes: sizing, repeaters, hold and a route of the changed nets; each pass after the first starts from
+# an extraction of the previous pass's route, since the route of the changed nets between the kept wires
+# detours and lengthens some of them (final-6: 14 drivers of gates over the slew limit at sign-off whose
+# nets this stage had routed again at two to four times their box)
+set limit_passes 3
+set repeaters 0
+set decoder [odb::dbWireDecoder]
+for {set pass 1} {$pass <= $limit_passes} {incr pass} {
+    if {$pass > 1} {
+        write_db $build_dir/eco_limits_pass[expr {$pass - 1}].odb
+        exec env EXTRACT_DB=$build_dir/eco_limits_pass[expr {$pass - 1}].odb EXTRACT_TAG=eco_limits_pass$pass \
+            openroad -exit -no_init flow/extract.tcl > $build_dir/logs/eco_limits_extract_$pass.log 2>@1
+        read_corners eco_limits_pass$pass
+        set before [cell_states $block]
+        set remaining [llength [limit_violators]]
+        puts "pass $pass: pins over the limits at $slow_corner on the routed wires: $remaining"
+        if {$remaining == 0} {
+            break
+        }
+    }
+
+    # 5. drivers of the nets over the targets sized up where they stand
+    set_max_transition $slew_target [current_design]
+    set sized [dict create]
+    set largest [dict create]
+    for {set round 1} {$round <= $sizing_rounds} {incr round} {
+        set drivers [dict create]
+        foreach name [limit_violators] {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                continue
+            }
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} {
+                continue
+            }
+            set db_net [db_net_of $block [get_full_name $net]]
+            if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set driver [$db_net getFirstOutput]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set inst [$driver getInst]
+            if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $tie_cell} {
+                continue
+            }
+            dict set drivers [$inst getName] [list $inst [$db_net getName] [get_full_name $net]]
+        }
+        set changed 0
+        dict for {name entry} $drivers {
+            lassign $entry inst net_name sta_name
+            set master [[$inst getMaster] getName]
+            set masters [larger_masters $master]
+            if {[llength $masters] == 0} {
+                dict set largest $net_name $sta_name
+                continue
+            }
+            replace_cell $name [lindex $masters 0]
+            dict set sized $name [lindex $masters 0]
+            incr changed
+        }
+        puts "pass $pass, sizing round $round: [dict size $drivers] drivers over the targets, $changed sized up"
+        if {$changed == 0} {
+            break
+        }
+    }
+    set_max_transition 1.0 [current_design]
+    puts "pass $pass: drivers sized up: [dict size $sized]; nets whose driver is at its largest size: [dict size $largest]"
+
+    # 6. a repeater where the driver has no larger size, then hold
+    # The incremental global router starts before the repeaters, so that it routes their nets. A net
+    # that it does not know gets a guide over its pins' box on every layer (guide_touched_nets), and in
+    # the first trial of the repeaters, where it started after them, the route of net2529 (a buf_16 to
+    # two loads 1,365 um apart) ran over an SRAM on met2 and left three shorts with the macro after 57
+    # passes of the router.
+    global_route -start_incremental
+    set added [insert_repeaters $block $largest $pass]
+    incr repeaters $added
+    puts "pass $pass: repeaters: $added"
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $eco_hold_margin
+    set_dont_use $delay_cells
+    report_tns
+    report_check_types -max_slew -max_capacitance -violators
+
+    # 7. route of the changed nets between the kept wires
+    legalize_moved $block $before
+    set touched [touched_nets $block $before]
+    # 7a. clock nets that the stage changes keep their routed length
+    # Run final-6: step 3 sized two leaves under u_gate_loops_u_cell_tree_level1_6 to clkbuf_16, the
+    # legalization moved them by up to 22 um, and the route of that net between the kept wires took its
+    # extracted capacitance at the aged corner from 154 to 306 fF. The input transition of its leaves rose
+    # from 0.28 to 0.51 ns, the launch clock of u_fll.operand_recip came 0.31 ns later, and the worst setup
+    # path went from -1.87 to -2.21 ns with its data path unchanged. The detour rounds leave clock nets out,
+    # so each changed clock net's routed length is kept here, and a clock net that the route makes more than
+    # a quarter and 20 um longer is routed again along a guide over its pins' box.
+    set clock_lengths [dict create]
+    dict for {name net} $touched {
+        if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+            dict set clock_lengths $name [expr {[wire_length $decoder [$net getWire]] / double($dbu)}]
+        }
+    }
+    puts "pass $pass: changed clock nets with a route before it: [dict size $clock_lengths]"
+    guide_touched_nets $touched eco_limits_$pass
+    eco_detailed_route $block eco_limits_$pass
+    straighten_detours $block eco_limits_straight_$pass 2
+    set longer [longer_clock_nets $block $clock_lengths eco_limits_clock_before_$pass]
+    if {[llength $longer] > 0} {
+        foreach net $longer {
+            odb::dbWire_destroy [$net getWire]
+            pin_box_guides $net
+        }
+        eco_detailed_route $block eco_limits_clock_$pass
+        longer_clock_nets $block $clock_lengths eco_limits_clock_after_$pass
+    }
+    antenna_rounds $block eco_limits_$pass
+}
+puts "repeaters in all passes: $repeaters"
 check_placement -verbose
 global_connect
 
