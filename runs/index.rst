@@ -478,3 +478,28 @@ fast corner. Area is standard-cell area with taps. Records of the runs that deci
      - 0 markers after each route of the stage
      - not read
      - :doc:`closure`
+   * - final-6b
+     - copy of final-6a's build folder; ``eco_limits`` in passes with repeaters (first version of commit
+       3b81f7e, incremental global router started after the repeaters), 14 threads
+     - stopped in pass 1 of ``eco_limits`` after 55 minutes: three shorts of net2529 with an SRAM after
+       the first route, 4 to 6 markers in the straightening round
+     - not timed
+     - not timed
+     - not timed
+     - 29
+     - 3 shorts after the first route of the stage (its log)
+     - not read
+     - :doc:`closure`
+   * - final-7
+     - ``make signoff THREADS=14`` on a clean clone of commit 3b81f7e in a copy of final-6's build folder;
+       the stamps kept every stage to ``eco_close``
+     - ``eco_limits`` in three passes (2 h 21 min), GDS, hand-off views, full ``signoff run --record``
+       (SIGNOFF FAIL: electrical failed only on its stale pending row, slack open, 27 checks pass) and
+       the own checks (trunk report and slow-corner skew and insertion fail)
+     - -1.515 (sign-off, routed)
+     - -102.6 (295 endpoints, sign-off)
+     - +0.045 (sign-off, every corner and mode)
+     - 29
+     - 0 markers after each of the stage's ten routes; DRC clean on the kit's deck
+     - 709,404 (sign-off)
+     - :doc:`closure`

@@ -6,25 +6,30 @@ ss Liberty aged by 8%). It takes three complex 8-bit samples a cycle (240 MS/s),
 Doppler and its rate, recovers symbol timing with a Gardner loop, tracks the residual phase on the pilot
 blocks and PLHEADERs, and delivers phase-corrected 12-bit symbols in pairs at up to 108.75 MBd.
 
-**The block is not signed off.** Release 1.0 is commit 7b4f7ff (tag `v1.0`). Its release run,
-final-6, is `make signoff THREADS=14` on a clean clone with an empty build folder (`runs/release.rst`). It carried the
-design from synthesis to GDS, the hand-off views, a full `signoff run --record` and the own checks. The
-verdict is `SIGNOFF OPEN kanun_demod (not signed off): 27 passed; open: slack, electrical`:
+**The block is not signed off.** Release 1.0 is commit 7b4f7ff (tag `v1.0`), and its release run
+final-6 is recorded in `runs/release.rst`. The current flow is commit 3b81f7e, and its run final-7 is
+`make signoff THREADS=14` on a clean clone of that commit in a copy of final-6's build folder
+(`runs/closure.rst`). Between the two commits only the `eco_limits` stage changes, so the stamps kept
+every stage to `eco_close` with final-6's databases. `eco_limits`, fill, GDS, the hand-off views, the full
+`signoff run --record` and the own checks ran again. Its verdict was
+`SIGNOFF FAIL kanun_demod (not signed off): 27 passed; failed: electrical; open: slack`:
 
-- Setup misses at both slow corners: -2.209 ns at ss_100C_1v60_aged and -0.889 ns at ss_100C_1v60.
-- Slew and capacitance miss their limits.
-- Both stand in `signoff/pending` with their best figures and causes.
+- Setup misses at both slow corners: -1.515 ns at ss_100C_1v60_aged and -0.250 ns at ss_100C_1v60. It
+  stands in `signoff/pending` with its best figure and cause.
+- Slew, capacitance and fanout pass at every corner and mode, for the first time. The electrical check
+  failed only because its pending row no longer covered a failing item. The row is now removed, and
+  `signoff run --only electrical,slack` on the same database then gave PASS for electrical and OPEN for
+  slack.
 - Of the own checks, the clock skew and insertion at the two slow corners and the trunk report fail.
 
 Every other sign-off check passes: DRC, LVS, equivalence, rtl, bench, coverage, mutants, gate-level
 simulation, hold, clocks, antenna, routing, power and IR. The other own checks pass too. The figures
-in this README come from final-6, at commit 7b4f7ff, unless a row names another run; `runs/signoff.csv`
-holds that run's recorded figures. Of the later commits, only 9d7f293 changes the flow (`eco_limits`, trial
-final-6a); the others change records. No `make signoff` of a commit after 7b4f7ff has been run.
+in this README come from final-7, at commit 3b81f7e, unless a row names another run; `runs/signoff.csv`
+holds that run's recorded figures. The commits after 3b81f7e change records and the pending row only.
 
 ![routed kanun_demod](runs/final.png)
 
-The picture shows the routed metal of final-6's GDS with fill (met1 blue, met2 orange, met3 green, met4
+The picture shows the routed metal of final-7's GDS with fill (met1 blue, met2 orange, met3 green, met4
 red) on its 2.166 x 1.446 mm die. Four delay-line macros and two history macros stand in rows on the
 north and south edges. The logic fills the channel between the rows, in data-flow order from the lanes
 in the west to the output derotator in the east. The register file sits in the widened gap of the south
@@ -43,82 +48,81 @@ the routed database (`runs/closure.rst`):
 - `eco_finish` repairs once more.
 - `eco_reroute` routes what that repair changed.
 - `eco_close` straightens the failing paths' nets again and repairs antennas.
-- `eco_limits` sizes the drivers of nets over the slew and capacitance limits, buffers SRAM outputs and antenna pins, sizes clock leaves, and routes the changed nets.
+- `eco_limits` buffers SRAM outputs and antenna pins and sizes clock leaves. Then, in up to three passes on the routed wires, it sizes the drivers of nets over the slew and capacitance limits, gives a repeater to each net whose driver has no larger size, and routes the changed nets.
 
-Every detailed route of these stages converged to no marker in final-6. The router's connectivity
+Every detailed route of these stages converged to no marker in final-6 and final-7. The router's connectivity
 error (DRT-0206) stopped `eco_reroute` in runs final-4 and final-5. The stages after `eco_finish` now
 resume from it (`flow/route_resume.tcl`), and in final-6 `eco_reroute` resumed once.
 
 ## Targets and results
 
-Each row names its run. final-6 is the release run (commit 7b4f7ff, `runs/release.rst`). final-3i is
-the best closure run for setup: final-3's routed database after the ECO stages of commits 8603ecc to
-b57bf77, judged by a full `signoff run` (`runs/closure.rst`). Bench, coverage and mutant figures come
-from the `signoff` checks of final-6, which ran them on the frozen RTL. Run names are those of
+Each row names its run. final-7 is the run of the current flow (commit 3b81f7e, `runs/closure.rst`),
+and final-6 the release run of release 1.0 (commit 7b4f7ff, `runs/release.rst`), whose stages to
+`eco_close` final-7 kept. Bench, coverage and mutant figures come from the `signoff` checks of final-7,
+which ran them on the frozen RTL. Run names are those of
 `runs/index.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lane count | 3 to 5, nearest 39,000 cells at first synthesis | 3 (62,256 cells; 70,987 at four lanes) | synth-l3, synth-l4 |
-| sample throughput a lane | at least 80 MS/s | 80.0 (240 MS/s on three lanes) | final-6 `signoff` bench |
-| symbol rate a lane | at least 36.2 MBd | 36.25 (108.75 MBd) | final-6 `signoff` bench |
-| bench | every run passes, bit for bit against the model | 12 of 12 runs pass (16 of 16 items) | final-6 `signoff` bench |
-| coverage | 90% of lines and branches | 99.6% lines (1,555 of 1,561), 99.3% branches (762 of 767) | final-6 `signoff` coverage |
-| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | final-6 `signoff` mutants |
-| Gardner loop | at most 12 cycles | 11 (the RTL's latency; its assertion held in every bench run) | final-6 `signoff` bench |
-| reference update | at most 26 cycles | 19 (the RTL's latency; its assertion held in every bench run) | final-6 `signoff` bench |
-| synthesized size | 1.5 times the planned 78,000 cells | 86,867 cells (83,512 without buffers and ties) | final-6 `signoff` size |
-| final netlist to RTL | proved | passes (7 of 7; 1,138 of 21,266 compare points rest on 20,000 random cycles) | final-6 `signoff` rtl |
-| equivalence, function | pass | pass (6 of 6, scan_en and test_mode at 0) | final-6 `signoff` equiv |
-| setup, func, ss_100C_1v60_aged | WNS at least 0 | **open**: -2.209 ns (297 of 14,119 endpoints, TNS -115.1 ns), worst u_fll.operand_recip[5] to u_fll.error[38]; -0.889 ns at ss_100C_1v60 (14 endpoints); best -1.87 ns in final-3i (287 endpoints, TNS -110.6 ns); -1.898 ns in trial final-6a (commit 9d7f293) | final-6 `signoff`; final-3i `signoff`; final-6a `signoff --only` |
-| hold, every corner | at least 0 | met at every corner and mode, worst +0.030 ns; removal and output hold too | final-6 `signoff` |
-| transition, capacitance, fanout | 1.0 ns data, 0.5 ns clocks, 16 | **open**: 201 pins over 1.0 ns at the aged corner (worst 2.604 ns, scan_enable_0_412_buffer/A), 141 at ss_100C_1v60, 52 at tt_025C_1v80, none at ff_n40C_1v95; 2 pins over capacitance (fanout3057/X 215.7 fF against 198.7 fF); fanout passes; clock transition passes at every corner | final-6 `signoff` |
-| clock transition at the registers, tt_025C_1v80 | at most 150 ps | 133.4 ps | final-6 `signoff` clocks |
-| clock skew within clk | at most 0.6 ns | **miss** at the slow corners: 0.924 aged, 0.851 ss; 0.481 tt, 0.327 ff (extracted) | final-6 `make clock-skew` |
-| insertion delay | at most 3.5 ns | **miss** at the slow corners: 5.430 aged, 4.954 ss; 2.731 tt, 1.808 ff (extracted) | final-6 `make clock-skew` |
-| port skew of clk | at most 0.5 ns | 0.376 ns; pclk passes | final-6 `signoff` clocks |
-| trunk on met3/met4 at double width | clean report | **miss**: 69 segments off the rule in 15 trunk nets (final-3i 79, 12 before the ECO) | final-6 `make trunk-report` |
-| outline | die at most 3,150,000 um2, ratio 1.45 to 1.55 | 2,165.68 x 1,445.52 um, 3,130,534 um2, 1.498 | final-6 `signoff` placement |
-| starting utilization | 46% (cells and taps over free rows) | 45.3% at the floorplan; 57.0% at the end (76.0% with the macros over the core) | final-3; final-6 |
+| sample throughput a lane | at least 80 MS/s | 80.0 (240 MS/s on three lanes) | final-7 `signoff` bench |
+| symbol rate a lane | at least 36.2 MBd | 36.25 (108.75 MBd) | final-7 `signoff` bench |
+| bench | every run passes, bit for bit against the model | 12 of 12 runs pass (16 of 16 items) | final-7 `signoff` bench |
+| coverage | 90% of lines and branches | 99.6% lines (1,555 of 1,561), 99.3% branches (762 of 767) | final-7 `signoff` coverage |
+| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | final-7 `signoff` mutants |
+| Gardner loop | at most 12 cycles | 11 (the RTL's latency; its assertion held in every bench run) | final-7 `signoff` bench |
+| reference update | at most 26 cycles | 19 (the RTL's latency; its assertion held in every bench run) | final-7 `signoff` bench |
+| synthesized size | 1.5 times the planned 78,000 cells | 86,867 cells (83,512 without buffers and ties) | final-7 `signoff` size |
+| final netlist to RTL | proved | passes (7 of 7; 1,132 of 21,266 compare points rest on 20,000 random cycles) | final-7 `signoff` rtl |
+| equivalence, function | pass | pass (6 of 6, scan_en and test_mode at 0) | final-7 `signoff` equiv |
+| setup, func, ss_100C_1v60_aged | WNS at least 0 | **open**: -1.515 ns (295 of 14,119 endpoints, TNS -102.6 ns), worst u_fll.operand_recip[1] to u_fll.error[30]; -0.250 ns at ss_100C_1v60 (3 endpoints); this is the best figure (final-3i -1.87 ns, final-6a -1.898 ns, release 1.0 in final-6 -2.209 ns) | final-7 `signoff` |
+| hold, every corner | at least 0 | met at every corner and mode, worst +0.045 ns (ff_n40C_1v95); removal and output hold too | final-7 `signoff` |
+| transition, capacitance, fanout | 1.0 ns data, 0.5 ns clocks, 16 | met at every corner and mode: no pin over, worst slew 0.894 ns (an SRAM address pin, aged corner), worst capacitance 27.24 of 27.56 fF (an SRAM output); release 1.0 in final-6: 201 slew pins and 2 capacitance pins at the aged corner | final-7 `signoff` |
+| clock transition at the registers, tt_025C_1v80 | at most 150 ps | 133.5 ps | final-7 `signoff` clocks |
+| clock skew within clk | at most 0.6 ns | **miss** at the slow corners: 0.905 aged, 0.829 ss; 0.477 tt, 0.326 ff (extracted) | final-7 `make clock-skew` |
+| insertion delay | at most 3.5 ns | **miss** at the slow corners: 5.412 aged, 4.933 ss; 2.727 tt, 1.806 ff (extracted) | final-7 `make clock-skew` |
+| port skew of clk | at most 0.5 ns | 0.394 ns; pclk passes | final-7 `signoff` clocks |
+| trunk on met3/met4 at double width | clean report | **miss**: 64 segments off the rule in 15 trunk nets (final-6 69, final-3i 79, 12 before the ECO) | final-7 `make trunk-report` |
+| outline | die at most 3,150,000 um2, ratio 1.45 to 1.55 | 2,165.68 x 1,445.52 um, 3,130,534 um2, 1.498 | final-7 `signoff` placement |
+| starting utilization | 46% (cells and taps over free rows) | 45.3% at the floorplan; 57.1% at the end (76.0% with the macros over the core) | final-3; final-7 |
 | global route | no overflow | 29 after the stage (final-2: 104) | final-6 |
-| routing | no marker, no open or short | 0 markers after the route stage and after each ECO stage's route; the routing check passes (3,608,967 um of wire) | final-6 `signoff` routing |
-| antenna | no violation | none | final-6 `signoff` antenna |
-| LVS | clean | clean (219,815 instances, 93,588 nets, 224 ports; the SRAMs as black boxes) | final-6 `signoff` lvs |
-| DRC | clean | clean on the kit's deck (236 rules, the SRAMs as black boxes); final-1: 3,361 markers | final-6 `signoff` drc |
-| power, workload | reported | 112.8 mW at tt_025C_1v80 with the bench's activity (17.9 mW of it in the clock tree, 33.4 mW in the SRAMs) | final-6 `signoff` power |
-| static IR drop | at most 2% a rail | 0.05% (0.89 mV) on VGND, 0.03% (0.57 mV) on VPWR, static | final-6 `signoff` ir |
+| routing | no marker, no open or short | 0 markers after the route stage and after each ECO stage's route; the routing check passes (3,592,941 um of wire) | final-7 `signoff` routing |
+| antenna | no violation | none | final-7 `signoff` antenna |
+| LVS | clean | clean (219,787 instances, 93,652 nets, 224 ports; the SRAMs as black boxes) | final-7 `signoff` lvs |
+| DRC | clean | clean on the kit's deck (236 rules, the SRAMs as black boxes); final-1: 3,361 markers | final-7 `signoff` drc |
+| power, workload | reported | 112.8 mW at tt_025C_1v80 with the bench's activity (17.9 mW of it in the clock tree, 33.4 mW in the SRAMs) | final-7 `signoff` power |
+| static IR drop | at most 2% a rail | 0.05% (0.89 mV) on VGND, 0.03% (0.57 mV) on VPWR, static | final-7 `signoff` ir |
 | idle power | at most 15% of full load | 3.81% (3.23 mW idle against 84.77 mW at full load in the standard cells; gate-level activity, nom parasitics, tt_025C_1v80; full load 96.76 mW with 12.00 mW in the SRAMs) | final-6 `make idle-power` |
-| scan | 16 chains, shift through every chain | 16 chains, 6,942 flops, all shift clean (1,108 shift cycles) | final-6 `make scan-shift` |
-| control outputs after reset | never unknown in a four-state run | none unknown | final-6 `make reset-xcheck` |
-| gate-level simulation | pass | 24 of 24 | final-6 `signoff` gatesim |
+| scan | 16 chains, shift through every chain | 16 chains, 6,942 flops, all shift clean (1,108 shift cycles) | final-7 `make scan-shift` |
+| control outputs after reset | never unknown in a four-state run | none unknown | final-7 `make reset-xcheck` |
+| gate-level simulation | pass | 24 of 24 | final-7 `signoff` gatesim |
 | timing models against the block | every arc of the compared ports within a few ps | 96 arcs at four corners, largest difference 32 ps (apb_pready clock to output, aged corner), every other arc within 2 ps | final-6 `make handoff-compare` |
 | LEF abstract against the database | outline, pins, straps, obstructions | passes (224 signal pins; 25 VPWR and 26 VGND straps on met5; li1 and met1 to met4 obstructed) | final-6 `make handoff` |
 
 What stands open:
 
-- **Setup** at the slow corners. Release figure: -2.209 ns at the aged corner. The best is -1.87 ns
-  in final-3i (final-3j -2.30 ns, final-3h -2.22 ns, final-3g -3.85 ns, -3.80 ns before the ECO).
-  - Five different attempts with records in `runs/closure.rst` missed it:
+- **Setup** at the slow corners: -1.515 ns at the aged corner and -0.250 ns at ss_100C_1v60 in final-7,
+  the best so far (final-6a -1.898 ns, final-3i -1.87 ns, release 1.0 -2.209 ns, -3.80 ns before the ECO).
+  - Six different attempts with records in `runs/closure.rst` missed it:
     - the route stage's own repair (final-3r);
     - the ECO's repair on the routed parasitics with a kept-wire route (final-3g);
     - straightening the failing paths' lengthened nets (final-3h);
     - a second repair and straightening (final-3i);
-    - sizing only on the kept parasitics (final-3j).
-  - What limits it is the ECO's route. Each repair on the routed parasitics is lost again when the changed nets are routed through the crowded channel.
-  - In final-6, `eco_close` read -1.87 ns on its own extraction, and `eco_limits` took it to -2.20 ns. The data path did not change. Two clock leaves that the stage had sized were moved, and the route of their parent clock net, u_gate_loops_u_cell_tree_level1_6, took it from 456 to 1,127 um. That delayed the worst path's launch clock by 0.31 ns.
-  - Since commit 9d7f293 the stage routes such clock nets again along their pins' box. Trial final-6a ran it on final-6's database and read -1.898 ns at sign-off (`signoff --only slack,clocks,electrical,antenna,routing`, not part of release 1.0).
-  - The worst path is the FLL's 16 x 25 multiply, from u_fll.operand_recip to u_fll.error. The predictor's multiplier paths follow.
-  - A repair that keeps its gain needs room in the channel, which means placing and routing again. Alternatively, the RTL could capture the rarely loaded multiplier operands over two cycles, with an assertion. That changes the correction latency in the model and the specification.
-  - Neither was tried.
-- **Electrical limits**: 201 slew pins at the aged corner (final-3j 223, final-3i 283, final-3h 901,
-  2,108 before the ECO) and 2 capacitance pins.
-  - The worst slews are on scan-enable and reset nets, whose drivers are at their largest size (buf_16 on nets of 500 to 1,470 um). They need repeaters placed clear of the macros.
-  - `eco_limits` in final-6 sized 99 drivers and found 36 at their largest size.
+    - sizing only on the kept parasitics (final-3j);
+    - clock nets kept to their routed length, and the electrical repairs made on routed wires in passes (final-6a, final-7).
+  - What limits it is the ECO's route. Each repair on the routed parasitics is lost again when the changed nets are routed through the crowded channel: placement reads -0.06 ns, the routed block -1.5 ns.
+  - The worst path is the FLL's 16 x 25 multiply, from u_fll.operand_recip to u_fll.error, with about 45 cells between the registers. The predictor's multiplier paths follow.
+  - The next step is in the RTL: split the FLL's product into two 16 x 12 partial products registered with its operands, as the predictor's product already is. That keeps the correction latency and the model, but needs the whole flow again (about ten and a half hours). It was not started.
+- **Electrical limits** pass in final-7 at every corner and mode. Release 1.0 (final-6) had 201 slew
+  pins and 2 capacitance pins at the aged corner. `eco_limits` now repairs in up to three passes, each
+  after the first on the routed wires of the last. It gives a repeater to each net whose driver has no
+  larger size, where it had called `repair_design`. That call timed its new buffers on wire-load models
+  and left buf_2 cells on routes of over 1 mm.
 - **Clock tree.** Skew and insertion at the two slow corners miss their targets.
   - Insertion at the aged corner has missed 3.5 ns in all seven trees tried (`runs/clock_tree.rst`, `runs/closure.rst`).
   - A clkbuf_16 stage takes about 0.3 ns there, even lightly loaded, and the path needs an input buffer, the trunk, a gate and four levels.
-- **Trunk report**: 69 segments off the rule in final-6 (final-3i 79, 12 before the ECO). The ECO's
-  detailed routes lay trunk nets again with met1 and met2 jogs.
+- **Trunk report**: 64 segments off the rule in final-7 (final-6 69, final-3i 79, 12 before the ECO).
+  The ECO's detailed routes lay trunk nets again with met1 and met2 jogs.
   - Guides cut to met3 and met4 did not keep the router on them (trial trunk-a).
   - A route of the trunk nets with met3 and met4 as the only routing layers did not converge in the time it had (trial trunk-b).
   - A trunk drawn as special wires was not tried.
@@ -129,7 +133,8 @@ What stands open:
 - **Mutants**: three survivors of 30, and two of 20 in control, have no test, since no behaviour at the
   ports tells them apart. `doc/test_plan_mutants.rst` gives the reason for each.
 - **Run time**: `make signoff` from an empty build folder took about nine hours of running at 14
-  threads in final-6. A stopped run continues from the last database it wrote when `make signoff` is
+  threads in final-6. In final-7 `eco_limits` took 2 h 21 min against 36 min, since each of its ten
+  detailed routes also lays again about 1,340 wires with extended points. A stopped run continues from the last database it wrote when `make signoff` is
   called again on the same build folder. A shorter chain of ECO stages has not been made.
 
 ## Layout of the repository
@@ -158,7 +163,7 @@ Icarus Verilog, Python 3 and the `signoff` command, which is the project's sign-
 | `make ci` | the test command: bench, mutants, coverage, the flow through global placement, the early sign-off run and the floorplan check; `.ci/run` calls it |
 | `make signoff` | every stage from synthesis to GDS and the hand-off views, then the full `signoff` run and the own checks |
 | `make gds` | synthesis, floorplan, power grid, scan replacement, placement, scan stitching, clock tree, global and detailed routing, ECO, fill and GDS |
-| `make eco_limits` | the ECO on the routed database in nine stages, each with its own database: `eco_detour` routes again the nets the route stage detoured; `eco_repair` extracts in a session of its own, repairs slew, setup and hold, and has the incremental global router guide the changed nets; `eco` routes those nets again with every other wire kept, repairs antennas on the routed wires and extracts again; `eco_straight` routes again the nets that the ECO's own route detoured; `eco_paths` extracts and routes again, along guides over their pins, the nets of failing setup paths that run beyond twice their box; `eco_finish` extracts, repairs slew, capacitance, setup and hold without the clock delay cells and gives the loops gate's enable register a clock leaf of its own; `eco_reroute` routes the nets it changed; `eco_close` straightens the failing paths' nets again, repairs antennas and extracts; `eco_limits` moves tie cells beside the SRAM pins they hold, buffers overloaded SRAM outputs and pins still over an antenna ratio, sizes clock leaves over 140 ps at tt_025C_1v80, sizes up the drivers of nets over the slew and capacitance targets, buffers what sizing cannot mend, repairs hold, routes the changed nets and repairs antennas. A net whose pins' box spans more than 400 gcells is guided by a trunk and branches clear of the macros. After the router's connectivity error (DRT-0206), `eco_reroute`, `eco_close` and `eco_limits` take out the broken nets' wires and route again, at most three times (`flow/route_resume.tcl`). Part of `make gds`; final-3i and final-3j (`runs/closure.rst`) |
+| `make eco_limits` | the ECO on the routed database in nine stages, each with its own database: `eco_detour` routes again the nets the route stage detoured; `eco_repair` extracts in a session of its own, repairs slew, setup and hold, and has the incremental global router guide the changed nets; `eco` routes those nets again with every other wire kept, repairs antennas on the routed wires and extracts again; `eco_straight` routes again the nets that the ECO's own route detoured; `eco_paths` extracts and routes again, along guides over their pins, the nets of failing setup paths that run beyond twice their box; `eco_finish` extracts, repairs slew, capacitance, setup and hold without the clock delay cells and gives the loops gate's enable register a clock leaf of its own; `eco_reroute` routes the nets it changed; `eco_close` straightens the failing paths' nets again, repairs antennas and extracts; `eco_limits` moves tie cells beside the SRAM pins they hold, buffers overloaded SRAM outputs and pins still over an antenna ratio, sizes clock leaves over 140 ps at tt_025C_1v80, and then, in up to three passes, each after the first on an extraction of the last route, sizes up the drivers of nets over the slew and capacitance targets, gives one repeater to each net whose driver has no larger size, repairs hold, routes the changed nets and repairs antennas. A net whose pins' box spans more than 400 gcells is guided by a trunk and branches clear of the macros. After the router's connectivity error (DRT-0206), `eco_reroute`, `eco_close` and `eco_limits` take out the broken nets' wires and route again, at most three times (`flow/route_resume.tcl`). Part of `make gds`; final-3i and final-3j (`runs/closure.rst`) |
 | `make handoff` | the views for chip integration in `build/handoff/`: GDS, netlists with and without supply pins, SPEF at the three extraction corners, SDC of each mode, LEF abstract and a Liberty model at each of the four corners (integration notes) |
 | `make congestion-picture` | draws `runs/congestion.png` from the global router's congestion report, over the macros |
 | `make power-report` | full-load and idle power at tt_025C_1v80 on the final netlist, split into clock tree, other standard cells, leakage and macros, with the activity of gate-level runs of the testbench |
@@ -168,8 +173,9 @@ Icarus Verilog, Python 3 and the `signoff` command, which is the project's sign-
 | `make model-check` | the model's own checks (one of them, the FLL false lock, fails as an open item) |
 
 Every stage writes its database to `build/kanun_demod/` and reruns only when the content of its inputs
-changes. `make signoff` from an empty build folder takes about nine hours at `THREADS=14` (run final-6:
-4 h 24 min to the end of `eco_finish`, then `eco_reroute` with its resume about 70 minutes, `eco_close`
-48, `eco_limits` 36, fill, GDS and the hand-off views 13, the sign-off run 41 and the own checks 44). A
+changes. `make signoff` from an empty build folder takes about ten and a half hours at `THREADS=14` with
+the current `eco_limits` (run final-6: 4 h 24 min to the end of `eco_finish`, then `eco_reroute` with its
+resume about 70 minutes, `eco_close` 48, `eco_limits` 36, fill, GDS and the hand-off views 13, the
+sign-off run 41 and the own checks 44; `eco_limits` of commit 3b81f7e took 2 h 21 min in final-7). A
 stopped run continues from the last stage that wrote its database when `make signoff` is called again on
 the same build folder.
