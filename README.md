@@ -92,12 +92,12 @@ which ran them on the frozen RTL. Run names are those of
 | DRC | clean | clean on the kit's deck (236 rules, the SRAMs as black boxes); final-1: 3,361 markers | final-7 `signoff` drc |
 | power, workload | reported | 112.8 mW at tt_025C_1v80 with the bench's activity (17.9 mW of it in the clock tree, 33.4 mW in the SRAMs) | final-7 `signoff` power |
 | static IR drop | at most 2% a rail | 0.05% (0.89 mV) on VGND, 0.03% (0.57 mV) on VPWR, static | final-7 `signoff` ir |
-| idle power | at most 15% of full load | 3.81% (3.23 mW idle against 84.77 mW at full load in the standard cells; gate-level activity, nom parasitics, tt_025C_1v80; full load 96.76 mW with 12.00 mW in the SRAMs) | final-6 `make idle-power` |
+| idle power | at most 15% of full load | 3.81% (3.22 mW idle against 84.74 mW at full load in the standard cells; gate-level activity, nom parasitics, tt_025C_1v80; full load 96.74 mW with 12.00 mW in the SRAMs) | final-7 `make idle-power` |
 | scan | 16 chains, shift through every chain | 16 chains, 6,942 flops, all shift clean (1,108 shift cycles) | final-7 `make scan-shift` |
 | control outputs after reset | never unknown in a four-state run | none unknown | final-7 `make reset-xcheck` |
 | gate-level simulation | pass | 24 of 24 | final-7 `signoff` gatesim |
-| timing models against the block | every arc of the compared ports within a few ps | 96 arcs at four corners, largest difference 32 ps (apb_pready clock to output, aged corner), every other arc within 2 ps | final-6 `make handoff-compare` |
-| LEF abstract against the database | outline, pins, straps, obstructions | passes (224 signal pins; 25 VPWR and 26 VGND straps on met5; li1 and met1 to met4 obstructed) | final-6 `make handoff` |
+| timing models against the block | every arc of the compared ports within a few ps | 96 arcs at four corners, largest difference 32 ps (apb_pready clock to output, aged corner), every other arc within 2 ps | final-7 `make handoff-compare` |
+| LEF abstract against the database | outline, pins, straps, obstructions | passes (224 signal pins; 25 VPWR and 26 VGND straps on met5; li1 and met1 to met4 obstructed) | final-7 `make handoff` |
 
 What stands open:
 
