@@ -11,7 +11,7 @@ final-6 is recorded in `runs/release.rst`. The current flow is commit 3b81f7e, a
 `make signoff THREADS=14` on a clean clone of that commit in a copy of final-6's build folder
 (`runs/closure.rst`). Between the two commits only the `eco_limits` stage changes, so the stamps kept
 every stage to `eco_close` with final-6's databases. `eco_limits`, fill, GDS, the hand-off views, the full
-`signoff run --record` and the own checks ran again. Its verdict was
+`signoff run --record` and the own checks ran again; the own checks ran beside the sign-off run. Its verdict was
 `SIGNOFF FAIL kanun_demod (not signed off): 27 passed; failed: electrical; open: slack`:
 
 - Setup misses at both slow corners: -1.515 ns at ss_100C_1v60_aged and -0.250 ns at ss_100C_1v60. It
