@@ -24,7 +24,8 @@ LOCK_DELAY = 13
 WRITE_DELAY = 15
 TERM_DELAY = 16
 
-PAD_CYCLES = 24
+# the drain starts this many cycles after the stream end, once a padded pair has been written
+DRAIN_LAG = 10
 
 
 def wrap(value, bits):
@@ -348,6 +349,7 @@ class Model:
         self.pairs = []
         self.read_order = []
         self.last_beat = None
+        self.drain_due = None
         self.drain_waits = 0
 
     # oscillator, derotator lanes
@@ -713,11 +715,14 @@ class Model:
             if beat is not None:
                 self.beat(cycle, beat)
 
-            if self.last_beat is not None:
-                idle = cycle - self.last_beat
-                if self.waiting is not None and idle == PAD_CYCLES:
+            # stream end
+            if self.last_beat is not None and cycle - self.last_beat == self.drain_timeout:
+                if self.waiting is not None:
                     self.pad(cycle)
-                if idle == self.drain_timeout and self.stream_pairs:
+                self.drain_due = cycle + DRAIN_LAG
+            if self.drain_due == cycle:
+                self.drain_due = None
+                if self.stream_pairs:
                     self.start_drain(cycle)
             if self.draining:
                 self.drain_cycle(cycle)
@@ -730,7 +735,7 @@ class Model:
 
             cycle += 1
             busy = (self.draining or self.pending_predictions or self.pending_delta or self.pending_rate
-                    or self.waiting is not None
+                    or self.waiting is not None or self.drain_due is not None
                     or (self.stream_pairs and self.last_beat is not None
                         and cycle - self.last_beat <= self.drain_timeout))
             if cycle > last_record and not busy:
