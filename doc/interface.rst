@@ -123,9 +123,10 @@ Symbol stream
 Each cycle with ``m_axis_tvalid`` high carries one pair of symbols. Pairs leave in the order in which the
 packer formed them, each exactly once, delayed by ``DELAY_PAIRS`` pairs within a stream. After reset, and at
 the start of every stream, ``m_axis_tvalid`` stays low until ``DELAY_PAIRS`` pairs of that stream have
-entered the delay line. When no beat has arrived for ``DRAIN_TIMEOUT`` cycles the remaining pairs leave one
-a cycle (the drain), at most one cycle apart for each pair written by a new stream meanwhile. A stream's last
-odd symbol is paired with a zero symbol 24 cycles after the last beat. The frame flag marks the first
+entered the delay line. A stream ends when no beat has arrived for ``DRAIN_TIMEOUT`` cycles. Its last odd
+symbol is then paired with a zero symbol, and 10 cycles later the remaining pairs leave one a cycle (the
+drain), at most one cycle apart for each pair written by a new stream meanwhile. A pause shorter than
+``DRAIN_TIMEOUT`` cycles inserts no symbol. The frame flag marks the first
 PLHEADER symbol of a frame and the pilot flag each pilot symbol, both only while locked.
 
 Register map

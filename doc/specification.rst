@@ -270,10 +270,12 @@ Symbol pairs
 
 The packer keeps the strobe interpolants, in order, as symbols (I and Q, s12) and emits them in pairs
 (symbol 0 the earlier). A pair is emitted in the cycle after the interpolants that complete it are loaded
-(cycle t+10 for a decision in cycle t). A single symbol waits for the next one. When a symbol waits and no
-beat has arrived for 24 cycles, the packer completes the pair with a zero symbol (I = Q = 0), so the last
-symbol of a stream is not held back. Every later unit works on pairs, and numbers symbols by a 16-bit
-*symbol index* n that counts every symbol leaving the packer since reset, the padding symbol included.
+(cycle t+10 for a decision in cycle t). A single symbol waits for the next one, also across a pause in the
+beats. When the stream ends (no beat for ``DRAIN_TIMEOUT`` cycles, see Stream, fill and drain) and a symbol
+waits, the packer completes the pair with a zero symbol (I = Q = 0), so the last symbol of a stream is not
+held back. No symbol is inserted while a stream runs. Every later unit works on pairs, and numbers symbols
+by a 16-bit *symbol index* n that counts every symbol leaving the packer since reset, the padding symbol
+included.
 
 Frame tracker
 -------------
@@ -561,14 +563,17 @@ carrier loops (see the pilot unit). Its first D pairs are written
 without reads, so ``m_axis_tvalid`` stays low until D pairs of the stream have been written and no stale
 word leaves the macros. From then on each write brings a read of the pair written D pairs before it.
 
-When no beat has arrived for ``DRAIN_TIMEOUT`` cycles (48 or more, so that the padded pair of the packer has
-been written), the line drains: it reads the pairs of the stream that are still unread, oldest first, one a
-cycle. A new stream's write always takes its bank. A drain read that falls in the bank being written waits
-one cycle. Since the drain then moves to the other bank while writes alternate, the drain loses at most one
-cycle for each write, and a new write never reaches a slot whose pair is still unread as long as D is at
-most 1,021. The drain ends when every pair of the old stream has been read, which is before the new stream
-has written D pairs, because the first new pair reaches the line at least 12 cycles after its beat. So the
-old stream's pairs leave in order, each once, followed by the new stream's pairs after its fill.
+A stream ends when no beat has arrived for ``DRAIN_TIMEOUT`` cycles (48 or more). The input stage marks the
+end in that cycle, the packer pads a waiting symbol at once, and the line drains 10 cycles later, between
+the write of the padded pair (6 cycles after the end) and the first pair of a stream that starts with the
+next beat, which reaches the line at least 12 cycles after the end. The drain reads the pairs of the stream
+that are still unread, oldest first, one a cycle. A new stream's write always takes its bank. A drain read
+that falls in the bank being written waits one cycle. Since the drain then moves to the other bank while
+writes alternate, the drain loses at most one cycle for each write, and a new write never reaches a slot
+whose pair is still unread as long as D is at most 1,021. The drain ends when every pair of the old stream
+has been read, which is before the new stream has written D pairs, because the first new pair reaches the
+line at least 12 cycles after its beat. So the old stream's pairs leave in order, each once, followed by the
+new stream's pairs after its fill.
 
 Drained pairs are derotated as in steady flow. A symbol that lies between two references of its stream takes
 the ramp between them, and only the symbols after the stream's last anchor keep the last angle and step.

@@ -5,16 +5,23 @@ module axis_input #(
   input  logic                  rst_n,
   input  logic [16*LANES-1:0]   s_axis_tdata,
   input  logic                  s_axis_tvalid,
+  input  logic [15:0]           drain_timeout,
   output logic                  beat_valid,
   output logic [16*LANES-1:0]   beat_samples,
-  output logic [15:0]           idle_count,
+  output logic                  stream_end,
+  output logic                  drain_due,
+  output logic                  drain_next,
   output logic                  lanes_active,
   output logic                  active_next
 );
 
   localparam int ACTIVE_CYCLES = 36;
+  localparam int DRAIN_LAG = 10;
 
-  logic [15:0] idle_next;
+  logic [15:0]          idle_count;
+  logic [15:0]          idle_next;
+  logic                 timed_out;
+  logic [DRAIN_LAG-1:0] end_delay;
 
   // input register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -39,7 +46,7 @@ module axis_input #(
     end
   end
 
-  // reset leaves the count saturated, so no drain or padding follows a reset without traffic
+  // reset leaves the count saturated and timed out, so no stream end follows a reset without traffic
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       idle_count <= '1;
@@ -51,5 +58,22 @@ module axis_input #(
   end
 
   assign active_next = idle_next < 16'(ACTIVE_CYCLES);
+
+  // stream end, once an idle period reaches the drain timeout
+  // The drain follows DRAIN_LAG cycles later, after the padded pair of the packer has been written and
+  // before the first pair of a stream that starts with the next beat reaches the delay line.
+  assign stream_end = idle_count >= drain_timeout && !timed_out;
+  assign drain_due = end_delay[DRAIN_LAG-1];
+  assign drain_next = end_delay[DRAIN_LAG-2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timed_out <= 1'b1;
+      end_delay <= '0;
+    end else begin
+      timed_out <= idle_count >= drain_timeout;
+      end_delay <= {end_delay[DRAIN_LAG-2:0], stream_end};
+    end
+  end
 
 endmodule

@@ -112,6 +112,9 @@ module kanun_demod #(
   logic fll_busy;
   logic predictor_busy;
   logic history_busy;
+  logic stream_end;
+  logic drain_due;
+  logic drain_next;
 
   assign test_enable = scan_en | test_mode;
 
@@ -137,9 +140,9 @@ module kanun_demod #(
   // registered gate enables
   // Each enable is taken one cycle ahead into a flop beside its gate, so no enable path crosses the
   // channel, and a busy flag holds its gate open one cycle longer. Gated logic wakes only from the
-  // ungated side. The next beat's activity is taken from the input, and load_pending and
-  // history_pending, which no gated register reads, announce the load and the history request a cycle
-  // before the gated logic acts on them.
+  // ungated side. The next beat's activity and the drain are taken from the input stage, and
+  // load_pending and history_pending, which no gated register reads, announce the load and the history
+  // request a cycle before the gated logic acts on them.
   logic lanes_active_next;
   logic lanes_gate_enable;
   logic back_gate_enable;
@@ -152,7 +155,7 @@ module kanun_demod #(
       loops_gate_enable <= 1'b0;
     end else begin
       lanes_gate_enable <= lanes_enable | lanes_active_next | load_pending;
-      back_gate_enable <= back_enable | lanes_active_next | load_pending;
+      back_gate_enable <= back_enable | lanes_active_next | drain_next | load_pending;
       loops_gate_enable <= loops_enable | lanes_active_next | load_pending | history_pending;
     end
   end
@@ -181,7 +184,6 @@ module kanun_demod #(
   // input stage
   logic                beat_valid;
   logic [16*LANES-1:0] beat_samples;
-  logic [15:0]         idle_count;
   logic                accepted_tvalid;
 
   assign accepted_tvalid = s_axis_tvalid & configured;
@@ -193,9 +195,12 @@ module kanun_demod #(
     .rst_n         (clk_rst_n),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (accepted_tvalid),
+    .drain_timeout (drain_timeout),
     .beat_valid    (beat_valid),
     .beat_samples  (beat_samples),
-    .idle_count    (idle_count),
+    .stream_end    (stream_end),
+    .drain_due     (drain_due),
+    .drain_next    (drain_next),
     .lanes_active  (lanes_active),
     .active_next   (lanes_active_next)
   );
@@ -339,7 +344,7 @@ module kanun_demod #(
     .interp_strobe (interp_strobe),
     .interp_i      (interp_i),
     .interp_q      (interp_q),
-    .idle_count    (idle_count),
+    .stream_end    (stream_end),
     .pair_valid    (pair_valid),
     .pair_symbols  (pair_symbols),
     .busy          (packer_busy)
@@ -556,9 +561,8 @@ module kanun_demod #(
     .clk           (clk_back),
     .rst_n         (clk_rst_n),
     .scan_en       (scan_en),
-    .idle_count    (idle_count),
+    .drain_due     (drain_due),
     .delay_pairs   (delay_pairs),
-    .drain_timeout (drain_timeout),
     .pair_valid    (framed_valid),
     .pair_symbols  (framed_symbols),
     .pair_frame    (framed_frame),

@@ -2,9 +2,8 @@ module symbol_delay (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic [15:0] idle_count,
+  input  logic        drain_due,
   input  logic [9:0]  delay_pairs,
-  input  logic [15:0] drain_timeout,
   input  logic        pair_valid,
   input  logic [47:0] pair_symbols,
   input  logic [1:0]  pair_frame,
@@ -51,8 +50,8 @@ module symbol_delay (
 
   assign unread = write_index - read_index;
 
-  // a drain starts once per stream, after the idle time
-  assign drain_start = stream_open && idle_count >= drain_timeout;
+  // a drain starts once per stream, after its end
+  assign drain_start = stream_open && drain_due;
 
   // read with each write once D pairs wait, or one a cycle while draining
   assign steady_read = pair_valid && !draining && unread >= delay_pairs;
@@ -188,7 +187,7 @@ module symbol_delay (
     end
   end
 
-  // unread pairs keep the clock for the idle count and the drain
+  // unread pairs keep the clock for the drain
   assign busy = unread != 10'd0 || read_valid1 || read_valid2 || read_valid3 || out_valid;
 
 endmodule

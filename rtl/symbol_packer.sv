@@ -8,13 +8,11 @@ module symbol_packer #(
   input  logic [LANES-1:0]           interp_strobe,
   input  logic signed [11:0]         interp_i [LANES],
   input  logic signed [11:0]         interp_q [LANES],
-  input  logic [15:0]                idle_count,
+  input  logic                       stream_end,
   output logic                       pair_valid,
   output logic [47:0]                pair_symbols,
   output logic                       busy
 );
-
-  localparam logic [15:0] PAD_CYCLES = 16'd24;
 
   logic        found_first;
   logic        found_second;
@@ -53,7 +51,7 @@ module symbol_packer #(
         if (found_first) begin
           pair_valid <= 1'b1;
           waiting <= found_second;
-        end else if (idle_count == PAD_CYCLES) begin
+        end else if (stream_end) begin
           pair_valid <= 1'b1;
           waiting <= 1'b0;
         end
