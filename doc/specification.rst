@@ -505,9 +505,10 @@ Relative to cycle c0, in which the correlation term of the last symbol of block 
    * - c0+9
      - delta_m and PHI_m loaded
    * - c0+10
-     - PHI_m written to the track history; err multiply starts
+     - PHI_m written to the track history; the partial products of err with the low and high 12 bits of
+       ``RECIP_kind`` loaded
    * - c0+11
-     - err loaded
+     - err loaded as their sum
    * - c0+12
      - fll_integ and delta loaded
    * - c0+13

@@ -21,21 +21,27 @@ module carrier_fll (
   localparam logic [1:0] KIND_HP = 2'd0;
   localparam logic [1:0] KIND_PP = 2'd1;
 
-  // multiplier operands (c0+10)
+  // partial products (c0+10)
+  // the 16 x 25 product is split at bit 12 of the reciprocal, so neither cycle holds the whole multiply
   logic               operand_valid;
   logic               operand_first;
-  logic signed [15:0] operand_step;
-  logic        [23:0] operand_recip;
+  logic        [23:0] recip;
+  logic signed [28:0] partial_low;
+  logic signed [28:0] partial_high;
+
+  always_comb begin
+    case (ref_kind)
+      KIND_HP: recip = recip_hp;
+      KIND_PP: recip = recip_pp;
+      default: recip = recip_ph;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (ref_valid) begin
       operand_first <= ref_first;
-      operand_step <= ref_step;
-      case (ref_kind)
-        KIND_HP: operand_recip <= recip_hp;
-        KIND_PP: operand_recip <= recip_pp;
-        default: operand_recip <= recip_ph;
-      endcase
+      partial_low <= ref_step * $signed({1'b0, recip[11:0]});
+      partial_high <= ref_step * $signed({1'b0, recip[23:12]});
     end
   end
 
@@ -45,7 +51,7 @@ module carrier_fll (
   logic signed [39:0] error;
   logic signed [39:0] product;
 
-  assign product = operand_step * $signed({1'b0, operand_recip});
+  assign product = (40'(partial_high) <<< 12) + 40'(partial_low);
 
   always_ff @(posedge clk) begin
     if (operand_valid) begin
