@@ -140,57 +140,143 @@ module apb_clk_side (
   );
 
   // configuration load
-  logic        load_take;
+  // The held words are captured when the request arrives and committed three cycles later. presetn
+  // clears them asynchronously, so a capture is dropped if the pclk reset shows up before the commit,
+  // by which time a reset that came before the capture has crossed. The next request then takes again.
+  logic        request_open;
+  logic        capture;
+  logic        checking;
+  logic [1:0]  check_count;
+  logic        commit;
   logic        take;
   logic        restart_owed;
+  logic        take_owed;
+  logic        captured_restore;
+  logic        captured_restart;
+  logic [47:0] captured_nco_freq;
+  logic [23:0] captured_nco_rate;
+  logic [28:0] captured_step_nom;
+  logic [4:0]  captured_timing_kp;
+  logic [4:0]  captured_timing_ki;
+  logic [8:0]  captured_frame_slots;
+  logic [17:0] captured_scramble_x0;
+  logic [17:0] captured_scramble_x1;
+  logic [63:0] captured_pls_code;
+  logic [4:0]  captured_sof_threshold;
+  logic [3:0]  captured_lock_frames;
+  logic [3:0]  captured_unlock_frames;
+  logic [5:0]  captured_fll_kp;
+  logic [5:0]  captured_fll_ki;
+  logic [23:0] captured_recip_hp;
+  logic [23:0] captured_recip_pp;
+  logic [23:0] captured_recip_ph;
+  logic [15:0] captured_out_recip_hp;
+  logic [15:0] captured_out_recip_pp;
+  logic [15:0] captured_out_recip_ph;
+  logic [15:0] captured_rate_scale;
+  logic [9:0]  captured_delay_pairs;
+  logic [15:0] captured_drain_timeout;
   logic [9:0]  delay_limited;
   logic [15:0] timeout_limited;
 
-  assign load_pending = load_request_sync && !load_acknowledge && !pclk_reset;
+  // a request raised before a clk reset is dropped by the pclk side while clk_running is low
+  assign request_open = load_request_sync && !load_acknowledge && !pclk_reset && clk_running;
+  assign capture = request_open && !checking;
+  assign commit = checking && check_count == 2'd2 && !pclk_reset;
 
-  // a restore only acknowledges, unless a clk reset still owes its load
-  assign take = load_take && (!held_restore || restart_owed);
+  // a restore only acknowledges, unless a clk reset or a dropped take still owes a load
+  assign take = commit && (!captured_restore || restart_owed || take_owed);
 
-  // the take waits one cycle, so the gate enables that follow load_pending are open for it
+  // open the gates for the commit and for the load and restart that follow it
+  assign load_pending = checking && check_count != 2'd0 && !pclk_reset;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      load_take <= 1'b0;
+      checking <= 1'b0;
+      check_count <= 2'd0;
+    end else if (pclk_reset) begin
+      checking <= 1'b0;
+      check_count <= 2'd0;
+    end else if (capture) begin
+      checking <= 1'b1;
+      check_count <= 2'd0;
+    end else if (checking) begin
+      checking <= check_count != 2'd2;
+      check_count <= check_count + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      captured_restore <= held_restore;
+      captured_restart <= held_restart;
+      captured_nco_freq <= held_nco_freq;
+      captured_nco_rate <= held_nco_rate;
+      captured_step_nom <= held_step_nom;
+      captured_timing_kp <= held_timing_kp;
+      captured_timing_ki <= held_timing_ki;
+      captured_frame_slots <= held_frame_slots;
+      captured_scramble_x0 <= held_scramble_x0;
+      captured_scramble_x1 <= held_scramble_x1;
+      captured_pls_code <= held_pls_code;
+      captured_sof_threshold <= held_sof_threshold;
+      captured_lock_frames <= held_lock_frames;
+      captured_unlock_frames <= held_unlock_frames;
+      captured_fll_kp <= held_fll_kp;
+      captured_fll_ki <= held_fll_ki;
+      captured_recip_hp <= held_recip_hp;
+      captured_recip_pp <= held_recip_pp;
+      captured_recip_ph <= held_recip_ph;
+      captured_out_recip_hp <= held_out_recip_hp;
+      captured_out_recip_pp <= held_out_recip_pp;
+      captured_out_recip_ph <= held_out_recip_ph;
+      captured_rate_scale <= held_rate_scale;
+      captured_delay_pairs <= held_delay_pairs;
+      captured_drain_timeout <= held_drain_timeout;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       load_acknowledge <= 1'b0;
       load <= 1'b0;
       restart <= 1'b0;
     end else begin
-      load_take <= load_pending && !load_take;
       if (pclk_reset) begin
         load_acknowledge <= 1'b0;
-      end else if (load_take) begin
+      end else if (commit) begin
         load_acknowledge <= 1'b1;
       end else if (!load_request_sync) begin
         load_acknowledge <= 1'b0;
       end
       load <= take;
-      restart <= take && (held_restart || restart_owed);
+      restart <= take && (captured_restart || restart_owed);
     end
   end
 
-  // the first load after a clk reset always restarts
+  // the first load after a clk reset always restarts, and a dropped take is repeated
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_owed <= 1'b1;
+      take_owed <= 1'b0;
     end else if (take) begin
       restart_owed <= 1'b0;
+      take_owed <= 1'b0;
+    end else if (checking && pclk_reset && (!captured_restore || restart_owed)) begin
+      take_owed <= 1'b1;
     end
   end
 
   // out-of-range values act as the nearest limit
   always_comb begin
-    delay_limited = held_delay_pairs;
-    if (held_delay_pairs < 10'd801) begin
+    delay_limited = captured_delay_pairs;
+    if (captured_delay_pairs < 10'd801) begin
       delay_limited = 10'd801;
-    end else if (held_delay_pairs > 10'd1021) begin
+    end else if (captured_delay_pairs > 10'd1021) begin
       delay_limited = 10'd1021;
     end
-    timeout_limited = held_drain_timeout;
-    if (held_drain_timeout < 16'd48) begin
+    timeout_limited = captured_drain_timeout;
+    if (captured_drain_timeout < 16'd48) begin
       timeout_limited = 16'd48;
     end
   end
@@ -222,37 +308,37 @@ module apb_clk_side (
       drain_timeout <= 16'd256;
       taken_restart <= 1'b0;
     end else if (take) begin
-      nco_freq <= held_nco_freq;
-      nco_rate <= held_nco_rate;
-      step_nom <= held_step_nom;
-      timing_kp <= held_timing_kp;
-      timing_ki <= held_timing_ki;
-      frame_slots <= held_frame_slots;
-      scramble_x0 <= held_scramble_x0;
-      scramble_x1 <= held_scramble_x1;
-      pls_code <= held_pls_code;
-      sof_threshold <= held_sof_threshold;
-      lock_frames <= held_lock_frames;
-      unlock_frames <= held_unlock_frames;
-      fll_kp <= held_fll_kp;
-      fll_ki <= held_fll_ki;
-      recip_hp <= held_recip_hp;
-      recip_pp <= held_recip_pp;
-      recip_ph <= held_recip_ph;
-      out_recip_hp <= held_out_recip_hp;
-      out_recip_pp <= held_out_recip_pp;
-      out_recip_ph <= held_out_recip_ph;
-      rate_scale <= held_rate_scale;
+      nco_freq <= captured_nco_freq;
+      nco_rate <= captured_nco_rate;
+      step_nom <= captured_step_nom;
+      timing_kp <= captured_timing_kp;
+      timing_ki <= captured_timing_ki;
+      frame_slots <= captured_frame_slots;
+      scramble_x0 <= captured_scramble_x0;
+      scramble_x1 <= captured_scramble_x1;
+      pls_code <= captured_pls_code;
+      sof_threshold <= captured_sof_threshold;
+      lock_frames <= captured_lock_frames;
+      unlock_frames <= captured_unlock_frames;
+      fll_kp <= captured_fll_kp;
+      fll_ki <= captured_fll_ki;
+      recip_hp <= captured_recip_hp;
+      recip_pp <= captured_recip_pp;
+      recip_ph <= captured_recip_ph;
+      out_recip_hp <= captured_out_recip_hp;
+      out_recip_pp <= captured_out_recip_pp;
+      out_recip_ph <= captured_out_recip_ph;
+      rate_scale <= captured_rate_scale;
       delay_pairs <= delay_limited;
       drain_timeout <= timeout_limited;
-      taken_restart <= held_restart;
+      taken_restart <= captured_restart;
     end
   end
 
   // history read
   logic history_start;
 
-  assign history_pending = history_request_sync && !history_acknowledge && !pclk_reset;
+  assign history_pending = history_request_sync && !history_acknowledge && !pclk_reset && clk_running;
   assign history_start = history_pending && !history_request;
 
   always_ff @(posedge clk or negedge rst_n) begin

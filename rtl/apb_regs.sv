@@ -86,7 +86,12 @@ module apb_regs #(
 
   // status and interrupt
   logic        load_busy;
+  logic        loading;
   logic        restore_owed;
+  logic        restore_copy;
+  logic        copy_checking;
+  logic [1:0]  copy_count;
+  logic        copy_dropped;
   logic        restore_done;
   logic        clk_running;
   logic        clk_ready;
@@ -150,8 +155,8 @@ module apb_regs #(
     case (word)
       8'h00: register_value = {16'h4B44, 8'h00, 8'(LANES)};
       8'h01: register_value = {31'd0, ctrl_restart};
-      8'h02: register_value = {16'd0, status_ref_count, 2'd0, status_draining, status_output_active,
-                               status_lock_state, clk_reset, load_busy};
+      8'h02: register_value = {16'd0, clk_reset ? 14'd0 : {status_ref_count, 2'd0, status_draining,
+                               status_output_active, status_lock_state}, clk_reset, loading};
       8'h03: register_value = {30'd0, irq_status};
       8'h04: register_value = {30'd0, irq_enable};
       8'h08: register_value = held_nco_freq[31:0];
@@ -187,7 +192,7 @@ module apb_regs #(
 
   assign access_error = !(history_area || (register_area && register_known))
                         || (apb_pwrite && read_only)
-                        || (apb_pwrite && (is_config || is_ctrl) && load_busy)
+                        || (apb_pwrite && (is_config || is_ctrl) && loading)
                         || (apb_pwrite && is_ctrl && apb_pwdata[8] && clk_reset)
                         || (history_access && clk_reset);
 
@@ -245,7 +250,32 @@ module apb_regs #(
       held_rate_scale <= 16'd0;
       held_delay_pairs <= 9'd400;
       held_drain_timeout <= 16'd256;
-    end else if (restore_done) begin
+    end else if (copy_dropped) begin
+      ctrl_restart <= 1'b0;
+      held_nco_freq <= 48'd0;
+      held_nco_rate <= 24'd0;
+      held_step_nom <= 29'h1800000;
+      held_timing_kp <= 5'd16;
+      held_timing_ki <= 5'd20;
+      held_frame_slots <= 9'd360;
+      held_scramble_x0 <= 18'h00001;
+      held_scramble_x1 <= 18'h01008;
+      held_pls_code <= 64'd0;
+      held_sof_threshold <= 5'd22;
+      held_lock_frames <= 4'd2;
+      held_unlock_frames <= 4'd3;
+      held_fll_kp <= 6'd4;
+      held_fll_ki <= 6'd12;
+      held_recip_hp <= 24'd0;
+      held_recip_pp <= 24'd0;
+      held_recip_ph <= 24'd0;
+      held_out_recip_hp <= 16'd0;
+      held_out_recip_pp <= 16'd0;
+      held_out_recip_ph <= 16'd0;
+      held_rate_scale <= 16'd0;
+      held_delay_pairs <= 9'd400;
+      held_drain_timeout <= 16'd256;
+    end else if (restore_copy) begin
       ctrl_restart <= taken_restart;
       held_nco_freq <= nco_freq;
       held_nco_rate <= nco_rate;
@@ -317,17 +347,48 @@ module apb_regs #(
     end else begin
       if (load_write || (clk_reset_seen && !clk_reset)) begin
         load_busy <= 1'b1;
-      end else if (load_done) begin
+      end else if ((load_done && !restore_owed) || restore_done) begin
         load_busy <= 1'b0;
       end
-      if (load_done) begin
+      if (restore_done) begin
         restore_owed <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge pclk) begin
-    clk_reset_seen <= clk_reset;
+  // the automatic load is busy from the cycle in which CLK_RESET falls
+  assign loading = load_busy || (clk_reset_seen && !clk_reset);
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      clk_reset_seen <= 1'b1;
+    end else begin
+      clk_reset_seen <= clk_reset;
+    end
+  end
+
+  // restore copy
+  // rst_n clears the clk side's registers asynchronously, so the copy stands only if the clk reset has
+  // not shown up three cycles after it. Otherwise the register file returns to its reset values, which
+  // the automatic load after the clk reset then takes.
+  assign restore_copy = load_done && restore_owed && !copy_checking;
+  assign restore_done = copy_checking && copy_count == 2'd2 && !clk_reset;
+  assign copy_dropped = copy_checking && clk_reset;
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      copy_checking <= 1'b0;
+      copy_count <= 2'd0;
+    end else if (clk_reset) begin
+      copy_checking <= 1'b0;
+      copy_count <= 2'd0;
+    end else if (restore_copy) begin
+      copy_checking <= 1'b1;
+      copy_count <= 2'd0;
+    end else if (copy_checking) begin
+      copy_checking <= copy_count != 2'd2;
+      copy_count <= copy_count + 2'd1;
+    end
   end
 
   // lock interrupt
@@ -374,7 +435,6 @@ module apb_regs #(
   );
 
   assign load_done = load_release && !load_acknowledge_sync && !clk_reset;
-  assign restore_done = load_done && restore_owed;
 
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
@@ -388,7 +448,7 @@ module apb_regs #(
       load_release <= 1'b1;
     end else if (load_done) begin
       load_release <= 1'b0;
-    end else if (load_busy && !load_release && !load_acknowledge_sync) begin
+    end else if (load_busy && !load_release && !load_acknowledge_sync && !copy_checking) begin
       load_request <= 1'b1;
     end
   end
