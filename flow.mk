@@ -28,7 +28,10 @@ FLOW_SDC := constraints/kanun_demod_flow.sdc constraints/kanun_demod_common.sdc
 FLOW_TIMING := flow/libraries.tcl flow/timing.tcl flow/report.tcl $(FLOW_SDC) $(FLOW_VIEW_FILES)
 
 FLOW_INPUTS_views := scripts/age_liberty.py $(FLOW_KIT_VIEWS)
-FLOW_INPUTS_synth := flow/synth.tcl design.json $(FLOW_RTL) $(FLOW_VIEW_FILES)
+FLOW_INPUTS_synth := flow/synth.tcl $(FLOW_RTL) $(FLOW_VIEW_FILES)
+# synthesis reads the top, files, include folders and defines of design.json, and not its bench
+FLOW_DESIGN := $(shell python3 -c 'import json, hashlib; d = json.load(open("design.json")); \
+	print(hashlib.sha256(json.dumps([d.get(k) for k in ("top", "files", "inc", "defines")]).encode()).hexdigest()[:16])')
 FLOW_INPUTS_floorplan := flow/floorplan.tcl $(FLOW_TIMING) $(FLOW_BUILD)/synth.v
 FLOW_INPUTS_pdn := flow/pdn.tcl $(FLOW_TIMING) $(FLOW_BUILD)/floorplan.odb
 FLOW_INPUTS_scan := flow/scan.tcl $(FLOW_TIMING) $(FLOW_BUILD)/pdn.odb
@@ -61,7 +64,7 @@ FLOW_SECTIONS := views|synthesis|floorplan|power grid|scan|placement|clock tree|
 flow_settings = $(shell awk -v last='$(1)' -v sections='$(FLOW_SECTIONS)' 'BEGIN {h = sprintf("%c ", 35)} \
 	seen && index($$0, h) == 1 && substr($$0, 3) ~ ("^(" sections ")$$") {exit} {print} $$0 == h last {seen = 1}' \
 	flow/settings.tcl | sha256sum | cut -c1-16)
-FLOW_SETTING_synth = settings $(call flow_settings,synthesis)
+FLOW_SETTING_synth = settings $(call flow_settings,synthesis), design $(FLOW_DESIGN)
 FLOW_SETTING_floorplan = settings $(call flow_settings,floorplan), core width $(CORE_WIDTH)
 FLOW_SETTING_pdn = settings $(call flow_settings,power grid)
 FLOW_SETTING_scan = settings $(call flow_settings,scan)
@@ -186,6 +189,7 @@ check-floorplan-fails: global_place
 	grep -q 'expected R180' $(FLOW_LOGS)/check_broken.log
 	grep -q 'm_axis_tvalid is on the west side, expected east' $(FLOW_LOGS)/check_broken.log
 	grep -q 'has no soft placement blockage' $(FLOW_LOGS)/check_broken.log
+	grep -q 'starting utilization .* is outside 46.0% +- 2.5' $(FLOW_LOGS)/check_broken.log
 	@echo "check-floorplan-fails: the broken floorplan was rejected"
 
 check-aging-fails:

@@ -197,8 +197,13 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$cell_area / $row_area}]
 puts [format "utilization %.1f%% (cells and taps over the free rows), signoff utilisation_pct %.1f%% (with macros over the core)" \
     [expr {100 * $utilization}] [expr {100 * ($cell_area + $macro_area) / $core_area}]]
-if {$utilization > $max_utilization} {
-    fail [format "utilization %.1f%% is over %.0f%%" [expr {100 * $utilization}] [expr {100 * $max_utilization}]]
+if {[info exists ::env(FLOORPLAN_FINAL)]} {
+    if {$utilization > $max_utilization} {
+        fail [format "utilization %.1f%% is over %.0f%%" [expr {100 * $utilization}] [expr {100 * $max_utilization}]]
+    }
+} elseif {abs($utilization - $start_utilization) > $start_utilization_tolerance} {
+    fail [format "starting utilization %.1f%% is outside %.1f%% +- %.1f" [expr {100 * $utilization}] \
+        [expr {100 * $start_utilization}] [expr {100 * $start_utilization_tolerance}]]
 }
 
 # pins
