@@ -195,8 +195,10 @@ other domain. The interface document gives what each reset does at the ports.
 
 The two resets may be released in either order. After ``rst_n`` is released the clk side takes the
 configuration in an automatic load, and beats on ``s_axis`` are dropped until that load ends.
-``STATUS.LOAD_BUSY`` reads 1 until then. Software configures the block by writing the registers and
-``CTRL`` with ``LOAD`` and ``RESTART`` set, and starts the sample stream once ``LOAD_BUSY`` reads 0.
+``STATUS.CLK_RESET`` or ``LOAD_BUSY`` reads 1 until then, except in the pclk cycle in which ``CLK_RESET``
+falls, where ``LOAD_BUSY`` can still read 0. Software configures the block by writing the registers and
+``CTRL`` with ``LOAD`` and ``RESTART`` set, and starts the sample stream once both bits read 0 in two
+successive ``STATUS`` reads.
 ``presetn`` alone restores the register file from the clk side and leaves a running stream untouched,
 while ``rst_n`` alone ends the stream.
 
@@ -312,5 +314,7 @@ Known limits
   and step as they stand, zero after reset or those left by the previous stream, so their residual phase
   is not corrected. The consumer should not use the symbols of a stream before its first PLHEADER or
   pilot block after lock.
+* Symbols between the last reference before a lock loss and the first reference after the next lock are
+  not phase-corrected.
 * SRAM contents are undefined after a scan test, and are not cleared by either reset (see scan).
 * The timing views inherit the open timing items of the run they come from.

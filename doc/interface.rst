@@ -121,7 +121,9 @@ Symbol stream
 -------------
 
 Each cycle with ``m_axis_tvalid`` high carries one pair of symbols. Pairs leave in the order in which the
-packer formed them, each exactly once, delayed by ``DELAY_PAIRS`` pairs within a stream. After reset, and at
+packer formed them, each exactly once, delayed by at least ``DELAY_PAIRS`` pairs within a stream. The delay
+can be longer after a change of ``DELAY_PAIRS`` (see configuration loads) and when the stream starts while a
+longer delay drains (kanun-DEMOD specification, section Stream, fill and drain). After reset, and at
 the start of every stream, ``m_axis_tvalid`` stays low until ``DELAY_PAIRS`` pairs of that stream have
 entered the delay line. A stream ends when no beat has arrived for ``DRAIN_TIMEOUT`` cycles. Its last odd
 symbol is then paired with a zero symbol, and 10 cycles later the remaining pairs leave one a cycle (the
@@ -157,11 +159,11 @@ configuration register at once when a load completes (see configuration loads).
    * - 0x008
      - ``STATUS``
      - RO
-     - 0x00000001 (load in progress)
+     - 0x00000003 (load in progress, clk side not yet sampled)
      - [0] LOAD_BUSY, [1] CLK_RESET, [3:2] LOCK_STATE (0 search, 1 verify, 2 locked), [4] OUTPUT_ACTIVE
        (set by the first read of a stream, which comes with the write of pair ``DELAY_PAIRS`` + 1, and
-       cleared when its drain starts), [5] DRAINING, [15:8] REF_COUNT (references since lock or since the
-       start of the stream, mod 256)
+       cleared when its drain starts), [5] DRAINING, [15:8] REF_COUNT (references since lock, since the
+       start of the stream or since a restart, mod 256)
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C
@@ -196,12 +198,14 @@ configuration register at once when a load completes (see configuration loads).
      - ``TIMING_GAINS``
      - RW
      - 0x00001410
-     - [4:0] TIMING_KP, [12:8] TIMING_KI (shift amounts)
+     - [4:0] TIMING_KP, [12:8] TIMING_KI (shift amounts). The reset values are placeholders, and software
+       programs the gains for its symbol rate and signal level.
    * - 0x034
      - ``FRAME_SLOTS``
      - RW
      - 360
-     - [8:0] slots a frame, 17 to 511
+     - [8:0] slots a frame, 17 to 511. Values of the form 16k+1 and 16k+2 are not supported
+       (kanun-DEMOD specification, section Frame structure).
    * - 0x038
      - ``SCRAMBLE_X0``
      - RW
@@ -294,7 +298,8 @@ Access rules
 ~~~~~~~~~~~~
 
 The response is registered. An access is judged in its setup cycle and completes in its first access cycle
-(``apb_penable`` high) with ``apb_pready`` high, except a history read, which holds ``apb_pready`` low until
+(``apb_penable`` high) with ``apb_pready`` high, except a history read, which is judged in each of its access
+cycles and holds ``apb_pready`` low until
 its data returns from the clk domain (or for one cycle when it is refused). ``apb_pslverr`` is
 high in the completing cycle, and the access has no effect, when:
 
@@ -320,14 +325,21 @@ the first cycle that shows the new values: the oscillator takes ``NCO_FREQ`` and
 the timing loop takes ``STEP_NOM`` with its integrator, accumulator and strobe toggle cleared, the frame
 tracker returns to SEARCH, and the FLL, predictor and pilot unit are cleared. Work already in the pipelines
 (decisions, interpolants and pairs) completes, and the delay line and output derotator are not touched. A
-restart is meant for a quiet datapath. After ``rst_n`` every pipeline is empty as well, which is the
-starting state of the reference model.
+restart is meant for a quiet datapath. A restart while beats arrive leaves the pairs formed before it
+unchanged, except that the pairs which the packer emitted in the two cycles before it leave without flags,
+because the frame tracker sets their lock state in the restart cycle or later. The symbols after a restart
+are defined only for a restart made with no beat in the pipelines. After ``rst_n`` every pipeline is empty
+as well, which is the starting state of the reference model.
 
 The delay limits (801 to 1,021 pairs, and at least 48 idle cycles) are applied on the clk side, so a read of
 ``DELAY_PAIRS`` or ``DRAIN_TIMEOUT`` returns the value written (with bit 0 of ``DELAY_PAIRS`` set), until a
-restore after ``presetn`` replaces it by the value in use. A change of ``DELAY_PAIRS`` within a stream never
-loses or repeats a pair: a smaller value keeps the old delay until the stream ends, and a larger one pauses
-the output until that many pairs are unread.
+restore after ``presetn`` replaces it by the value in use. Within a stream each write brings a read once at
+least ``DELAY_PAIRS`` pairs are unread, but only while that number is odd, since the write and the read must
+fall in different banks (kanun-DEMOD specification, section Delay line). A smaller value loaded within a
+stream therefore keeps the number of unread pairs that the stream has reached.
+This is the old delay in steady flow, and while the line fills it is the pairs written so far (one more if
+that number is even) or the new value, whichever is larger. A larger value pauses the output until that
+many pairs are unread. No pair is lost or repeated either way.
 
 The datapath uses the new values from the cycle after the load. A reference update in progress uses the
 values present in each of its cycles, so a load that lands during a pilot block or an update can change the
@@ -335,7 +347,7 @@ gains or reciprocals for part of that update. Software that needs a clean change
 frame tracker is in SEARCH, or accepts that the reference being processed may mix old and new values.
 
 Only a load changes the clk side's copies, and the pclk side starts every load, so the clk side always holds
-the values of the last load, with the ``CTRL.RESTART`` value that it used.
+the values of the last load, with the ``CTRL.RESTART`` value that it took.
 
 History reads
 ~~~~~~~~~~~~~
@@ -381,7 +393,9 @@ After ``presetn`` ends, the pclk side restores the register file from the clk si
 It sends a restore request on the load handshake, and the clk side acknowledges it without taking the
 configuration or restarting. When the handshake is idle again the pclk side copies every configuration
 register and ``CTRL.RESTART`` from the clk side, which holds the values of the last load, and ``LOAD_BUSY``
-falls in the same cycle. The datapath sees no change, so a running stream keeps its delay, scrambling code,
+falls in the same cycle. ``CTRL.RESTART`` then reads the value that the pclk side held at the last load,
+also when that was an automatic load, which restarts whatever that value is. The datapath sees no change,
+so a running stream keeps its delay, scrambling code,
 frame format and lock. ``IRQ_ENABLE`` and ``IRQ_STATUS`` keep their reset values, and the status is sent
 again. ``DELAY_PAIRS`` and ``DRAIN_TIMEOUT`` read back the limited values in use.
 
@@ -395,7 +409,8 @@ and the restore then shows which.
 The pclk domain leaves reset two pclk cycles after ``presetn`` rises. Until then ``apb_pready`` is low, so
 an access made meanwhile waits, is judged in the first cycle out of reset and completes in the cycle after.
 For the first two cycles out of reset the pclk side has not yet sampled the clk side and ``CLK_RESET`` reads
-1, so a history read judged there completes with ``apb_pslverr``. ``LOAD_BUSY`` is 1 from the first cycle
+1, so a history read whose access cycle falls there completes with ``apb_pslverr``. ``LOAD_BUSY`` is 1
+from the first cycle
 until the restore ends (about ten pclk cycles), so a configuration or ``CTRL`` write judged meanwhile
 completes with ``apb_pslverr``. Other reads are served normally, and configuration registers read their reset
 values until the restore ends.

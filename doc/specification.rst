@@ -294,7 +294,10 @@ header symbol):
   ``o - 1440`` if ``o >= 1440`` and ``g < P``, else a data symbol.
 * The PL scrambler index is d for every symbol after the header, pilots included.
 
-``FRAME_SLOTS`` must be 17 or more (every frame has pilot blocks). Examples: QPSK normal frames have 360
+``FRAME_SLOTS`` must be 17 or more (every frame has pilot blocks). Values of the form 16k+1 and 16k+2 are not
+supported, because their PH spacing (153 or 243 symbols, see reference centres) needs an ``OUT_RECIP_PH`` of
+109,655 or 69,042, which does not fit in 16 bits. No DVB-S2 or DVB-S2X frame with pilots has such a slot
+count. Examples: QPSK normal frames have 360
 slots, 22 pilot blocks and 33,282 symbols. 8PSK normal frames have 240 slots, 14 pilot blocks and 22,194
 symbols.
 
@@ -423,7 +426,10 @@ absorbs). The spacing kinds between consecutive references and their anchor spac
      - 63 + 90r, r = FRAME_SLOTS - 16P
 
 Header to header does not occur, since every frame has pilot blocks. Anchors are at most 1,503 symbols
-apart. QPSK 360-slot frames have r = 8 (PH spacing 783) and 8PSK 240-slot frames r = 16 (1,503).
+apart. When blocks between two references have been dropped, the kind still follows the types of the two
+blocks (pilot block to pilot block PP, header to pilot block HP, pilot block to header PH), and the FLL and
+the output derotator use that kind's reciprocal. QPSK 360-slot frames have r = 8 (PH spacing 783) and 8PSK
+240-slot frames r = 16 (1,503).
 
 FLL
 ---
@@ -572,9 +578,13 @@ that are still unread, oldest first, one a cycle. A new stream's write always ta
 that falls in the bank being written waits one cycle. Since the drain then moves to the other bank while
 writes alternate, the drain loses at most one cycle for each write, and a new write never reaches a slot
 whose pair is still unread as long as D is at most 1,021. The drain ends when every pair of the old stream
-has been read, which is before the new stream has written D pairs, because the first new pair reaches the
-line at least 12 cycles after its beat. So the old stream's pairs leave in order, each once, followed by the
-new stream's pairs after its fill.
+has been read. If the new stream's D is at least the old stream's delay, this is before the new stream has
+written D pairs, because the first new pair reaches the line at least 12 cycles after its beat. With a
+smaller D the new stream can reach D unread pairs while the drain still reads. Its reads then start with its
+writes after the drain's last read, and the stream keeps as its delay the number of unread pairs that it has
+reached by then (one more if that number is even, because the read and the write of one cycle must fall in
+different banks). So the old stream's pairs leave in order, each once, followed by the new stream's pairs
+after its fill.
 
 Drained pairs are derotated as in steady flow. A symbol that lies between two references of its stream takes
 the ramp between them, and only the symbols after the stream's last anchor keep the last angle and step.
@@ -602,9 +612,11 @@ The symbol is then derotated with ``p = phi[31:22]`` through the table of the de
 
 ``oI = sat_12((I*cos + Q*sin) >>> 11),   oQ = sat_12((Q*cos - I*sin) >>> 11)``
 
-Reference m+1 is known from cycle c0+13 of its own update, when its ramp step can be formed, and the
-output side checks this when the anchor's pair reaches it. Within a stream this is
-always true at anchor m (see the delay line). At the end of a stream the last reference has no successor,
+Reference m+1 is the next reference of the same stream, also across a lock-gained event, where the pilot
+unit numbers its references from zero again. It is known from cycle c0+13 of its own update, when its
+ramp step can be formed, and the output side checks this when the anchor's pair reaches it. Within a stream
+this is always true at anchor m when the two anchors are at most 1,503 symbols apart (see the delay line).
+At the end of a stream the last reference has no successor,
 so its symbols leave with the last angle and step, as a drain requires. Flags pass unchanged.
 
 Clocks, resets and modes
@@ -640,8 +652,9 @@ two-stage synchronizer (``sync_bit``) of ordinary registers cleared by the recei
   clear. This is the ``STATUS.CLK_RESET`` bit, and it makes a pending history read or a load request
   complete with ``apb_pslverr``.
 
-The pclk synchronizer reads as reset until it has sampled the clk side, so ``CLK_RESET`` is 1 for the first
-two pclk cycles after ``presetn``. On the clk side the status snapshot is held from the clk reset until the
+The pclk synchronizer reads as reset until it has sampled the clk side, so ``CLK_RESET`` also reads 1 for a
+few pclk cycles after ``presetn`` (kanun-DEMOD interface, section Resets). On the clk side the status
+snapshot is held from the clk reset until the
 end of the 16 cycles, because the pclk side can still take it until the reset state has crossed. The
 interface document gives what each reset does at the ports and registers, and how the register file is
 restored after ``presetn``.
