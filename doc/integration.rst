@@ -195,10 +195,8 @@ other domain. The interface document gives what each reset does at the ports.
 
 The two resets may be released in either order. After ``rst_n`` is released the clk side takes the
 configuration in an automatic load, and beats on ``s_axis`` are dropped until that load ends.
-``STATUS.CLK_RESET`` or ``LOAD_BUSY`` reads 1 until then, except in the pclk cycle in which ``CLK_RESET``
-falls, where ``LOAD_BUSY`` can still read 0. Software configures the block by writing the registers and
-``CTRL`` with ``LOAD`` and ``RESTART`` set, and starts the sample stream once both bits read 0 in two
-successive ``STATUS`` reads.
+``STATUS.CLK_RESET`` or ``LOAD_BUSY`` reads 1 until then. Software configures the block by writing the
+registers and ``CTRL`` with ``LOAD`` and ``RESTART`` set, and starts the sample stream once both bits read 0.
 ``presetn`` alone restores the register file from the clk side and leaves a running stream untouched,
 while ``rst_n`` alone ends the stream.
 

@@ -115,7 +115,7 @@ Every cycle with ``s_axis_tvalid`` high delivers one beat of ``LANES`` samples (
 come in any pattern of valid and invalid cycles. Beats are dropped while the clk domain is in reset, and
 after ``rst_n`` is released until the clk side has taken the configuration in the automatic load that
 follows every clk reset (see resets). The first beat accepted is the one in the cycle after that load, and
-``STATUS.LOAD_BUSY`` reads 1 until then.
+``STATUS.CLK_RESET`` or ``LOAD_BUSY`` reads 1 until then.
 
 Symbol stream
 -------------
@@ -317,7 +317,8 @@ Configuration loads
 ~~~~~~~~~~~~~~~~~~~
 
 A write of ``CTRL.LOAD = 1`` sets ``LOAD_BUSY`` and sends a request to the clk domain with a four-phase
-handshake. The clk side takes every configuration register in one cycle, acknowledges, and ``LOAD_BUSY``
+handshake. The clk side captures every configuration register in one cycle, takes the captured values three
+clk cycles later, acknowledges, and ``LOAD_BUSY``
 clears when the handshake has returned to idle (about eight pclk cycles). The values are stable throughout,
 because writes are refused while ``LOAD_BUSY`` is 1. A write of ``CTRL`` with ``LOAD = 1`` also writes
 ``RESTART``, and that load uses the new value. If ``CTRL.RESTART`` is 1 at a load, the datapath restarts in
@@ -374,7 +375,8 @@ clk side has been out of reset for 16 clk cycles, so that even a short pulse is 
 when ``CLK_RESET`` rises, and any history read or load request made while it is 1, completes with
 ``apb_pslverr``. While ``CLK_RESET`` is 1 the status fields read zero. When ``CLK_RESET`` falls the pclk
 side starts the automatic load, in which the clk side takes every configuration register once with a restart
-(whatever ``CTRL.RESTART`` holds). ``LOAD_BUSY`` is 1 meanwhile, and the pclk side then receives the current
+(whatever ``CTRL.RESTART`` holds). ``LOAD_BUSY`` reads 1, and configuration and ``CTRL`` writes are refused,
+from the cycle in which ``CLK_RESET`` falls until that load ends, and the pclk side then receives the current
 status. Beats are accepted from the cycle after that
 load. After it, the datapath is in the state of a restart with empty pipelines, all indices of the delay
 line at zero and the output derotator's phase, step and reference queue at zero, which is the starting
@@ -392,19 +394,21 @@ side's copies of the configuration are not touched.
 After ``presetn`` ends, the pclk side restores the register file from the clk side instead of loading it.
 It sends a restore request on the load handshake, and the clk side acknowledges it without taking the
 configuration or restarting. When the handshake is idle again the pclk side copies every configuration
-register and ``CTRL.RESTART`` from the clk side, which holds the values of the last load, and ``LOAD_BUSY``
-falls in the same cycle. ``CTRL.RESTART`` then reads the value that the pclk side held at the last load,
+register and ``CTRL.RESTART`` from the clk side, which holds the values of the last load. The copy stands
+once ``CLK_RESET`` has stayed 0 for three pclk cycles after it, and ``LOAD_BUSY`` then falls. ``CTRL.RESTART`` then reads the value that the pclk side held at the last load,
 also when that was an automatic load, which restarts whatever that value is. The datapath sees no change,
 so a running stream keeps its delay, scrambling code,
 frame format and lock. ``IRQ_ENABLE`` and ``IRQ_STATUS`` keep their reset values, and the status is sent
 again. ``DELAY_PAIRS`` and ``DRAIN_TIMEOUT`` read back the limited values in use.
 
 If the clk domain is in reset when ``presetn`` ends, or enters reset before the restore is complete, the
-restore waits for ``CLK_RESET`` to fall and then serves as the automatic load of that clk reset. The clk side
+register file returns to its reset values, and the restore waits for ``CLK_RESET`` to fall and then serves as the automatic load of that clk reset. The clk side
 takes the pclk side's values, which are still the reset values because ``LOAD_BUSY`` has been 1 throughout,
 and restarts, and the copy that ends the handshake returns the same values. A load in progress when
-``presetn`` is asserted can be taken by the clk side either with the values written or with the reset values,
-and the restore then shows which.
+``presetn`` is asserted is taken by the clk side with the values written or with the reset values, or not at
+all if the clk side has not yet seen its request, and never with a mixture. The clk side commits a captured
+load only if it has not seen the pclk reset within three clk cycles, and otherwise takes the reset values
+with the restore. The restore then shows which values are in use.
 
 The pclk domain leaves reset two pclk cycles after ``presetn`` rises. Until then ``apb_pready`` is low, so
 an access made meanwhile waits, is judged in the first cycle out of reset and completes in the cycle after.

@@ -652,6 +652,17 @@ two-stage synchronizer (``sync_bit``) of ordinary registers cleared by the recei
   clear. This is the ``STATUS.CLK_RESET`` bit, and it makes a pending history read or a load request
   complete with ``apb_pslverr``.
 
+A word that crosses with a handshake is stable while the handshake is open, but the other domain's reset
+can clear it at any moment. The clk side therefore captures the held configuration words, ``CTRL.RESTART``
+and the restore flag in the cycle in which it sees the load request, and commits them to its configuration
+registers three cycles later, only if its synchronized view of the pclk reset has stayed inactive
+meanwhile. A pclk reset asserted before the capture has crossed by then. A dropped capture leaves a take
+owed, so the restore that follows ``presetn`` takes the pclk side's reset values. In the same way the pclk
+side's restore copy of the clk side's registers stands only if ``CLK_RESET`` has stayed 0 for three pclk
+cycles after it. Otherwise the register file returns to its reset values, which the automatic load after
+the clk reset then takes. A load request that was raised before a clk reset is not seen by the clk side
+until its 16-cycle hold has ended, and by then the pclk side has dropped it.
+
 The pclk synchronizer reads as reset until it has sampled the clk side, so ``CLK_RESET`` also reads 1 for a
 few pclk cycles after ``presetn`` (kanun-DEMOD interface, section Resets). On the clk side the status
 snapshot is held from the clk reset until the
@@ -688,7 +699,8 @@ for bit with it. Gated logic wakes only from the ungated side, so every wake-up 
 ahead:
 
 * the input beat, through the activity flag's next value (``s_axis_tvalid`` at the input register),
-* a configuration load, through ``load_pending``, which precedes the take by one cycle,
+* a configuration load, through ``load_pending``, which is high in the two cycles before the commit and
+  the load,
 * an APB history access, through ``history_pending``, which precedes ``history_request`` by one cycle.
 
 Work handed from one group to another finds the next gate open, because the enables nest: the back-end
@@ -700,9 +712,10 @@ among the back-end flags.
 
 The input stage, the gate enable flops, the reset synchronizers and the clk end of every crossing (the
 synchronizers, the request and acknowledge state, the 16-cycle reset hold count and the status snapshot)
-are ungated. Only the held configuration registers of the clk side run on the carrier-loop clock, and
-they load only in the take cycle, which ``load_pending`` opens. With no beats the gates close once the pipelines and the drain have finished,
-which sets the idle power. Assertions in the RTL check in every bench run that each gate passes every edge
+are ungated, and so are the captured configuration words. Only the configuration registers of the clk
+side run on the carrier-loop clock, and they load only in the commit cycle, which ``load_pending`` opens.
+The drain cycle opens the back-end gate from the input stage, which marks the stream end. With no beats the
+gates close once the pipelines and the drain have finished, which sets the idle power. Assertions in the RTL check in every bench run that each gate passes every edge
 that its busy flags ask for, and that a history access, an oscillator update, a drain and a configuration
 load hold their gates open.
 

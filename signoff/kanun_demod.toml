@@ -129,7 +129,7 @@ reason = "the request and acknowledge of the three four-phase handshakes, the cl
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.held_*", "u_regs.ctrl_restart", "u_regs.restore_owed", "u_regs.status_word", "u_regs.history_word", "u_regs.taken_restart", "u_frame.unlock_frames", "delay_pairs", "drain_timeout", "fll_ki", "fll_kp", "frame_slots", "lock_frames", "nco_freq", "nco_rate", "out_recip_hp", "out_recip_ph", "out_recip_pp", "pls_code", "rate_scale", "recip_hp", "recip_ph", "recip_pp", "scramble_x0", "scramble_x1", "sof_threshold", "step_nom", "timing_ki", "timing_kp"]
-reason = "configuration, restore, status and history words stay unchanged while a four-phase handshake is open, and the receiving side takes them only in the cycle that its synchronized request or acknowledge enables"
+reason = "configuration, restore, status and history words stay unchanged while a four-phase handshake is open and the sending domain is out of reset, and the receiving side captures them only in the cycle that its synchronized request or acknowledge enables; the sending domain's reset can clear the configuration words and the restore flag during a capture, so the clk side commits its captured load, and the pclk side its restore copy, only after its synchronized view of the other domain's reset has stayed inactive for three cycles, and drops the capture otherwise (the clk side then takes the pclk reset values with the restore, the pclk side returns to its reset values for the automatic load); the status and history words have no reset"
 
 [power]
 workload = "test=workload"
