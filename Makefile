@@ -64,7 +64,7 @@ clock-checks-fail: final
 	@echo "clock-checks-fail: the broken trunk and the late sink were rejected"
 
 outline: final
-	FLOORPLAN_DB=$(FLOW_BUILD)/final.odb FLOORPLAN_FINAL=1 $(OPENROAD) scripts/check_floorplan.tcl
+	FLOORPLAN_DB=$(FLOW_BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # gate-level checks on the final netlist
 SIM_DIR := build/sims

@@ -178,9 +178,11 @@ flow-ci: global_place
 	done
 	LC_ALL=C comm -12 $(FLOW_LOGS)/untimed_func.txt $(FLOW_LOGS)/untimed_shift.txt > $(FLOW_LOGS)/untimed.txt
 	@if [ -s $(FLOW_LOGS)/untimed.txt ]; then echo "endpoints untimed in both modes:"; head -n 20 $(FLOW_LOGS)/untimed.txt; exit 1; fi
+	FLOORPLAN_DB=$(FLOW_BUILD)/floorplan.odb FLOORPLAN_STAGE=floorplan $(OPENROAD) scripts/check_floorplan.tcl
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 check-floorplan: global_place
+	FLOORPLAN_DB=$(FLOW_BUILD)/floorplan.odb FLOORPLAN_STAGE=floorplan $(OPENROAD) scripts/check_floorplan.tcl
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 check-floorplan-fails: global_place
@@ -189,7 +191,10 @@ check-floorplan-fails: global_place
 	grep -q 'expected R180' $(FLOW_LOGS)/check_broken.log
 	grep -q 'm_axis_tvalid is on the west side, expected east' $(FLOW_LOGS)/check_broken.log
 	grep -q 'has no soft placement blockage' $(FLOW_LOGS)/check_broken.log
-	grep -q 'starting utilization .* is outside 46.0% +- 2.5' $(FLOW_LOGS)/check_broken.log
+	$(OPENROAD) tests/cases/break_utilization.tcl > $(FLOW_LOGS)/break_utilization.log 2>&1
+	! FLOORPLAN_DB=$(FLOW_BUILD)/broken_utilization.odb FLOORPLAN_STAGE=floorplan $(OPENROAD) scripts/check_floorplan.tcl \
+		> $(FLOW_LOGS)/check_utilization.log
+	grep -q 'starting utilization .* is outside 46.0% +- 2.5' $(FLOW_LOGS)/check_utilization.log
 	@echo "check-floorplan-fails: the broken floorplan was rejected"
 
 check-aging-fails:

@@ -77,8 +77,8 @@ set routability_inflation 1.5
 set route_adjustments {met1 0.5 met2 0.35 met3 0.15 met4 0.15}
 set signal_layers met1-met4
 set clock_layers met3-met4
-# The floorplan check holds the globally placed design to the starting utilization within half of the
-# largest step that the row choice of the floorplan can make, and the final database to max_utilization.
+# The floorplan check holds the floorplan stage to the starting utilization within half of the largest
+# step that its row choice can make, and the placed and final databases to max_utilization.
 set start_utilization 0.46
 set start_utilization_tolerance 0.025
 set max_utilization 0.60

@@ -4,6 +4,9 @@ set database $build_dir/global_place.odb
 if {[info exists ::env(FLOORPLAN_DB)]} {
     set database $::env(FLOORPLAN_DB)
 }
+
+# the floorplan stage's database has no scan flops yet and holds the starting utilization
+set start [expr {[info exists ::env(FLOORPLAN_STAGE)] && $::env(FLOORPLAN_STAGE) eq "floorplan"}]
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -197,13 +200,13 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$cell_area / $row_area}]
 puts [format "utilization %.1f%% (cells and taps over the free rows), signoff utilisation_pct %.1f%% (with macros over the core)" \
     [expr {100 * $utilization}] [expr {100 * ($cell_area + $macro_area) / $core_area}]]
-if {[info exists ::env(FLOORPLAN_FINAL)]} {
-    if {$utilization > $max_utilization} {
-        fail [format "utilization %.1f%% is over %.0f%%" [expr {100 * $utilization}] [expr {100 * $max_utilization}]]
+if {$start} {
+    if {abs($utilization - $start_utilization) > $start_utilization_tolerance} {
+        fail [format "starting utilization %.1f%% is outside %.1f%% +- %.1f" [expr {100 * $utilization}] \
+            [expr {100 * $start_utilization}] [expr {100 * $start_utilization_tolerance}]]
     }
-} elseif {abs($utilization - $start_utilization) > $start_utilization_tolerance} {
-    fail [format "starting utilization %.1f%% is outside %.1f%% +- %.1f" [expr {100 * $utilization}] \
-        [expr {100 * $start_utilization}] [expr {100 * $start_utilization_tolerance}]]
+} elseif {$utilization > $max_utilization} {
+    fail [format "utilization %.1f%% is over %.0f%%" [expr {100 * $utilization}] [expr {100 * $max_utilization}]]
 }
 
 # pins
@@ -305,6 +308,9 @@ if {[lsort [list $pin_hor_layer $pin_ver_layer]] ne {met2 met3}} {
 }
 
 # scan
+if {$start} {
+    set plain_flops {}
+}
 if {$scan_chains != 16} {
     fail "the flow builds $scan_chains scan chains, expected 16"
 }

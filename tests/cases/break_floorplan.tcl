@@ -33,16 +33,4 @@ foreach blockage [$block getBlockages] {
     }
 }
 
-# every eighth standard cell removed, which takes the utilization out of its band
-set removed {}
-set count 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [incr count] % 8 == 0} {
-        lappend removed $inst
-    }
-}
-foreach inst $removed {
-    odb::dbInst_destroy $inst
-}
-
 write_db build/kanun_demod/broken_floorplan.odb
