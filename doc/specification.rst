@@ -766,6 +766,14 @@ this, and the core area moves in steps. At 2,125 um the utilization is 47.7% (72
 the aspect ratio 1.53. At 2,135 um the height stays, the ratio reaches 1.533 and leaves the 3% band that
 the floorplan check holds, and the next step, at 2,140 um, gives 42.8%.
 
+The script may set the north edge up to 12 rows from the 3:2 height, so a small change of the width can
+move the height by up to 24 rows (65.3 um). At a width of 2,125 um that adds or removes about 0.139 mm2 of
+free rows to the 1.28 mm2 of the current floorplan, a factor of 0.90 on the utilization. A step that crosses
+46% from U to 0.90 U is worst for the target when both sides are equally far from it, at U = 48.4% and
+0.90 U = 43.6%. Choosing the width on the nearer side therefore always reaches 46% within 2.4 points, and
+the floorplan check holds the floorplan stage's database to 46% +- 2.5 points. The placed and final
+databases, which include scan flops, the clock tree and repair buffers, are held to at most 60%.
+
 The macros stand in two rows on the north and south core edges with their port-0 faces (bottom and left in
 the macro's own frame) toward the centre: R0 in the north row and MX in the south row. Each row holds, from
 the west, two delay-line macros and a history macro, which sits over the pilot unit and loops because the
