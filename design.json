@@ -75,7 +75,8 @@
    "+test=reset_apb",
    "+test=apb",
    "+test=gap",
-   "+test=fill"
+   "+test=fill",
+   "+test=pause"
   ]
  },
  "spec": "doc/specification.rst",

@@ -25,6 +25,8 @@ LOST = kanun_model.LOCK_LOST
 # tone sets every sample to one constant (I, Q), which only the oscillator turns into a tone, so the
 # symbols are the same whichever beat is taken first
 # fill_pause (cycles) stops the input once DELAY_PAIRS pairs are complete
+# pauses lists (fraction of the cycles, length in cycles) of idle cycles put into a running stream, which
+# leave its sample sequence unbroken, and waiting_pauses of them must find a symbol waiting in the packer
 CASES = {
     "workload": dict(
         symbol_rate=145e6, modulation="qpsk", frame_slots=360, symbols=103000, lead=1200,
@@ -59,6 +61,10 @@ CASES = {
         symbol_rate=72.5e6, modulation="qpsk", frame_slots=20, symbols=2400, lead=700,
         carrier=4e6, carrier_error=0.0, ramp=0.0, code=0, seed=19, tone=(70, -45), fill_pause=400,
         drain_timeout=1000, events=(), references=0),
+    "pause": dict(
+        symbol_rate=145e6, modulation="qpsk", frame_slots=20, symbols=16000, lead=700,
+        carrier=-90e3, carrier_error=1e3, ramp=0.0, code=3131, seed=20,
+        pauses=((0.4, 25), (0.48, 31), (0.56, 40), (0.64, 28), (0.72, 36), (0.8, 33)), waiting_pauses=2),
 }
 
 COMMON = dict(
@@ -67,7 +73,7 @@ COMMON = dict(
     noise_from=None, noise_to=None, streams=None, stream_gaps=None, padded_stream=None, whole_stream=None,
     stream_step=0.0, stream_turn=0.0, events=(GAINED,), headers_predicted=0, headers_locked=0, references=1,
     stream_references=0, lock_frames=1, lock_symbols=None, saturations=False, crossed_references=0,
-    overload_beats=0, tone=None, fill_pause=0)
+    overload_beats=0, tone=None, fill_pause=0, pauses=(), waiting_pauses=0)
 
 
 # transmitted symbols
@@ -230,11 +236,16 @@ def build(name, lanes, end_shift=0, pause_at=None, **changes):
             records.append((1, data))
     if pause_at is not None:
         records[pause_at:pause_at] = [(0, 0)] * case["fill_pause"]
+    pause_starts = []
+    for fraction, length in sorted(case["pauses"], reverse=True):
+        at = int(fraction * len(records))
+        records[at:at] = [(0, 0)] * length
+        pause_starts = [at] + [start + length for start in pause_starts]
 
     config = configure(case, sps, lanes)
     truth = dict(case=case, lanes=lanes, sample_rate=sample_rate, sps=sps, transmitted=transmitted,
                  start=start, frame_length=frame_length, samples=samples, stream_step=stream_step,
-                 stream_sample=stream_sample, pause_at=pause_at)
+                 stream_sample=stream_sample, pause_at=pause_at, pause_starts=pause_starts)
     return config, records, truth
 
 
@@ -424,6 +435,12 @@ def figures(name, model, truth, records):
             len(phase_errors), np.mean(phase_errors), np.sqrt(np.mean(phase_errors ** 2)),
             100 * np.sqrt(power), 10 * np.log10(power)))
 
+    # pauses that find a symbol waiting, since a stream cut at such a pause pads its last pair
+    waiting = [cut.pads for cut in (kanun_model.Model(model.config, lanes).run(records[:start])
+                                    for start in truth["pause_starts"])]
+    if waiting:
+        lines.append("pauses at cycles %s, a symbol waiting at %d" % (truth["pause_starts"], sum(waiting)))
+
     # conditions the case exists for
     problems = []
     if tuple(kind for kind, _ in model.events) != case["events"]:
@@ -460,6 +477,8 @@ def figures(name, model, truth, records):
             problems.append("saturations")
     if model.crossed_references < case["crossed_references"]:
         problems.append("references across a drain")
+    if sum(waiting) < case["waiting_pauses"]:
+        problems.append("pauses with a symbol waiting")
     if case["fill_pause"]:
         fill = model.pairs[model.delay_pairs - 1:model.delay_pairs + 1] if truth["pause_at"] is not None else []
         if (len(fill) < 2 or fill[0]["write"] > truth["pause_at"] + kanun_model.WRITE_DELAY
