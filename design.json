@@ -76,7 +76,10 @@
    "+test=apb",
    "+test=gap",
    "+test=fill",
-   "+test=pause"
+   "+test=reset_load",
+   "+test=pause",
+   "+test=reset_crossing",
+   "+test=status_reset"
   ]
  },
  "spec": "doc/specification.rst",

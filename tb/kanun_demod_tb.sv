@@ -10,6 +10,7 @@ module kanun_demod_tb;
   localparam int CONFIG_DEPTH = 1 << 8;
   localparam int META_DEPTH = 1 << 6;
   localparam int RACE_DEPTH = 16;
+  localparam int TRACE_DEPTH = 64;
 
   localparam real PCLK_PERIOD = 40.0;
   localparam real PCLK_PHASE = 7.3;
@@ -123,6 +124,7 @@ module kanun_demod_tb;
   // run state
   real clk_period;
   longint clk_count;
+  longint pclk_count;
   longint cycle_zero;
   int unsigned error_count;
   int unsigned beat_errors;
@@ -151,6 +153,13 @@ module kanun_demod_tb;
   bit status_watch;
   bit status_watch_running;
   int status_reads;
+
+  int unsigned stray_beats;
+  logic [31:0] trace_word [0:TRACE_DEPTH-1];
+  int trace_edge [0:TRACE_DEPTH-1];
+  int trace_count;
+  logic [31:0] edge_word [0:TRACE_DEPTH-1];
+  bit edge_read [0:TRACE_DEPTH-1];
 
   bit irq_service_on;
   int irq_count;
@@ -191,6 +200,11 @@ module kanun_demod_tb;
 
   always @(posedge clk)
     clk_count++;
+
+  initial pclk_count = 0;
+
+  always @(posedge pclk)
+    pclk_count++;
 
   function automatic longint case_cycle();
     return clk_count - cycle_zero;
@@ -549,6 +563,8 @@ module kanun_demod_tb;
 
   always @(negedge clk) begin
     if (m_axis_tvalid === 1'b1) begin
+      if (output_mode == OUTPUT_IGNORE)
+        stray_beats++;
       case (output_mode)
         OUTPUT_SILENT:
           fail($sformatf("output beat tuser %h tdata %h while the output must stay idle", m_axis_tuser, m_axis_tdata));
@@ -1633,6 +1649,370 @@ module kanun_demod_tb;
     complete_case(1'b1, 1'b0, case_drain_timeout, case_delay_pairs);
   endtask
 
+  // The block must read ready twice, 16 pclk cycles apart, so that a fault of the ready bits around the automatic
+  // load does not pass for a fault of the load itself.
+  task automatic wait_settled(input string what);
+    wait_ready(what);
+    repeat (16)
+      @(negedge pclk);
+    wait_ready(what);
+  endtask
+
+  // first beats against the model
+  task automatic check_stream_start(input int beats, input string what);
+    longint deadline;
+    int unsigned errors;
+    errors = beat_errors;
+    start_traffic(OUTPUT_CHECK);
+    deadline = clk_count + 4 * longint'(case_delay_pairs) + 4 * longint'(beats) + 2000;
+    while (out_index < beats && beat_errors == errors && stream_running && clk_count < deadline)
+      @(negedge clk);
+    output_mode = OUTPUT_IGNORE;
+    if (beat_errors == errors && out_index < beats)
+      fail($sformatf("%s: only %0d of the first %0d output beats arrived", what, out_index, beats));
+    stop_traffic();
+    if (beat_errors == errors)
+      $display("%s: the first %0d output beats match the model", what, out_index);
+  endtask
+
+  // Beats in the 16 clk cycles after rst_n rises come before any automatic load can start, so each must be dropped.
+  task automatic beats_after_reset();
+    for (int i = 0; i < 16; i++) begin
+      @(negedge clk);
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata = input_words[i + 1][16*LANES-1:0];
+    end
+    @(negedge clk);
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = '0;
+  endtask
+
+  // written or reset values
+  task automatic check_config_source(input string what, output bit written);
+    int same_written;
+    int same_reset;
+    int other;
+    string values;
+    same_written = 0;
+    same_reset = 0;
+    other = 0;
+    values = "";
+    for (int address = ADDR_CTRL; address <= ADDR_CONFIG_LAST; address += 4) begin
+      logic [31:0] data;
+      logic [31:0] expected;
+      logic [31:0] initial_value;
+      if (!is_config(12'(address)) && address != ADDR_CTRL)
+        continue;
+      read_register(12'(address), data);
+      expected = register_shadow[address[6:2]];
+      initial_value = readback(12'(address), reset_value(12'(address)));
+      if (expected == initial_value)
+        continue;
+      if (data === expected)
+        same_written++;
+      else if (data === initial_value)
+        same_reset++;
+      else
+        other++;
+      values = {values, $sformatf(" %h:%h", address, data)};
+    end
+    written = same_reset == 0 && other == 0;
+    if (other > 0 || (same_written > 0 && same_reset > 0))
+      fail($sformatf("%s: %0d registers read the written value, %0d the reset value and %0d neither:%s", what,
+                     same_written, same_reset, other, values));
+    if (written)
+      $display("%s: the configuration reads the written values", what);
+    else
+      $display("%s: the configuration reads the reset values", what);
+  endtask
+
+  // rst_n during a load
+  task automatic reset_during_load(input real delay_ns, input real width_ns);
+    string what;
+    what = $sformatf("rst_n %0.1f ns after a load write, low for %0.1f ns", delay_ns, width_ns);
+    power_up();
+    restore_case_values();
+    write_register(ADDR_CTRL, CTRL_LOAD);
+    #(delay_ns);
+    rst_n = 1'b0;
+    output_mode = OUTPUT_IGNORE;
+    stray_beats = 0;
+    #(width_ns);
+    rst_n = 1'b1;
+    beats_after_reset();
+    wait_settled(what);
+
+    // drain of any beat taken early
+    repeat (effective_drain_timeout(case_drain_timeout) + 200)
+      @(negedge clk);
+    if (stray_beats > 0) begin
+      fail($sformatf("%s: %0d output beats from beats sent in the first 16 clk cycles after rst_n rose", what,
+                     stray_beats));
+      return;
+    end
+
+    output_mode = OUTPUT_SILENT;
+    check_stream_start(64, what);
+  endtask
+
+  // presetn during the automatic load
+  task automatic apb_reset_during_automatic_load(input real width_ns, input real delay_ns);
+    string what;
+    bit written;
+    what = $sformatf("presetn %0.1f ns after a %0.1f ns rst_n pulse", delay_ns, width_ns);
+    power_up();
+    program_case();
+    @(negedge clk);
+    rst_n = 1'b0;
+    output_mode = OUTPUT_SILENT;
+    #(width_ns);
+    rst_n = 1'b1;
+    #(delay_ns);
+    presetn = 1'b0;
+    repeat (4)
+      @(negedge pclk);
+    presetn = 1'b1;
+    wait_settled(what);
+    check_config_source(what, written);
+    if (written)
+      check_stream_start(64, what);
+    reset_shadow();
+  endtask
+
+  task automatic run_reset_load();
+    for (real delay = 80.0; delay <= 120.0; delay += 10.0) begin
+      for (real width = 25.0; width <= 50.0; width += 12.5)
+        reset_during_load(delay, width);
+    end
+    for (real delay = 300.0; delay <= 460.0; delay += 10.0) begin
+      apb_reset_during_automatic_load(20.0, delay);
+      apb_reset_during_automatic_load(40.0, delay);
+    end
+  endtask
+
+  // Sixteen clk cycles last five pclk cycles, so both clocks repeat their phases on a grid of five pclk cycles.
+  task automatic wait_clock_grid();
+    do
+      @(negedge pclk);
+    while (pclk_count % 5 != 0);
+  endtask
+
+  // STATUS back to back
+  task automatic trace_status(input real grid_ns, input int reads);
+    trace_count = 0;
+    for (int i = 0; i < reads && i < TRACE_DEPTH; i++) begin
+      logic [31:0] status;
+      bit error;
+      int unsigned waits;
+      @(negedge pclk);
+      #2;
+      u_apb.transfer(ADDR_STATUS, 1'b0, 32'h0, 1'b1, status, error, waits);
+      if (error)
+        fail("STATUS read ended with apb_pslverr");
+      trace_word[i] = status;
+      trace_edge[i] = int'((u_apb.setup_edge_ns - grid_ns - PCLK_PERIOD / 2.0) / PCLK_PERIOD);
+      trace_count++;
+    end
+  endtask
+
+  // STATUS around rst_n in a locked stream
+  task automatic status_around_reset(input real fall_ns, input real width_ns, input int shift);
+    real grid_ns;
+    int gained;
+    bit reset_seen;
+    bit cleared;
+    bit loaded;
+    bit busy_checked;
+    string what;
+    power_up();
+    program_case();
+    start_traffic(OUTPUT_CHECK);
+    gained = first_event(LOCK_GAINED);
+    if (gained < 0)
+      fatal($sformatf("case %s has no lock-gained event", case_name));
+    while (stream_running && case_cycle() < event_cycle(gained) + 300)
+      @(negedge clk);
+
+    wait_clock_grid();
+    grid_ns = $realtime;
+    fork
+      begin
+        #(fall_ns);
+        rst_n = 1'b0;
+        output_mode = OUTPUT_SILENT;
+        stream_stop = 1'b1;
+        #(width_ns);
+        rst_n = 1'b1;
+      end
+    join_none
+    repeat (shift)
+      @(negedge pclk);
+    trace_status(grid_ns, 32);
+    what = $sformatf("rst_n %0.1f ns after grid edge 0 for %0.1f ns, reads from edge %0d", fall_ns, width_ns,
+                     trace_edge[0]);
+
+    if (trace_word[0][3:2] != 2'd2 || !trace_word[0][4])
+      fail($sformatf("%s: STATUS %h before rst_n, expected locked and active", what, trace_word[0]));
+    reset_seen = 1'b0;
+    cleared = 1'b0;
+    loaded = 1'b0;
+    busy_checked = 1'b1;
+    for (int i = 0; i < trace_count; i++) begin
+      logic [31:0] status;
+      status = trace_word[i];
+      if (trace_edge[i] >= 0 && trace_edge[i] < TRACE_DEPTH) begin
+        edge_word[trace_edge[i]] = status;
+        edge_read[trace_edge[i]] = 1'b1;
+      end
+      if (status[1]) begin
+        if (cleared)
+          fail($sformatf("%s: STATUS %h at edge %0d, CLK_RESET set again", what, status, trace_edge[i]));
+        if (status[15:2] != 14'h0)
+          fail($sformatf("%s: STATUS %h judged at edge %0d with CLK_RESET set: status fields not zero", what, status,
+                         trace_edge[i]));
+        reset_seen = 1'b1;
+      end else if (reset_seen) begin
+        if (!cleared && !status[0]) begin
+          fail($sformatf("%s: STATUS %h judged at edge %0d, the first read with CLK_RESET clear: LOAD_BUSY clear before the automatic load",
+                         what, status, trace_edge[i]));
+          busy_checked = 1'b0;
+        end else if (busy_checked && loaded && status[0]) begin
+          fail($sformatf("%s: STATUS %h judged at edge %0d: LOAD_BUSY set again after the automatic load", what,
+                         status, trace_edge[i]));
+          busy_checked = 1'b0;
+        end
+        cleared = 1'b1;
+        loaded = loaded | !status[0];
+      end
+    end
+    if (!reset_seen || !loaded)
+      fail($sformatf("%s: %0d STATUS reads saw no clk reset and automatic load", what, trace_count));
+    $display("%s: %0d STATUS reads up to edge %0d", what, trace_count, trace_edge[trace_count - 1]);
+  endtask
+
+  // A configuration write judged in the first cycle in which CLK_RESET reads 0 must be refused, since the automatic
+  // load has started.
+  task automatic write_after_reset(input real fall_ns, input real width_ns);
+    real grid_ns;
+    int first_clear;
+    logic [31:0] data;
+    logic [31:0] kept;
+    bit error;
+    int unsigned waits;
+    string what;
+    what = $sformatf("rst_n %0.1f ns after grid edge 0 for %0.1f ns", fall_ns, width_ns);
+
+    first_clear = -1;
+    for (int k = 1; k < TRACE_DEPTH; k++) begin
+      if (edge_read[k] && edge_read[k - 1] && edge_word[k - 1][1] && !edge_word[k][1]) begin
+        first_clear = k;
+        break;
+      end
+    end
+    if (first_clear < 0)
+      fatal($sformatf("%s: no STATUS read found the edge at which CLK_RESET falls", what));
+
+    power_up();
+    program_case();
+    kept = register_shadow[ADDR_DRAIN_TIMEOUT[6:2]];
+    wait_clock_grid();
+    grid_ns = $realtime;
+    fork
+      begin
+        #(fall_ns);
+        rst_n = 1'b0;
+        #(width_ns);
+        rst_n = 1'b1;
+      end
+    join_none
+    repeat (first_clear)
+      @(negedge pclk);
+    #2;
+    u_apb.transfer(ADDR_DRAIN_TIMEOUT, 1'b1, 32'h0000_0123, 1'b1, data, error, waits);
+    if (int'((u_apb.setup_edge_ns - grid_ns - PCLK_PERIOD / 2.0) / PCLK_PERIOD) != first_clear)
+      fatal($sformatf("%s: the write was not judged at edge %0d", what, first_clear));
+    if (!error)
+      fail($sformatf("%s: configuration write judged at edge %0d, the first with CLK_RESET clear, completed without apb_pslverr",
+                     what, first_clear));
+    wait_settled(what);
+    expect_register(ADDR_DRAIN_TIMEOUT, kept, $sformatf("%s, after a write at edge %0d", what, first_clear));
+  endtask
+
+  task automatic run_status_reset();
+    real fall [0:1];
+    real width [0:1];
+    fall = '{93.1, 131.9};
+    width = '{2.0, 287.5};
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k < TRACE_DEPTH; k++)
+        edge_read[k] = 1'b0;
+      status_around_reset(fall[pass], width[pass], 0);
+      status_around_reset(fall[pass], width[pass], 1);
+      write_after_reset(fall[pass], width[pass]);
+    end
+  endtask
+
+  // values unlike the reset values
+  task automatic write_crossing_values();
+    restore_case_values();
+    write_register(ADDR_DELAY_PAIRS, 32'd1001);
+    write_register(ADDR_DRAIN_TIMEOUT, 32'd320);
+  endtask
+
+  task automatic check_crossing_result(input string what);
+    bit written;
+    wait_settled(what);
+    check_config_source(what, written);
+    if (written)
+      check_stream_start(64, what);
+    reset_shadow();
+  endtask
+
+  // presetn around a take
+  task automatic apb_reset_around_take(input real delay_ns);
+    string what;
+    what = $sformatf("presetn %0.1f ns after a load write", delay_ns);
+    power_up();
+    write_crossing_values();
+    write_register(ADDR_CTRL, CTRL_LOAD | CTRL_RESTART);
+    #(delay_ns);
+    presetn = 1'b0;
+    repeat (4)
+      @(negedge pclk);
+    presetn = 1'b1;
+    check_crossing_result(what);
+  endtask
+
+  // rst_n around a restore copy
+  task automatic reset_around_restore(input real delay_ns);
+    string what;
+    what = $sformatf("rst_n %0.1f ns after presetn rose", delay_ns);
+    power_up();
+    write_crossing_values();
+    write_register(ADDR_CTRL, CTRL_LOAD | CTRL_RESTART);
+    wait_ready("case load");
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (4)
+      @(negedge pclk);
+    presetn = 1'b1;
+    #(delay_ns);
+    rst_n = 1'b0;
+    output_mode = OUTPUT_SILENT;
+    #(50.0);
+    rst_n = 1'b1;
+    check_crossing_result(what);
+  endtask
+
+  // A zero-delay simulation settles a capture on one side of the other domain's reset, so these runs show only the
+  // order of events around the take and the copy, never a register caught in its setup window.
+  task automatic run_reset_crossing();
+    for (real delay = 40.0; delay <= 130.0; delay += 5.0)
+      apb_reset_around_take(delay);
+    for (real delay = 240.0; delay <= 640.0; delay += 10.0)
+      reset_around_restore(delay);
+  endtask
+
   // test selection
   initial begin
     longint limit;
@@ -1682,6 +2062,9 @@ module kanun_demod_tb;
       "reset_clk": case_name = "idle";
       "reset_apb": case_name = "fll_step";
       "apb": case_name = "lockloss";
+      "reset_load": case_name = "workload";
+      "status_reset": case_name = "idle";
+      "reset_crossing": case_name = "workload";
       default: case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -1706,6 +2089,9 @@ module kanun_demod_tb;
       "apb": run_apb();
       "gap": run_gap();
       "fill": run_fill();
+      "reset_load": run_reset_load();
+      "status_reset": run_status_reset();
+      "reset_crossing": run_reset_crossing();
       default: run_case(1'b1);
     endcase
     finish_run();
