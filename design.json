@@ -71,15 +71,11 @@
    "+test=lockloss",
    "+test=drain",
    "+test=idle",
-   "+test=reset_clk",
-   "+test=reset_apb",
+   "+test=resets",
    "+test=apb",
    "+test=gap",
    "+test=fill",
-   "+test=reset_load",
-   "+test=pause",
-   "+test=reset_crossing",
-   "+test=status_reset"
+   "+test=pause"
   ]
  },
  "spec": "doc/specification.rst",

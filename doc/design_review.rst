@@ -4,7 +4,8 @@ kanun-DEMOD design review
 The plan was reviewed before design work by readers who had only the requirements and the plan. Each
 finding below was worked through a concrete case, checked against the plan and the SRAM views, and the plan
 was corrected before the RTL was written. The last column names the testbench run (``+test=NAME``) or the
-layout run that covers the finding.
+layout run that covers the finding. The reset tests (``reset_clk``, ``reset_apb`` and the others) are parts
+of the run ``resets`` and can be run alone with ``+test=resets +only=NAME``.
 
 .. list-table::
    :header-rows: 1

@@ -109,6 +109,7 @@ module kanun_demod_tb;
   logic [31:0]  meta_words [0:META_DEPTH-1];
 
   string test_name;
+  string part_name;
   string case_name;
   int input_count;
   int expect_count;
@@ -130,6 +131,8 @@ module kanun_demod_tb;
   int unsigned beat_errors;
   int unsigned max_errors;
   bit finishing;
+  longint watchdog_limit;
+  longint watchdog_end;
 
   bit stream_stop;
   bit stream_running;
@@ -211,6 +214,12 @@ module kanun_demod_tb;
   endfunction
 
   // verdict
+  function automatic string run_label();
+    if (part_name == "")
+      return test_name;
+    return {test_name, ", part ", part_name};
+  endfunction
+
   task automatic finish_run();
     if (finishing)
       return;
@@ -220,9 +229,17 @@ module kanun_demod_tb;
     if (error_count == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL: %0d errors in run %s", error_count, test_name);
+      $display("BENCH FAIL: %0d errors in run %s", error_count, run_label());
     $finish;
   endtask
+
+  // watchdog
+  always @(posedge clk) begin
+    if (watchdog_limit > 0 && clk_count >= watchdog_end) begin
+      $display("BENCH FAIL: watchdog after %0d cycles in run %s", watchdog_limit, run_label());
+      $finish;
+    end
+  end
 
   task automatic fail(input string message);
     error_count++;
@@ -378,6 +395,16 @@ module kanun_demod_tb;
              case_delay_pairs);
   endtask
 
+  // Each case gets its own watchdog, counted from its load, because the reset run loads one case after another.
+  task automatic use_case(input string name);
+    output_mode = OUTPUT_IGNORE;
+    stop_traffic();
+    case_name = name;
+    load_case(name);
+    watchdog_limit = 4 * longint'(input_count) + 80000;
+    watchdog_end = clk_count + watchdog_limit;
+  endtask
+
   function automatic int effective_drain_timeout(input int value);
     return (value < 48) ? 48 : value;
   endfunction
@@ -443,6 +470,7 @@ module kanun_demod_tb;
     run_length = 0;
     previous_beat_clock = -16;
     draining_seen = 1'b0;
+    status_reads = 0;
     stream_stop = 1'b0;
     stream_started = 1'b0;
     stream_running = 1'b1;
@@ -1138,6 +1166,7 @@ module kanun_demod_tb;
   // A zero-delay simulation settles every synchronizer stage at once, so these runs show the order and the bounds of
   // the reset crossings but cannot show the metastable hazard that the synchronizers guard against.
   task automatic run_reset_clk();
+    use_case("idle");
     for (int pass = 1; pass <= 2; pass++) begin
       int timeout;
       int delay;
@@ -1245,6 +1274,8 @@ module kanun_demod_tb;
     int timeout;
     int delay;
     real released_ns;
+
+    use_case("fll_step");
 
     // configuration unlike the reset values
     timeout = 320;
@@ -1780,6 +1811,7 @@ module kanun_demod_tb;
   endtask
 
   task automatic run_reset_load();
+    use_case("workload");
     for (real delay = 80.0; delay <= 120.0; delay += 10.0) begin
       for (real width = 25.0; width <= 50.0; width += 12.5)
         reset_during_load(delay, width);
@@ -1795,6 +1827,17 @@ module kanun_demod_tb;
     do
       @(negedge pclk);
     while (pclk_count % 5 != 0);
+  endtask
+
+  // Every part starts where a run of its own starts at time zero, on the common period of both clocks, so that
+  // +only repeats the clock phases of its resets.
+  task automatic wait_clock_period();
+    real period;
+    real delay;
+    period = 5.0 * PCLK_PERIOD;
+    delay = period * $ceil($realtime / period) - $realtime;
+    if (delay > 0.0)
+      #(delay);
   endtask
 
   // STATUS back to back
@@ -1941,6 +1984,8 @@ module kanun_demod_tb;
   task automatic run_status_reset();
     real fall [0:1];
     real width [0:1];
+
+    use_case("idle");
     fall = '{93.1, 131.9};
     width = '{2.0, 287.5};
     for (int pass = 0; pass < 2; pass++) begin
@@ -2007,15 +2052,50 @@ module kanun_demod_tb;
   // A zero-delay simulation settles a capture on one side of the other domain's reset, so these runs show only the
   // order of events around the take and the copy, never a register caught in its setup window.
   task automatic run_reset_crossing();
+    use_case("workload");
     for (real delay = 40.0; delay <= 130.0; delay += 5.0)
       apb_reset_around_take(delay);
     for (real delay = 240.0; delay <= 640.0; delay += 10.0)
       reset_around_restore(delay);
   endtask
 
+  // The reset tests run one after another in one run, each from its own power-up and case. Those that can end in
+  // a failed RTL assertion come last, because the assertion stops the simulation. +only=NAME runs one of them.
+  task automatic run_resets();
+    string parts [0:4];
+    string only;
+    bit found;
+    parts = '{"reset_clk", "reset_apb", "status_reset", "reset_load", "reset_crossing"};
+    if (!$value$plusargs("only=%s", only))
+      only = "";
+
+    found = 1'b0;
+    for (int i = 0; i < 5; i++) begin
+      int unsigned errors;
+      if (only != "" && only != parts[i])
+        continue;
+      found = 1'b1;
+      wait_clock_period();
+      part_name = parts[i];
+      errors = error_count + u_apb.prdata_errors;
+      $display("resets: part %s from %0.1f ns", part_name, $realtime);
+      case (part_name)
+        "reset_clk": run_reset_clk();
+        "reset_apb": run_reset_apb();
+        "status_reset": run_status_reset();
+        "reset_load": run_reset_load();
+        default: run_reset_crossing();
+      endcase
+      $display("resets: part %s ended with %0d errors", part_name, error_count + u_apb.prdata_errors - errors);
+    end
+    part_name = "";
+
+    if (!found)
+      fatal($sformatf("the reset run has no part named %s", only));
+  endtask
+
   // test selection
   initial begin
-    longint limit;
     rst_n = 1'b0;
     presetn = 1'b0;
     s_axis_tdata = '0;
@@ -2027,6 +2107,9 @@ module kanun_demod_tb;
     error_count = 0;
     beat_errors = 0;
     finishing = 1'b0;
+    part_name = "";
+    watchdog_limit = 0;
+    watchdog_end = 0;
     stream_stop = 1'b0;
     stream_running = 1'b0;
     stream_started = 1'b0;
@@ -2058,40 +2141,19 @@ module kanun_demod_tb;
       test_name = "workload";
     if (!$value$plusargs("max_errors=%d", max_errors))
       max_errors = 20;
-    case (test_name)
-      "reset_clk": case_name = "idle";
-      "reset_apb": case_name = "fll_step";
-      "apb": case_name = "lockloss";
-      "reset_load": case_name = "workload";
-      "status_reset": case_name = "idle";
-      "reset_crossing": case_name = "workload";
-      default: case_name = test_name;
-    endcase
-    void'($value$plusargs("case=%s", case_name));
-    load_case(case_name);
-
-    // watchdog
-    limit = 4 * longint'(input_count) + 80000;
-    fork
-      begin
-        repeat (limit)
-          @(posedge clk);
-        $display("BENCH FAIL: watchdog after %0d cycles in run %s", limit, test_name);
-        $finish;
-      end
-    join_none
+    if (test_name != "resets") begin
+      case_name = (test_name == "apb") ? "lockloss" : test_name;
+      void'($value$plusargs("case=%s", case_name));
+      use_case(case_name);
+    end
 
     case (test_name)
       "workload": run_workload();
       "idle": run_idle();
-      "reset_clk": run_reset_clk();
-      "reset_apb": run_reset_apb();
+      "resets": run_resets();
       "apb": run_apb();
       "gap": run_gap();
       "fill": run_fill();
-      "reset_load": run_reset_load();
-      "status_reset": run_status_reset();
-      "reset_crossing": run_reset_crossing();
       default: run_case(1'b1);
     endcase
     finish_run();
