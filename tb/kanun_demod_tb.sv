@@ -158,6 +158,8 @@ module kanun_demod_tb;
   int status_reads;
 
   int unsigned stray_beats;
+  longint stray_first_clock;
+  longint sent_clock;
   logic [31:0] trace_word [0:TRACE_DEPTH-1];
   int trace_edge [0:TRACE_DEPTH-1];
   int trace_count;
@@ -591,8 +593,11 @@ module kanun_demod_tb;
 
   always @(negedge clk) begin
     if (m_axis_tvalid === 1'b1) begin
-      if (output_mode == OUTPUT_IGNORE)
+      if (output_mode == OUTPUT_IGNORE) begin
+        if (stray_beats == 0)
+          stray_first_clock = clk_count;
         stray_beats++;
+      end
       case (output_mode)
         OUTPUT_SILENT:
           fail($sformatf("output beat tuser %h tdata %h while the output must stay idle", m_axis_tuser, m_axis_tdata));
@@ -1595,6 +1600,99 @@ module kanun_demod_tb;
     expect_register(ADDR_ID, ID_VALUE, "ID");
   endtask
 
+  // beats of the case's samples after the case has ended, one a cycle
+  task automatic send_beats(input int count);
+    for (int i = 0; i < count; i++) begin
+      @(negedge clk);
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata = input_words[(i % input_count) + 1][16*LANES-1:0];
+      sent_clock = clk_count;
+    end
+    @(negedge clk);
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = '0;
+  endtask
+
+  task automatic stop_interrupts();
+    irq_service_on = 1'b0;
+    write_register(ADDR_IRQ_ENABLE, 32'h0);
+  endtask
+
+  task automatic expect_stream_ended(input string what);
+    logic [31:0] status;
+    read_register(ADDR_STATUS, status);
+    if (status[5:4] != 2'b00)
+      fail($sformatf("%s: STATUS %h, OUTPUT_ACTIVE or DRAINING still set", what, status));
+  endtask
+
+  // A pause of DRAIN_TIMEOUT - 1 idle cycles must keep the stream and one of exactly DRAIN_TIMEOUT cycles must end
+  // it. The stream stays short of DELAY_PAIRS pairs, so its drain gives the first output beat.
+  task automatic run_drain();
+    int timeout;
+    int unsigned before_end;
+    longint last_clock;
+    longint latency;
+    run_case(1'b1);
+
+    timeout = effective_drain_timeout(case_drain_timeout);
+    stop_interrupts();
+    output_mode = OUTPUT_IGNORE;
+    stray_beats = 0;
+    send_beats(300);
+    repeat (timeout - 2)
+      @(negedge clk);
+    send_beats(300);
+    last_clock = sent_clock;
+    repeat (timeout - 1)
+      @(negedge clk);
+    before_end = stray_beats;
+    send_beats(1);
+    while (stray_beats == 0 && clk_count < sent_clock + 2 * timeout + 200)
+      @(negedge clk);
+
+    latency = stray_first_clock - last_clock;
+    if (before_end > 0)
+      fail($sformatf("%0d output beats before a pause of DRAIN_TIMEOUT idle cycles ended a stream of 600 beats",
+                     before_end));
+    else if (stray_beats == 0)
+      fail($sformatf("no drain within %0d cycles of a pause of exactly DRAIN_TIMEOUT (%0d) idle cycles",
+                     2 * timeout + 200, timeout));
+    else if (latency < timeout || latency > timeout + 64)
+      fail($sformatf("drain started %0d cycles after the last beat before a pause of exactly DRAIN_TIMEOUT (%0d) idle cycles",
+                     latency, timeout));
+    else
+      $display("pause of exactly DRAIN_TIMEOUT idle cycles: drain started %0d cycles after the last beat", latency);
+
+    repeat (timeout + 1200)
+      @(negedge clk);
+    expect_stream_ended("after the pauses at DRAIN_TIMEOUT");
+  endtask
+
+  // The lowrate case has 24 samples a symbol, so a lone beat forms one symbol at most, and its stream leaves one
+  // padded pair at most. A stream whose beats formed no symbol wrote no pair, so its end must not start a drain.
+  task automatic run_lowrate();
+    int timeout;
+    run_case(1'b1);
+
+    timeout = effective_drain_timeout(case_drain_timeout);
+    stop_interrupts();
+    output_mode = OUTPUT_IGNORE;
+    stray_beats = 0;
+    for (int i = 0; i < 6; i++) begin
+      send_beats(1);
+      repeat (timeout + 300)
+        @(negedge clk);
+    end
+    repeat (1200)
+      @(negedge clk);
+
+    $display("lone beats: 6 streams of one beat left %0d output beats", stray_beats);
+    if (stray_beats > 6)
+      fail($sformatf("6 streams of one beat at 24 samples a symbol left %0d output beats, at most 6 pairs can be formed",
+                     stray_beats));
+    expect_stream_ended("after the streams of one beat");
+  endtask
+
   // The second stream must number its references from zero again, so the case needs one that reaches a reference.
   task automatic run_gap();
     int restarts;
@@ -2149,6 +2247,8 @@ module kanun_demod_tb;
 
     case (test_name)
       "workload": run_workload();
+      "lowrate": run_lowrate();
+      "drain": run_drain();
       "idle": run_idle();
       "resets": run_resets();
       "apb": run_apb();
