@@ -31,7 +31,6 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set_placement_padding -masters $tie_cell -left 1 -right 1
-set_placement_padding -instances [get_cells u_regs.*] -left $register_file_padding -right $register_file_padding
 tee -variable placement_log [list global_placement -density $density -routability_driven \
     -routability_max_inflation_ratio $routability_inflation]
 set overflow ""

@@ -71,11 +71,6 @@ set scan_enable_buffer sky130_fd_sc_hd__buf_4
 # placement
 set place_density 0.55
 set routability_inflation 1.5
-# The register file's 974 named flops (the held words, their clk-side capture and the handshake state)
-# gather at the mouth of the APB gap. In run final-8 they took the 100 um bins there to 70 to 81% of cell
-# area, and the global route overflowed in 114 cells around them, so global placement pads each by three
-# sites a side.
-set register_file_padding 3
 # Rails and straps are already taken from the router's capacity. The layer adjustments, which the
 # placer's routability mode reads too, keep back what pin access takes on met1 and met2 and what the
 # strap via stacks and the detailed router's detours take on met3 and met4.
