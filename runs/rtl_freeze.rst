@@ -14,8 +14,37 @@ its reason:
 The bench passes 12 of 12 runs on it. From here on an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit.
 
+Second freeze
+-------------
+
+The RTL was frozen again at commit 00635af, with four changes, each with its reason:
+
+* The packer pads a waiting symbol only when the stream ends (no beat for ``DRAIN_TIMEOUT`` cycles), and
+  the drain starts 10 cycles after the end. A pause of 24 cycles or more inside a running stream had
+  inserted a zero symbol and moved every later symbol by one frame position.
+* The clk side of the load handshake ignores a request until its 16-cycle reset hold has ended, captures
+  the held words with the restore and restart flags, and commits them three cycles later only if the
+  synchronized pclk reset has stayed low. A request left over from before a clk reset had been taken with
+  every gate closed, and a take or a restore copy could mix written and reset values when the other
+  domain's reset fell within the capture.
+* ``STATUS`` reads its fields as zero in the first cycle with ``CLK_RESET`` 1, and ``LOAD_BUSY`` reads 1
+  from the cycle in which ``CLK_RESET`` falls.
+* The FLL forms its 16 x 25 product as two registered 16 x 12 partial products, because that multiply was
+  the worst setup path of every routed run (final-7: -1.515 ns at the aged corner).
+
+The bench gained the runs ``resets`` (the two earlier reset runs and three new directed reset tests) and
+``pause`` (a generated case whose beats pause six times inside a locked stream), and checks of the stream
+end in ``drain`` and ``lowrate``, so it still has 12 runs. On commit f49815a ``make bench`` passes 16 of 16
+items, ``make coverage`` gives 99.5% of lines and 99.2% of branches, and ``make mutants`` 93.3% of 30 and
+85% of 20 in control.
+
 Measured area
 -------------
+
+Flow synthesis of the second freeze (run final-8) gives 88,177 standard cells, 7,385 flip-flops and six
+macros. At the floorplan the standard cells and the 17,035 taps take 590,707 um2, 46.1% of the free rows,
+and scan replacement brings this to 642,511 um2. The figures of the first freeze follow.
+
 
 Flow synthesis of the frozen RTL with Brent-Kung carries and register names kept (run final-2,
 ``build/kanun_demod/reports/synth_stat.txt``) gives 86,867 standard cells and six macros. At the
