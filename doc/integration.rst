@@ -7,9 +7,13 @@ signal routing on met1 to met4. The chip grid joins it on met5. The ports and re
 the kanun-DEMOD interface document, and the design in the kanun-DEMOD specification. Figures name the
 run whose database and hand-off views (``make handoff``) gave them.
 
-The block is not signed off. These notes describe release 1.0 (commit 7b4f7ff), whose views and
-figures come from its release run, final-6. The open items of that run are listed in the README and
-in the sign-off pending list, and they apply to every view below.
+The block is not signed off. The views and figures below come from release 1.0 (commit 7b4f7ff) and
+its release run, final-6. The open items of that run are listed in the README and in the sign-off
+pending list, and they apply to every view below. The current RTL, the second freeze at commit 00635af,
+behaves as the interface document now describes: a pause inside a stream inserts no symbol, a load cut by
+either reset is taken whole or not at all, and ``STATUS`` follows the Resets rules from the first cycle of
+each clk reset. Its layout run, final-8, has not yet reached the final database, so no view of the
+current RTL exists, and a view of release 1.0 does not show these changes.
 
 Views
 -----
