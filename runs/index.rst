@@ -503,3 +503,15 @@ fast corner. Area is standard-cell area with taps. Records of the runs that deci
      - 0 markers after each of the stage's ten routes; DRC clean on the kit's deck
      - 709,404 (sign-off)
      - :doc:`closure`
+   * - final-8
+     - second RTL freeze (commit 00635af); ``make signoff THREADS=12`` on a clean clone of main from an
+       empty build folder (commits 4a39c60 to d2ea6f4)
+     - global route, stopped in its antenna repair after 2 h 20 min; restarted from global placement,
+       in the global route stage at this record
+     - -0.215 (clock tree)
+     - -1.26 (clock tree)
+     - +0.100 (clock tree)
+     - 145 (50 before the stage's repair)
+     - not routed
+     - 705,534 (clock tree)
+     - :doc:`closure`

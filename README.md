@@ -7,25 +7,38 @@ Doppler and its rate, recovers symbol timing with a Gardner loop, tracks the res
 blocks and PLHEADERs, and delivers phase-corrected 12-bit symbols in pairs at up to 108.75 MBd.
 
 **The block is not signed off.** Release 1.0 is commit 7b4f7ff (tag `v1.0`), and its release run
-final-6 is recorded in `runs/release.rst`. The current flow is commit 3b81f7e, and its run final-7 is
-`make signoff THREADS=14` on a clean clone of that commit in a copy of final-6's build folder
-(`runs/closure.rst`). Between the two commits only the `eco_limits` stage changes, so the stamps kept
-every stage to `eco_close` with final-6's databases. `eco_limits`, fill, GDS, the hand-off views, the full
-`signoff run --record` and the own checks ran again; the own checks ran beside the sign-off run. Its verdict was
+final-6 is recorded in `runs/release.rst`. Run final-7 (commit 3b81f7e, `runs/closure.rst`) is the last
+routed run and the source of the layout figures below.
+
+The RTL has since been frozen a second time, at commit 00635af (`runs/rtl_freeze.rst`). It mends five
+faults of the register file's crossings and the packer, each with a test in the bench, and splits the
+FLL's frequency-error product into two registered partial products, which was the worst setup path of
+every routed run. Its layout run, final-8, is `make signoff THREADS=12` on a clean clone of main from an
+empty build folder (`runs/closure.rst`, section Run final-8):
+
+- Synthesis gives 88,177 cells, the floorplan 46.1% utilization, placement -0.159 ns and the clock tree
+  -0.215 ns of setup at the aged corner.
+- The global route ends with 145 overflowed tracks (final-6: 29), gathered at the mouth of the APB gap,
+  where the 409 new capture registers of the load handshake joined the held configuration registers. The
+  antenna repair's reroute of that stage then ran for over an hour without ending.
+- The run was stopped there and restarted from global placement. It was in the global route stage again
+  when this README was written. No final database, sign-off run or view of the second freeze exists yet.
+  The next step is to relieve that cluster before the detailed route.
+
+Release 1.0 and final-7 therefore hold every layout and sign-off figure in this README. In final-7,
 `SIGNOFF FAIL kanun_demod (not signed off): 27 passed; failed: electrical; open: slack`:
 
-- Setup misses at both slow corners: -1.515 ns at ss_100C_1v60_aged and -0.250 ns at ss_100C_1v60. It
+- Setup missed at both slow corners: -1.515 ns at ss_100C_1v60_aged and -0.250 ns at ss_100C_1v60. It
   stands in `signoff/pending` with its best figure and cause.
-- Slew, capacitance and fanout pass at every corner and mode, for the first time. The electrical check
-  failed only because its pending row no longer covered a failing item. The row is now removed, and
-  `signoff run --only electrical,slack` on the same database then gave PASS for electrical and OPEN for
-  slack.
-- Of the own checks, the clock skew and insertion at the two slow corners and the trunk report fail.
+- Slew, capacitance and fanout passed at every corner and mode. The electrical check failed only because
+  its pending row no longer covered a failing item. The row was removed, and `signoff run --only
+  electrical,slack` on the same database then gave PASS for electrical and OPEN for slack.
+- Of the own checks, the clock skew and insertion at the two slow corners and the trunk report failed.
 
-Every other sign-off check passes: DRC, LVS, equivalence, rtl, bench, coverage, mutants, gate-level
-simulation, hold, clocks, antenna, routing, power and IR. The other own checks pass too. The figures
-in this README come from final-7, at commit 3b81f7e, unless a row names another run; `runs/signoff.csv`
-holds that run's recorded figures. The commits after 3b81f7e change records and the pending row only.
+Every other sign-off check passed in final-7: DRC, LVS, equivalence, rtl, bench, coverage, mutants,
+gate-level simulation, hold, clocks, antenna, routing, power and IR, and so did the other own checks.
+Bench, coverage and mutant figures in the table come from `make bench`, `make coverage` and `make mutants`
+on commit f49815a, the current RTL and bench. `runs/signoff.csv` holds final-7's recorded figures.
 
 ![routed kanun_demod](runs/final.png)
 
@@ -36,8 +49,8 @@ in the west to the output derotator in the east. The register file sits in the w
 row next to the APB pins. The congestion left by the global router of run final-2 is
 `runs/congestion.png`.
 
-The RTL was frozen at commit 48093b4, with registered clock-gate enables and the SRAMs deselected
-during scan shift (`runs/rtl_freeze.rst`). The flow runs synthesis, floorplan, power grid, scan, placement,
+The RTL was first frozen at commit 48093b4, with registered clock-gate enables and the SRAMs deselected
+during scan shift, and again at commit 00635af (`runs/rtl_freeze.rst`). The flow runs synthesis, floorplan, power grid, scan, placement,
 clock tree, global route and a detailed route that converges to no marker. Nine ECO stages then repair
 the routed database (`runs/closure.rst`):
 
@@ -56,23 +69,23 @@ resume from it (`flow/route_resume.tcl`), and in final-6 `eco_reroute` resumed o
 
 ## Targets and results
 
-Each row names its run. final-7 is the run of the current flow (commit 3b81f7e, `runs/closure.rst`),
-and final-6 the release run of release 1.0 (commit 7b4f7ff, `runs/release.rst`), whose stages to
-`eco_close` final-7 kept. Bench, coverage and mutant figures come from the `signoff` checks of final-7,
-which ran them on the frozen RTL. Run names are those of
-`runs/index.rst`.
+Each row names its run. final-7 is the last routed run, of the first-freeze RTL (commit 3b81f7e,
+`runs/closure.rst`), and final-6 the release run of release 1.0 (commit 7b4f7ff, `runs/release.rst`),
+whose stages to `eco_close` final-7 kept. final-8 is the unfinished run of the second freeze. Bench,
+coverage and mutant figures come from `make bench`, `make coverage` and `make mutants` on commit f49815a,
+the current RTL and bench. Run names are those of `runs/index.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lane count | 3 to 5, nearest 39,000 cells at first synthesis | 3 (62,256 cells; 70,987 at four lanes) | synth-l3, synth-l4 |
 | sample throughput a lane | at least 80 MS/s | 80.0 (240 MS/s on three lanes) | final-7 `signoff` bench |
 | symbol rate a lane | at least 36.2 MBd | 36.25 (108.75 MBd) | final-7 `signoff` bench |
-| bench | every run passes, bit for bit against the model | 12 of 12 runs pass (16 of 16 items) | final-7 `signoff` bench |
-| coverage | 90% of lines and branches | 99.6% lines (1,555 of 1,561), 99.3% branches (762 of 767) | final-7 `signoff` coverage |
-| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | final-7 `signoff` mutants |
+| bench | every run passes, bit for bit against the model | 12 of 12 runs pass (16 of 16 items), with the runs `resets` and `pause` | `make bench`, commit f49815a |
+| coverage | 90% of lines and branches | 99.5% lines, 99.2% branches | `make coverage`, commit f49815a |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 85% (17 of 20) | `make mutants`, commit f49815a |
 | Gardner loop | at most 12 cycles | 11 (the RTL's latency; its assertion held in every bench run) | final-7 `signoff` bench |
 | reference update | at most 26 cycles | 19 (the RTL's latency; its assertion held in every bench run) | final-7 `signoff` bench |
-| synthesized size | 1.5 times the planned 78,000 cells | 86,867 cells (83,512 without buffers and ties) | final-7 `signoff` size |
+| synthesized size | 1.5 times the planned 78,000 cells | 88,177 cells at the floorplan of the second freeze; 86,867 (83,512 without buffers and ties) for the first | final-8 floorplan; final-7 `signoff` size |
 | final netlist to RTL | proved | passes (7 of 7; 1,132 of 21,266 compare points rest on 20,000 random cycles) | final-7 `signoff` rtl |
 | equivalence, function | pass | pass (6 of 6, scan_en and test_mode at 0) | final-7 `signoff` equiv |
 | setup, func, ss_100C_1v60_aged | WNS at least 0 | **open**: -1.515 ns (295 of 14,119 endpoints, TNS -102.6 ns), worst u_fll.operand_recip[1] to u_fll.error[30]; -0.250 ns at ss_100C_1v60 (3 endpoints); this is the best figure (final-3i -1.87 ns, final-6a -1.898 ns, release 1.0 in final-6 -2.209 ns) | final-7 `signoff` |
@@ -84,8 +97,8 @@ which ran them on the frozen RTL. Run names are those of
 | port skew of clk | at most 0.5 ns | 0.394 ns; pclk passes | final-7 `signoff` clocks |
 | trunk on met3/met4 at double width | clean report | **miss**: 64 segments off the rule in 15 trunk nets (final-6 69, final-3i 79, 12 before the ECO) | final-7 `make trunk-report` |
 | outline | die at most 3,150,000 um2, ratio 1.45 to 1.55 | 2,165.68 x 1,445.52 um, 3,130,534 um2, 1.498 | final-7 `signoff` placement |
-| starting utilization | 46% (cells and taps over free rows) | 45.3% at the floorplan; 57.1% at the end (76.0% with the macros over the core) | final-3; final-7 |
-| global route | no overflow | 29 after the stage (final-2: 104) | final-6 |
+| starting utilization | 46% (cells and taps over free rows), within 2.5 points (specification, Floorplan) | 46.1% at the floorplan of the second freeze (45.3% for the first); 57.1% at the end of final-7 (76.0% with the macros over the core) | final-8; final-7 |
+| global route | no overflow | **miss** for the second freeze: 145 after the first route and its repair (50 before the repair); final-6: 29 after the stage | final-8; final-6 |
 | routing | no marker, no open or short | 0 markers after the route stage and after each ECO stage's route; the routing check passes (3,592,941 um of wire) | final-7 `signoff` routing |
 | antenna | no violation | none | final-7 `signoff` antenna |
 | LVS | clean | clean (219,787 instances, 93,652 nets, 224 ports; the SRAMs as black boxes) | final-7 `signoff` lvs |
@@ -112,7 +125,7 @@ What stands open:
     - clock nets kept to their routed length, and the electrical repairs made on routed wires in passes (final-6a, final-7).
   - What limits it is the ECO's route. Each repair on the routed parasitics is lost again when the changed nets are routed through the crowded channel: placement reads -0.06 ns, the routed block -1.5 ns.
   - The worst path is the FLL's 16 x 25 multiply, from u_fll.operand_recip to u_fll.error, with about 45 cells between the registers. The predictor's multiplier paths follow.
-  - The next step is in the RTL: split the FLL's product into two 16 x 12 partial products registered with its operands, as the predictor's product already is. That keeps the correction latency and the model, but needs the whole flow again (about ten and a half hours). It was not started.
+  - The seventh attempt is in the RTL of the second freeze: the FLL's product is formed as two 16 x 12 partial products registered at c0+10 and added at c0+11, as the predictor's already is, with the same latency and model. Its routed figure waits for run final-8.
 - **Electrical limits** pass in final-7 at every corner and mode. Release 1.0 (final-6) had 201 slew
   pins and 2 capacitance pins at the aged corner. `eco_limits` now repairs in up to three passes, each
   after the first on the routed wires of the last. It gives a repeater to each net whose driver has no
@@ -130,8 +143,15 @@ What stands open:
   (GPL-0305). They are placed freely with their own tree, and their spread passes.
 - **FLL pull-in** (design review S2): an offset of a whole turn per pilot period holds a false lock. The
   model check for it fails and is kept.
-- **Mutants**: three survivors of 30, and two of 20 in control, have no test, since no behaviour at the
+- **Mutants**: two survivors of 30, and three of 20 in control, have no test, since no behaviour at the
   ports tells them apart. `doc/test_plan_mutants.rst` gives the reason for each.
+- **Crossing under a reset**: a load or restore copy cut by the other domain's reset within the capture
+  window cannot be shown in a zero-delay simulation. The bench's `resets` run drives both resets around
+  the take and the copy and checks that the configuration in use is the written one or the reset one,
+  which is the closest it comes. The structure (capture, three-cycle check, commit) is named in the
+  crossing entry of the sign-off configuration.
+- **Global route of the second freeze**: 145 overflowed tracks at the mouth of the APB gap in final-8
+  (above), not yet relieved.
 - **Run time**: `make signoff` from an empty build folder took about nine hours of running at 14
   threads in final-6. In final-7 `eco_limits` took 2 h 21 min against 36 min, since each of its ten
   detailed routes also lays again about 1,340 wires with extended points. A stopped run continues from the last database it wrote when `make signoff` is
@@ -160,7 +180,7 @@ Icarus Verilog, Python 3 and the `signoff` command, which is the project's sign-
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, mutants, coverage, the flow through global placement, the early sign-off run and the floorplan check; `.ci/run` calls it |
+| `make ci` | the test command: bench, mutants, coverage, the flow through global placement, the early sign-off run and the floorplan check (the floorplan stage held to 46% +- 2.5 points of utilization, the placed design to 60%, each with its failing case); `.ci/run` calls it |
 | `make signoff` | every stage from synthesis to GDS and the hand-off views, then the full `signoff` run and the own checks |
 | `make gds` | synthesis, floorplan, power grid, scan replacement, placement, scan stitching, clock tree, global and detailed routing, ECO, fill and GDS |
 | `make eco_limits` | the ECO on the routed database in nine stages, each with its own database: `eco_detour` routes again the nets the route stage detoured; `eco_repair` extracts in a session of its own, repairs slew, setup and hold, and has the incremental global router guide the changed nets; `eco` routes those nets again with every other wire kept, repairs antennas on the routed wires and extracts again; `eco_straight` routes again the nets that the ECO's own route detoured; `eco_paths` extracts and routes again, along guides over their pins, the nets of failing setup paths that run beyond twice their box; `eco_finish` extracts, repairs slew, capacitance, setup and hold without the clock delay cells and gives the loops gate's enable register a clock leaf of its own; `eco_reroute` routes the nets it changed; `eco_close` straightens the failing paths' nets again, repairs antennas and extracts; `eco_limits` moves tie cells beside the SRAM pins they hold, buffers overloaded SRAM outputs and pins still over an antenna ratio, sizes clock leaves over 140 ps at tt_025C_1v80, and then, in up to three passes, each after the first on an extraction of the last route, sizes up the drivers of nets over the slew and capacitance targets, gives one repeater to each net whose driver has no larger size, repairs hold, routes the changed nets and repairs antennas. A net whose pins' box spans more than 400 gcells is guided by a trunk and branches clear of the macros. After the router's connectivity error (DRT-0206), `eco_reroute`, `eco_close` and `eco_limits` take out the broken nets' wires and route again, at most three times (`flow/route_resume.tcl`). Part of `make gds`; final-3i and final-3j (`runs/closure.rst`) |
@@ -178,4 +198,5 @@ the current `eco_limits` (run final-6: 4 h 24 min to the end of `eco_finish`, th
 resume about 70 minutes, `eco_close` 48, `eco_limits` 36, fill, GDS and the hand-off views 13, the
 sign-off run 41 and the own checks 44; `eco_limits` of commit 3b81f7e took 2 h 21 min in final-7). A
 stopped run continues from the last stage that wrote its database when `make signoff` is called again on
-the same build folder.
+the same build folder. Every script of the ECO stages belongs to the flow and runs on each new layout;
+no patch or metal change of an earlier layout is kept outside it.
