@@ -319,7 +319,7 @@ Configuration loads
 A write of ``CTRL.LOAD = 1`` sets ``LOAD_BUSY`` and sends a request to the clk domain with a four-phase
 handshake. The clk side captures every configuration register in one cycle, takes the captured values three
 clk cycles later, acknowledges, and ``LOAD_BUSY``
-clears when the handshake has returned to idle (about eight pclk cycles). The values are stable throughout,
+clears when the handshake has returned to idle (about nine pclk cycles). The values are stable throughout,
 because writes are refused while ``LOAD_BUSY`` is 1. A write of ``CTRL`` with ``LOAD = 1`` also writes
 ``RESTART``, and that load uses the new value. If ``CTRL.RESTART`` is 1 at a load, the datapath restarts in
 the first cycle that shows the new values: the oscillator takes ``NCO_FREQ`` and ``NCO_RATE`` with phase 0,
@@ -415,7 +415,7 @@ an access made meanwhile waits, is judged in the first cycle out of reset and co
 For the first two cycles out of reset the pclk side has not yet sampled the clk side and ``CLK_RESET`` reads
 1, so a history read whose access cycle falls there completes with ``apb_pslverr``. ``LOAD_BUSY`` is 1
 from the first cycle
-until the restore ends (about ten pclk cycles), so a configuration or ``CTRL`` write judged meanwhile
+until the restore ends (about twelve pclk cycles), so a configuration or ``CTRL`` write judged meanwhile
 completes with ``apb_pslverr``. Other reads are served normally, and configuration registers read their reset
 values until the restore ends.
 
