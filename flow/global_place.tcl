@@ -30,38 +30,6 @@ set density [expr {max($place_density, $cell_area / $row_area + 0.05)}]
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-
-# mouth of the APB gap
-# The gap lies between the south row's history macro and the delay macro west of it.
-set south_history ""
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[[$inst getMaster] getName] eq $history_master && [$box yMin] < [[$block getCoreArea] yCenter]} {
-        set south_history $inst
-    }
-}
-if {$south_history eq ""} {
-    error "no history macro in the south row"
-}
-set gap_east [[$south_history getBBox] xMin]
-set gap_west 0
-set row_top [[$south_history getBBox] yMax]
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[[$inst getMaster] getName] eq $delay_master && [$box yMin] < [[$block getCoreArea] yCenter]
-            && [$box xMax] <= $gap_east} {
-        set gap_west [expr {max($gap_west, [$box xMax])}]
-        set row_top [expr {max($row_top, [$box yMax])}]
-    }
-}
-set dbu [$block getDbUnitsPerMicron]
-set mouth [list [expr {double($gap_west) / $dbu - $gap_mouth_west}] [expr {double($row_top) / $dbu}] \
-    [expr {double($gap_east) / $dbu + $gap_mouth_east}] [expr {double($row_top) / $dbu + $gap_mouth_height}]]
-puts "gap mouth region $mouth"
-foreach {layer adjustment} $gap_mouth_adjustments {
-    set_global_routing_region_adjustment $mouth -layer $layer -adjustment $adjustment
-}
-
 set_placement_padding -masters $tie_cell -left 1 -right 1
 tee -variable placement_log [list global_placement -density $density -routability_driven \
     -routability_max_inflation_ratio $routability_inflation]

@@ -71,13 +71,6 @@ set scan_enable_buffer sky130_fd_sc_hd__buf_4
 # placement
 set place_density 0.55
 set routability_inflation 1.5
-# The register file gathers at the mouth of the APB gap, where run final-8 overflowed the global route in
-# 114 cells. For the placer only, the router keeps back this much more of met1 to met4 over that mouth,
-# so that the placer's routability mode spreads the cluster.
-set gap_mouth_adjustments {met1 0.7 met2 0.6 met3 0.5 met4 0.5}
-set gap_mouth_west 300.0
-set gap_mouth_east 200.0
-set gap_mouth_height 200.0
 # Rails and straps are already taken from the router's capacity. The layer adjustments, which the
 # placer's routability mode reads too, keep back what pin access takes on met1 and met2 and what the
 # strap via stacks and the detailed router's detours take on met3 and met4.
