@@ -506,12 +506,22 @@ fast corner. Area is standard-cell area with taps. Records of the runs that deci
    * - final-8
      - second RTL freeze (commit 00635af); ``make signoff THREADS=12`` on a clean clone of main from an
        empty build folder (commits 4a39c60 to d2ea6f4)
-     - global route, stopped in its antenna repair after 2 h 20 min; restarted from global placement,
-       in the global route stage at this record
+     - global route, stopped in its antenna repair after 2 h 20 min
      - -0.215 (clock tree)
      - -1.26 (clock tree)
      - +0.100 (clock tree)
      - 145 (50 before the stage's repair)
      - not routed
      - 705,534 (clock tree)
+     - :doc:`closure`
+   * - final-8, mouth trial
+     - final-8's build folder from global placement, with routing capacity kept back over the mouth of
+       the APB gap in global placement (commit 63217cb), 12 threads
+     - first route of the global route stage, then stopped
+     - -0.603 (clock tree)
+     - -5.26 (clock tree)
+     - +0.099 (clock tree)
+     - 203 after the first route (final-8: 50)
+     - not routed
+     - not read
      - :doc:`closure`

@@ -21,9 +21,10 @@ empty build folder (`runs/closure.rst`, section Run final-8):
 - The global route ends with 145 overflowed tracks (final-6: 29), gathered at the mouth of the APB gap,
   where the 409 new capture registers of the load handshake joined the held configuration registers. The
   antenna repair's reroute of that stage then ran for over an hour without ending.
-- The run was stopped there and restarted from global placement. It was in the global route stage again
-  when this README was written. No final database, sign-off run or view of the second freeze exists yet.
-  The next step is to relieve that cluster before the detailed route.
+- The run was stopped there. A trial that spread the cluster in global placement moved the overflow to
+  the gap's own mouth and raised it to 203 after the first route, and was reverted. No detailed route,
+  final database, sign-off run or view of the second freeze exists yet. The congestion at the mouth
+  must be relieved before the detailed route.
 
 Release 1.0 and final-7 therefore hold every layout and sign-off figure in this README. In final-7,
 `SIGNOFF FAIL kanun_demod (not signed off): 27 passed; failed: electrical; open: slack`:
@@ -151,7 +152,8 @@ What stands open:
   which is the closest it comes. The structure (capture, three-cycle check, commit) is named in the
   crossing entry of the sign-off configuration.
 - **Global route of the second freeze**: 145 overflowed tracks at the mouth of the APB gap in final-8
-  (above), not yet relieved.
+  (above). Padding the register file (ignored by the global placer) and keeping back routing capacity
+  over the mouth in placement (203 after the first route) did not relieve it.
 - **Run time**: `make signoff` from an empty build folder took about nine hours of running at 14
   threads in final-6. In final-7 `eco_limits` took 2 h 21 min against 36 min, since each of its ten
   detailed routes also lays again about 1,340 wires with extended points. A stopped run continues from the last database it wrote when `make signoff` is
