@@ -30,7 +30,11 @@ detailed_placement -max_displacement $legalize_displacement
 tee -variable route_log [list global_route -congestion_report_file $report_dir/congestion_repair.rpt -allow_congestion -verbose]
 
 # antennas
-repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
+# The reroute after diode insertion is an incremental global route. Without -allow_congestion it
+# restarts its overflow loop each time it takes the non-default rule off one more clock net, and in
+# run final-8 it was still doing so after more than an hour. The stage's own routes already allow
+# congestion and leave what remains to the detailed router, so the reroute does the same.
+repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
 check_placement -verbose
 
 global_connect
