@@ -156,7 +156,7 @@ The derotated sample is ``d = x * exp(-j*2*pi*theta/2^32)``:
 
 ``dI = (xI*cos + xQ*sin) >>> 8,   dQ = (xQ*cos - xI*sin) >>> 8``
 
-Both fit s12 without saturation (|xI*cos + xQ*sin| <= 2*128*2047). The products are registered inside the
+Both fit s12 without saturation (``|xI*cos + xQ*sin| <= 2*128*2047``). The products are registered inside the
 multipliers (two cycles). The same table serves the output derotator.
 
 Interpolator control
