@@ -153,7 +153,8 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $tap
 
 # gaps between macros
 # The placer would fill the gaps with logic that then crowds their mouths, so each gets a soft
-# blockage. The widened east gap of the south row stays open for the APB pins and the register file.
+# blockage. The widened east gap of the south row stays open for the APB pins and the register file,
+# under a partial blockage that holds its cells to apb_gap_density percent of its rows.
 set channel_low $core_y0
 set channel_high $core_y1
 foreach row {north south} {
@@ -180,6 +181,7 @@ foreach row {north south} {
             set blockage [list $gap_x0 [um $core_y0] $gap_x1 [um [expr {max($left_y1, $right_y1)}]]]
             if {$index == [llength $boxes] - 2} {
                 set apb_region "bottom:$gap_x0-$gap_x1"
+                create_blockage -region $blockage -max_density $apb_gap_density
                 continue
             }
         }

@@ -53,6 +53,13 @@ set macro_halo 20.0
 set macro_gap 60.0
 set gcell_size 6.9
 set macro_edge_cut 0.8
+# The APB gap, about 220 um wide, opens to the channel only at its mouth, which met2 and met4 cross with
+# about 500 tracks after the layer adjustments. In run final-8 the gap held 41,000 um2 of cells at 47%
+# (register file words, the predictor's products and their logic) and 622 nets crossed the mouth, the
+# global route overflowed there, and the predictor's nets that detoured round it read -6.3 ns. A partial
+# blockage holds the gap to a quarter of its rows, about 18,000 um2, which the APB pins' own logic
+# fills, so that the crossings stay well under the mouth's tracks.
+set apb_gap_density 25
 set pin_hor_layer met3
 set pin_ver_layer met2
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1

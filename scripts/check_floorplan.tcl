@@ -105,11 +105,16 @@ foreach row {north south} {
         }
         dict set gaps $row $index [list [$left xMax] [$right xMin] $gap]
         set covered 0
+        set partial {}
         foreach blockage [$block getBlockages] {
             set area [$blockage getBBox]
-            if {[$blockage isSoft] && [$area xMin] <= [$left xMax] && [$area xMax] >= [$right xMin]
+            if {[$area xMin] <= [$left xMax] && [$area xMax] >= [$right xMin]
                 && [$area yMin] < [$left yMax] && [$area yMax] > [$left yMin]} {
-                set covered 1
+                if {[$blockage isSoft]} {
+                    set covered 1
+                } elseif {[$blockage getMaxDensity] > 0} {
+                    lappend partial [$blockage getMaxDensity]
+                }
             }
         }
         set apb_gap [expr {$row eq "south" && $index == 1}]
@@ -118,6 +123,9 @@ foreach row {north south} {
         }
         if {$covered && $apb_gap} {
             fail "the APB gap is blocked"
+        }
+        if {$apb_gap && $partial ne [list [expr {double($apb_gap_density)}]]} {
+            fail "the APB gap has partial blockages of {$partial} percent, not one of $apb_gap_density"
         }
     }
 }

@@ -25,11 +25,16 @@ set die [$block getDieArea]
 set middle [expr {double([$die yMin] + [$die yMax]) / 2 / [$block getDbUnitsPerMicron]}]
 place_pin -pin_name m_axis_tvalid -layer met3 -location [list 0 [expr {$middle + 20}]] -force_to_die_boundary
 
-# one gap left without its soft blockage
+# one gap left without its soft blockage, and the APB gap without its partial blockage
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} {
         odb::dbBlockage_destroy $blockage
         break
+    }
+}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
     }
 }
 
