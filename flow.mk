@@ -191,11 +191,12 @@ check-floorplan-fails: global_place
 	grep -q 'expected R180' $(FLOW_LOGS)/check_broken.log
 	grep -q 'm_axis_tvalid is on the west side, expected east' $(FLOW_LOGS)/check_broken.log
 	grep -q 'has no soft placement blockage' $(FLOW_LOGS)/check_broken.log
-	grep -q 'the APB gap has partial blockages of {} percent' $(FLOW_LOGS)/check_broken.log
+	grep -q 'the APB gap holds cells at .* of its rows, over 25%' $(FLOW_LOGS)/check_broken.log
 	$(OPENROAD) tests/cases/break_utilization.tcl > $(FLOW_LOGS)/break_utilization.log 2>&1
 	! FLOORPLAN_DB=$(FLOW_BUILD)/broken_utilization.odb FLOORPLAN_STAGE=floorplan $(OPENROAD) scripts/check_floorplan.tcl \
 		> $(FLOW_LOGS)/check_utilization.log
 	grep -q 'starting utilization .* is outside 46.0% +- 2.5' $(FLOW_LOGS)/check_utilization.log
+	grep -q 'the APB gap has partial blockages of {} percent' $(FLOW_LOGS)/check_utilization.log
 	@echo "check-floorplan-fails: the broken floorplan was rejected"
 
 check-aging-fails:

@@ -38,6 +38,15 @@ foreach {row value} [regexp -all -inline -line {^\s*\d+\s*\|\s*([0-9.]+)\s*\|} $
     set overflow $value
 }
 
+# The APB gap's partial blockage steers global placement only: the detailed placer takes every
+# blockage that is not soft as closed and could not legalize the cells in the gap (DPL-0036), so it
+# is taken out here. The floorplan check judges the gap's cells instead.
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 global_connect
 estimate_parasitics -placement
 write_stage_report global_place $overflow

@@ -124,8 +124,45 @@ foreach row {north south} {
         if {$covered && $apb_gap} {
             fail "the APB gap is blocked"
         }
-        if {$apb_gap && $partial ne [list [expr {double($apb_gap_density)}]]} {
+        # The partial blockage steers global placement and is taken out before legalization, so
+        # the floorplan stage must carry it and the placed stages are judged on the cells in the gap.
+        if {$apb_gap && $start && $partial ne [list [expr {double($apb_gap_density)}]]} {
             fail "the APB gap has partial blockages of {$partial} percent, not one of $apb_gap_density"
+        }
+        if {$apb_gap && !$start} {
+            set gap_x0 [$left xMax]
+            set gap_x1 [$right xMin]
+            set gap_top [expr {min([$left yMax], [$right yMax])}]
+            set gap_rows 0.0
+            foreach placement_row [$block getRows] {
+                set box [$placement_row getBBox]
+                set x0 [expr {max([$box xMin], $gap_x0)}]
+                set x1 [expr {min([$box xMax], $gap_x1)}]
+                if {$x1 > $x0 && [$box yMax] <= $gap_top} {
+                    set gap_rows [expr {$gap_rows + double($x1 - $x0) * [$box dy]}]
+                }
+            }
+            set gap_cells 0.0
+            foreach inst [$block getInsts] {
+                set master [$inst getMaster]
+                if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+                    continue
+                }
+                lassign [$inst getLocation] x y
+                if {$x >= $gap_x0 && $x < $gap_x1 && $y < $gap_top} {
+                    set gap_cells [expr {$gap_cells + double([$master getWidth]) * [$master getHeight]}]
+                }
+            }
+            if {$gap_rows <= 0} {
+                fail "the APB gap has no rows"
+            } else {
+                set gap_density [expr {100.0 * $gap_cells / $gap_rows}]
+                puts [format "APB gap: cells %.0f um2 on %.0f um2 of rows, %.1f%%" \
+                    [expr {$gap_cells / $dbu / $dbu}] [expr {$gap_rows / $dbu / $dbu}] $gap_density]
+                if {$gap_density > $apb_gap_density} {
+                    fail [format "the APB gap holds cells at %.1f%% of its rows, over %d%%" $gap_density $apb_gap_density]
+                }
+            }
         }
     }
 }

@@ -25,16 +25,20 @@ set die [$block getDieArea]
 set middle [expr {double([$die yMin] + [$die yMax]) / 2 / [$block getDbUnitsPerMicron]}]
 place_pin -pin_name m_axis_tvalid -layer met3 -location [list 0 [expr {$middle + 20}]] -force_to_die_boundary
 
-# one gap left without its soft blockage, and the APB gap without its partial blockage
+# one gap left without its soft blockage
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} {
         odb::dbBlockage_destroy $blockage
         break
     }
 }
-foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft] && [$blockage getMaxDensity] > 0} {
-        odb::dbBlockage_destroy $blockage
+
+# the register file's held words moved into the APB gap
+expr {srand(7)}
+set gap_x 1480
+foreach inst [$block getInsts] {
+    if {[string match {u_regs.held_*} [$inst getName]]} {
+        $inst setLocation [expr {round(($gap_x + rand() * 140) * 1000)}] [expr {round((80 + rand() * 300) * 1000)}]
     }
 }
 

@@ -13,4 +13,11 @@ foreach inst $removed {
     odb::dbInst_destroy $inst
 }
 
+# the APB gap without its partial blockage
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 write_db build/kanun_demod/broken_utilization.odb
