@@ -779,7 +779,11 @@ the macro's own frame) toward the centre: R0 in the north row and MX in the sout
 the west, two delay-line macros and a history macro, which sits over the pilot unit and loops because the
 history read is inside the reference update. The west-end macros are mirrored (MY north, R180 south) so the
 side pins of port 0 face a gap. Gaps are at least 60 um and carry soft placement blockages. The south row's
-east gap is widened for the APB pins and the register file. The channel between the rows, about 550 um high,
+east gap is widened for the APB pins and the register file. Its mouth, about 220 um wide, is its only way to
+the channel, and met2 and met4 cross it with about 500 tracks after the layer adjustments, so a partial
+blockage holds the gap's cells to a quarter of its rows in global placement. The detailed placer takes such a
+blockage as closed, so it is taken out once global placement ends, and the floorplan check holds the placed
+gap to the same quarter. The channel between the rows, about 550 um high,
 holds the logic in data-flow order: lanes with the oscillator and timing loop in the west 1.4 mm behind the
 input registers, then the frame tracker, pilot unit and loops, and the delay-line control, output derotator
 and output registers at the east edge. The delay-line buses lie outside every loop and get a register stage
@@ -796,8 +800,9 @@ buffer of its tree) routes on met3 and met4 at twice minimum width and spacing, 
 assigned before global routing. Its buffers are placed so that the three gates see nearly equal arrival.
 Below each gate the tree has two or three levels of clock buffers, each leaf driving at most 16 sinks from
 its cluster's centroid. ``clk`` enters where the longest trunk is shortest, and the integration notes give
-its position. The ``pclk`` registers stand in a placement region in the south row's widened gap,
-beside the APB pins, with their own tree.
+its position. The ``pclk`` registers are placed freely in the channel beside the mouth of the south
+row's widened gap, with their own tree; a placement region that held them in the gap made the global placer
+diverge.
 
 The ungated registers, the enable flops among them, take their clock through a branch of buffers as deep
 as a gated tree, with a buffer in place of the gate, so that every clk register lands in one window.
