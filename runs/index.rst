@@ -506,13 +506,14 @@ fast corner. Area is standard-cell area with taps. Records of the runs that deci
    * - final-8
      - second RTL freeze (commit 00635af); ``make signoff THREADS=12`` on a clean clone of main from an
        empty build folder (commits 4a39c60 to d2ea6f4)
-     - global route, stopped in its antenna repair after 2 h 20 min
-     - -0.215 (clock tree)
-     - -1.26 (clock tree)
-     - +0.100 (clock tree)
+     - global route, stopped in its antenna repair after 2 h 20 min; run again from the clock tree with
+       the antenna reroute allowing congestion (commit b16fbdd), which completed the stage in 45 minutes
+     - -0.215 (clock tree), -6.298 on global-route parasitics
+     - -1.26 (clock tree), -1,172 on global-route parasitics
+     - +0.100 (clock tree), +0.022 on global-route parasitics
      - 145 (50 before the stage's repair)
      - not routed
-     - 705,534 (clock tree)
+     - 705,534 (clock tree), 723,320 (global route)
      - :doc:`closure`
    * - final-8, mouth trial
      - final-8's build folder from global placement, with routing capacity kept back over the mouth of
@@ -524,4 +525,15 @@ fast corner. Area is standard-cell area with taps. Records of the runs that deci
      - 203 after the first route (final-8: 50)
      - not routed
      - not read
+     - :doc:`closure`
+   * - final-9
+     - final-8's synthesis with the APB gap held to a quarter of its rows by a partial blockage in global
+       placement (commits 90f25c7 and 318c20b), in final-8's build folder, 12 threads
+     - detailed route converged (17 passes, 40 minutes); the ECO stages follow in the same build folder
+     - -1.634 (clock tree), -8.333 on global-route parasitics
+     - -36.20 (clock tree), -1,284 on global-route parasitics
+     - +0.096 (clock tree), -0.436 on global-route parasitics (before the ECO's hold repair)
+     - 0 after the first route, 43 after the stage's repair
+     - 0 router markers after 17 passes
+     - 711,893 (clock tree), 725,379 (detailed route)
      - :doc:`closure`
