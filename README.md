@@ -13,18 +13,23 @@ routed run and the source of the layout figures below.
 The RTL has since been frozen a second time, at commit 00635af (`runs/rtl_freeze.rst`). It mends five
 faults of the register file's crossings and the packer, each with a test in the bench, and splits the
 FLL's frequency-error product into two registered partial products, which was the worst setup path of
-every routed run. Its layout run, final-8, is `make signoff THREADS=12` on a clean clone of main from an
-empty build folder (`runs/closure.rst`, section Run final-8):
+every routed run. Its layout runs are recorded in `runs/closure.rst` (sections Run final-8, Run final-8
+completed at global route, Run final-9):
 
-- Synthesis gives 88,177 cells, the floorplan 46.1% utilization, placement -0.159 ns and the clock tree
-  -0.215 ns of setup at the aged corner.
-- The global route ends with 145 overflowed tracks (final-6: 29), gathered at the mouth of the APB gap,
-  where the 409 new capture registers of the load handshake joined the held configuration registers. The
-  antenna repair's reroute of that stage then ran for over an hour without ending.
-- The run was stopped there. A trial that spread the cluster in global placement moved the overflow to
-  the gap's own mouth and raised it to 203 after the first route, and was reverted. No detailed route,
-  final database, sign-off run or view of the second freeze exists yet. The congestion at the mouth
-  must be relieved before the detailed route.
+- final-8 (`make signoff THREADS=12` on a clean clone of main from an empty build folder): synthesis
+  gives 88,177 cells, the floorplan 46.1% utilization, placement -0.159 ns and the clock tree -0.215 ns
+  of setup at the aged corner. Its global route ended with 145 overflowed tracks at the mouth of the APB
+  gap and -6.298 ns on global-route parasitics. The gap held 41,000 um2 of logic, register file words and
+  the predictor's products among it, and 622 nets crossed its 220 um mouth, which has about 500 vertical
+  tracks.
+- final-9 (final-8's synthesis, commits 90f25c7 and 318c20b) holds the gap to a quarter of its rows in
+  global placement. Its first global route ends without overflow (43 tracks after the stage's repair),
+  and the detailed route converged to no marker in 17 passes and 40 minutes. Setup reads -1.634 ns
+  after the clock tree and -8.333 ns on global-route parasitics after the antenna repair, where a net of
+  the FLL's reciprocal select and several clock nets run three to four times their pins' box.
+- The ECO stages, GDS, the hand-off views, the sign-off run and the own checks of final-9 have not
+  finished, so no routed timing, sign-off or view of the second freeze exists yet. `make signoff` goes on
+  from the last database that a build folder holds.
 
 Release 1.0 and final-7 therefore hold every layout and sign-off figure in this README. In final-7,
 `SIGNOFF FAIL kanun_demod (not signed off): 27 passed; failed: electrical; open: slack`:
@@ -72,7 +77,7 @@ resume from it (`flow/route_resume.tcl`), and in final-6 `eco_reroute` resumed o
 
 Each row names its run. final-7 is the last routed run, of the first-freeze RTL (commit 3b81f7e,
 `runs/closure.rst`), and final-6 the release run of release 1.0 (commit 7b4f7ff, `runs/release.rst`),
-whose stages to `eco_close` final-7 kept. final-8 is the unfinished run of the second freeze. Bench,
+whose stages to `eco_close` final-7 kept. final-8 and final-9 are the unfinished runs of the second freeze. Bench,
 coverage and mutant figures come from `make bench`, `make coverage` and `make mutants` on commit f49815a,
 the current RTL and bench. Run names are those of `runs/index.rst`.
 
@@ -99,7 +104,7 @@ the current RTL and bench. Run names are those of `runs/index.rst`.
 | trunk on met3/met4 at double width | clean report | **miss**: 64 segments off the rule in 15 trunk nets (final-6 69, final-3i 79, 12 before the ECO) | final-7 `make trunk-report` |
 | outline | die at most 3,150,000 um2, ratio 1.45 to 1.55 | 2,165.68 x 1,445.52 um, 3,130,534 um2, 1.498 | final-7 `signoff` placement |
 | starting utilization | 46% (cells and taps over free rows), within 2.5 points (specification, Floorplan) | 46.1% at the floorplan of the second freeze (45.3% for the first); 57.1% at the end of final-7 (76.0% with the macros over the core) | final-8; final-7 |
-| global route | no overflow | **miss** for the second freeze: 145 after the first route and its repair (50 before the repair); final-6: 29 after the stage | final-8; final-6 |
+| global route | no overflow | met by the first route of the second freeze; **miss** after the stage's repair: 43 (final-8 without the gap's blockage: 145; final-6: 29) | final-9; final-8; final-6 |
 | routing | no marker, no open or short | 0 markers after the route stage and after each ECO stage's route; the routing check passes (3,592,941 um of wire) | final-7 `signoff` routing |
 | antenna | no violation | none | final-7 `signoff` antenna |
 | LVS | clean | clean (219,787 instances, 93,652 nets, 224 ports; the SRAMs as black boxes) | final-7 `signoff` lvs |
@@ -151,9 +156,13 @@ What stands open:
   the take and the copy and checks that the configuration in use is the written one or the reset one,
   which is the closest it comes. The structure (capture, three-cycle check, commit) is named in the
   crossing entry of the sign-off configuration.
-- **Global route of the second freeze**: 145 overflowed tracks at the mouth of the APB gap in final-8
-  (above). Padding the register file (ignored by the global placer) and keeping back routing capacity
-  over the mouth in placement (203 after the first route) did not relieve it.
+- **Global route of the second freeze**: final-9's first route has no overflow, since a partial blockage
+  holds the APB gap to a quarter of its rows in global placement; padding the register file (ignored by
+  the global placer) and keeping back routing capacity over the mouth (203 after the first route) had not
+  relieved final-8's 145 tracks. The stage's repair and second route still leave 43, which the detailed
+  route resolved, and on global-route parasitics setup reads -8.3 ns, from nets and clock nets that the
+  router lays at three to four times their box; whether the detour stages after the detailed route take
+  that back is not yet known.
 - **Run time**: `make signoff` from an empty build folder took about nine hours of running at 14
   threads in final-6. In final-7 `eco_limits` took 2 h 21 min against 36 min, since each of its ten
   detailed routes also lays again about 1,340 wires with extended points. A stopped run continues from the last database it wrote when `make signoff` is
