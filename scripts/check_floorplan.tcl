@@ -145,7 +145,7 @@ foreach row {north south} {
             set gap_cells 0.0
             foreach inst [$block getInsts] {
                 set master [$inst getMaster]
-                if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+                if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
                     continue
                 }
                 lassign [$inst getLocation] x y
