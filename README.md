@@ -25,8 +25,10 @@ completed at global route, Run final-9):
 - final-9 (final-8's synthesis, commits 90f25c7 and 318c20b) holds the gap to a quarter of its rows in
   global placement. Its first global route ends without overflow (43 tracks after the stage's repair),
   and the detailed route converged to no marker in 17 passes and 40 minutes. Setup reads -1.634 ns
-  after the clock tree and -8.333 ns on global-route parasitics after the antenna repair, where a net of
-  the FLL's reciprocal select and several clock nets run three to four times their pins' box.
+  after the clock tree and -8.333 ns on global-route parasitics after the antenna repair, where the
+  router laid a net of the FLL's reciprocal select along 3,629 um for a 196 um box and several clock
+  nets at three to four times their pins' box. After the detour stage, extraction read -5.089 ns at the
+  aged corner, and the first ECO repair brought it to -2.682 ns on the kept parasitics.
 - The ECO stages, GDS, the hand-off views, the sign-off run and the own checks of final-9 have not
   finished, so no routed timing, sign-off or view of the second freeze exists yet. `make signoff` goes on
   from the last database that a build folder holds.
