@@ -529,11 +529,14 @@ fast corner. Area is standard-cell area with taps. Records of the runs that deci
    * - final-9
      - final-8's synthesis with the APB gap held to a quarter of its rows by a partial blockage in global
        placement (commits 90f25c7 and 318c20b), in final-8's build folder, 12 threads
-     - detailed route converged (17 passes, 40 minutes); the ECO stages follow in the same build folder
-     - -1.634 (clock tree), -8.333 on global-route parasitics
-     - -36.20 (clock tree), -1,284 on global-route parasitics
+     - detailed route converged (17 passes, 40 minutes); ``eco_detour`` and ``eco_repair``; ``eco`` ended
+       its route with 46 shorts against the south history macro and was in its antenna round when the
+       run was stopped
+     - -1.634 (clock tree), -8.333 on global-route parasitics, -5.089 extracted before the ECO, -2.682
+       after ``eco_repair`` on the kept parasitics
+     - -36.20 (clock tree), -1,284 on global-route parasitics, -556.5 extracted before the ECO
      - +0.096 (clock tree), -0.436 on global-route parasitics (before the ECO's hold repair)
      - 0 after the first route, 43 after the stage's repair
-     - 0 router markers after 17 passes
-     - 711,893 (clock tree), 725,379 (detailed route)
+     - 0 router markers after 17 passes; 46 shorts after ``eco``'s route
+     - 711,893 (clock tree), 725,379 (detailed route), 740,262 (``eco_repair``)
      - :doc:`closure`
