@@ -30,8 +30,9 @@ completed at global route, Run final-9):
   nets at three to four times their pins' box. After the detour stage, extraction read -5.089 ns at the
   aged corner, and the first ECO repair brought it to -2.682 ns on the kept parasitics.
 - The `eco` stage, which routes the repair's 10,001 changed nets, ended its route with 46 shorts, all
-  against the south history macro at the APB gap, where nets given a guide over their pins' box crossed
-  the macro's corner (as in trial final-6b). Its antenna round stood near 110 markers. The later ECO
+  against the south history macro beside the APB gap, from seven nets routed down into the macro, six of
+  them with every pin in the channel above it; why was not traced. Its antenna round stood near 110
+  markers. The later ECO
   stages, GDS, the hand-off views, the sign-off run and the own checks of final-9 have not run, so no
   signed-off timing or view of the second freeze exists yet. `make signoff` goes on from the last
   database that a build folder holds.
