@@ -11,6 +11,7 @@ module axis_input #(
   output logic                  stream_end,
   output logic                  drain_due,
   output logic                  drain_next,
+  output logic                  pad_window,
   output logic                  lanes_active,
   output logic                  active_next
 );
@@ -65,6 +66,10 @@ module axis_input #(
   assign stream_end = idle_count >= drain_timeout && !timed_out;
   assign drain_due = end_delay[DRAIN_LAG-1];
   assign drain_next = end_delay[DRAIN_LAG-2];
+  // From the stream end until the drain, the packer's padded pair passes the frame tracker and reaches the
+  // pilot unit, whose loop flag wakes the lanes gate. The window announces that wake-up, since the lanes
+  // gate has closed by then (the stream end comes at least 48 idle cycles after the last beat).
+  assign pad_window = stream_end | (|end_delay[DRAIN_LAG-2:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

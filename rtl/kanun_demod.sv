@@ -115,6 +115,7 @@ module kanun_demod #(
   logic stream_end;
   logic drain_due;
   logic drain_next;
+  logic pad_window;
 
   assign test_enable = scan_en | test_mode;
 
@@ -140,9 +141,9 @@ module kanun_demod #(
   // registered gate enables
   // Each enable is taken one cycle ahead into a flop beside its gate, so no enable path crosses the
   // channel, and a busy flag holds its gate open one cycle longer. Gated logic wakes only from the
-  // ungated side. The next beat's activity and the drain are taken from the input stage, and
-  // load_pending and history_pending, which no gated register reads, announce the load and the history
-  // request a cycle before the gated logic acts on them.
+  // ungated side. The next beat's activity, the drain and the padded pair's passage after a stream end are
+  // taken from the input stage, and load_pending and history_pending, which no gated register reads,
+  // announce the load and the history request a cycle before the gated logic acts on them.
   logic lanes_active_next;
   logic lanes_gate_enable;
   logic back_gate_enable;
@@ -154,7 +155,7 @@ module kanun_demod #(
       back_gate_enable <= 1'b0;
       loops_gate_enable <= 1'b0;
     end else begin
-      lanes_gate_enable <= lanes_enable | lanes_active_next | load_pending;
+      lanes_gate_enable <= lanes_enable | lanes_active_next | pad_window | load_pending;
       back_gate_enable <= back_enable | lanes_active_next | drain_next | load_pending;
       loops_gate_enable <= loops_enable | lanes_active_next | load_pending | history_pending;
     end
@@ -201,6 +202,7 @@ module kanun_demod #(
     .stream_end    (stream_end),
     .drain_due     (drain_due),
     .drain_next    (drain_next),
+    .pad_window    (pad_window),
     .lanes_active  (lanes_active),
     .active_next   (lanes_active_next)
   );
