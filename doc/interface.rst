@@ -414,10 +414,10 @@ The pclk domain leaves reset two pclk cycles after ``presetn`` rises. Until then
 an access made meanwhile waits, is judged in the first cycle out of reset and completes in the cycle after.
 For the first two cycles out of reset the pclk side has not yet sampled the clk side and ``CLK_RESET`` reads
 1, so a history read whose access cycle falls there completes with ``apb_pslverr``. ``LOAD_BUSY`` is 1
-from the first cycle
-until the restore ends (about twelve pclk cycles), so a configuration or ``CTRL`` write judged meanwhile
-completes with ``apb_pslverr``. Other reads are served normally, and configuration registers read their reset
-values until the restore ends.
+from the first cycle until the restore ends (about twelve pclk cycles), so a configuration or ``CTRL`` write
+judged meanwhile completes with ``apb_pslverr``. Other reads are served normally. Configuration registers
+read their reset values until the restore's copy and the copied values after it. The copied values are
+final when ``LOAD_BUSY`` falls, and they return to the reset values if ``CLK_RESET`` rises first.
 
 Status and interrupt
 ~~~~~~~~~~~~~~~~~~~~
