@@ -681,8 +681,9 @@ test enable on ``scan_en`` or ``test_mode``):
      - open while
    * - lanes
      - oscillator, derotators, interpolator control, Farrow lanes, Gardner loop, packer
-     - a beat is in the pipeline (36 cycles after the last beat), a frequency or rate update is pending, a
-       configuration load or restart is pending
+     - a beat is in the pipeline (36 cycles after the last beat), a stream end's padded pair is on its way
+       to the pilot unit (until the drain), a frequency or rate update is pending, a configuration load or
+       restart is pending
    * - back end
      - frame tracker, pilot unit, delay line, output derotator, output stage
      - a pair is in flight from the packer, the delay line holds unread pairs or drains, a reference update
@@ -701,13 +702,17 @@ ahead:
 * the input beat, through the activity flag's next value (``s_axis_tvalid`` at the input register),
 * a configuration load, through ``load_pending``, which is high in the two cycles before the commit and
   the load,
-* an APB history access, through ``history_pending``, which precedes ``history_request`` by one cycle.
+* an APB history access, through ``history_pending``, which precedes ``history_request`` by one cycle,
+* the padded pair of a stream end, through the input stage's ``pad_window``, which is high from the stream
+  end until the cycle before the drain. The pair reaches the pilot unit about six cycles after the stream
+  end, when the lanes gate has closed, and a reference symbol in it raises the pilot unit's loop flag.
 
 Work handed from one group to another finds the next gate open, because the enables nest: the back-end
 enable contains every lanes flag, the carrier-loop enable contains every back-end flag, and the lanes
 enable contains the pilot unit's loop flag and the FLL and predictor flags, so a pair leaving the
 packer, a block reaching the pilot unit and an update landing in the oscillator each arrive while their
-receiving gate is already open. The output pipeline (output derotator stages and ``m_axis_tvalid``) is
+receiving gate is already open. The one pair that reaches the pilot unit after the lanes gate has closed is
+the padded pair of a stream end, which ``pad_window`` announces. The output pipeline (output derotator stages and ``m_axis_tvalid``) is
 among the back-end flags.
 
 The input stage, the gate enable flops, the reset synchronizers and the clk end of every crossing (the
