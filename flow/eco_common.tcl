@@ -227,6 +227,44 @@ proc limit_wide_guides {block} {
     puts "nets whose wide guides were laid again as trunk and branches: $relaid"
 }
 
+# The incremental global router, allowed congestion, laid guides of final-9's eco stage across the south
+# history macro on met1 and met2, where the macro's obstructions cover the whole macro, and the detailed
+# router left 46 shorts inside it. A net with a guide more than three gcells inside a macro, deeper than a
+# guide over a pin on the macro's edge reaches, is laid again as the pin-box rule lays it, just before
+# each detailed route.
+set macro_inner {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_inner [list [expr {[$box xMin] + 3 * $gcell}] [expr {[$box yMin] + 3 * $gcell}] \
+            [expr {[$box xMax] - 3 * $gcell}] [expr {[$box yMax] - 3 * $gcell}]]
+    }
+}
+proc relay_macro_guides {block} {
+    global macro_inner
+    set relaid {}
+    foreach net [$block getNets] {
+        set crossing 0
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            foreach macro $macro_inner {
+                lassign $macro x0 y0 x1 y1
+                if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                    set crossing 1
+                }
+            }
+        }
+        if {$crossing} {
+            foreach guide [$net getGuides] {
+                odb::dbGuide_destroy $guide
+            }
+            pin_box_guides $net
+            lappend relaid [$net getName]
+        }
+    }
+    puts "nets whose guides crossed a macro, laid again over their pins: [llength $relaid] [lrange $relaid 0 19]"
+}
+
 # detoured nets
 # A signal net whose routed length exceeds four times its bounding box's half perimeter, and 400 um,
 # went round congestion (final-3: one net of the worst setup path ran 3,550 um over a 290 um box). Its
@@ -332,6 +370,7 @@ proc eco_detailed_route {block tag args} {
     puts "$tag: wires with extended points taken out: [llength $nets]"
     unmark_congested_guides $block
     limit_wide_guides $block
+    relay_macro_guides $block
     detailed_route -output_drc $report_dir/${tag}_drc.rpt -verbose 1 {*}$args
 }
 
