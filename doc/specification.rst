@@ -722,7 +722,9 @@ side run on the carrier-loop clock, and they load only in the commit cycle, whic
 The drain cycle opens the back-end gate from the input stage, which marks the stream end. With no beats the
 gates close once the pipelines and the drain have finished, which sets the idle power. Assertions in the RTL check in every bench run that each gate passes every edge
 that its busy flags ask for, and that a history access, an oscillator update, a drain and a configuration
-load hold their gates open.
+load hold their gates open. The run ``drain`` ends with the case ``padded_block``, whose first stream ends with
+the first symbol of a pilot block in the padded pair and whose second ends with the first symbol of a
+PLHEADER there. ``+test=padded_block`` runs the case alone.
 
 The modes are ``func`` (scan_en = 0, test_mode = 0) and ``shift`` (scan_en = 1, test_mode = 1, both clocks
 at 50 ns). In test_mode the reset synchronizers pass the raw reset and the clock gates pass the clock. There

@@ -27,6 +27,9 @@ LOST = kanun_model.LOCK_LOST
 # fill_pause (cycles) stops the input once DELAY_PAIRS pairs are complete
 # pauses lists (fraction of the cycles, length in cycles) of idle cycles put into a running stream, which
 # leave its sample sequence unbroken, and waiting_pauses of them must find a symbol waiting in the packer
+# block_stops gives, stream by stream, the kind of reference block whose first symbol the stream's padded
+# pair must hold; each of these streams ends earlier than its share of the beats, at the last beat that
+# leaves such a pair
 CASES = {
     "workload": dict(
         symbol_rate=145e6, modulation="qpsk", frame_slots=360, symbols=103000, lead=1200,
@@ -65,6 +68,11 @@ CASES = {
         symbol_rate=145e6, modulation="qpsk", frame_slots=20, symbols=16000, lead=700,
         carrier=-90e3, carrier_error=1e3, ramp=0.0, code=3131, seed=20,
         pauses=((0.4, 25), (0.48, 31), (0.56, 40), (0.64, 28), (0.72, 36), (0.8, 33)), waiting_pauses=2),
+    "padded_block": dict(
+        symbol_rate=145e6, modulation="qpsk", frame_slots=19, symbols=13700, lead=700,
+        carrier=130e3, carrier_error=1e3, ramp=0.0, code=2020, seed=21, drain_timeout=64,
+        streams=(0.0, 0.44), stream_gaps=(100,), block_stops=(kanun_model.PILOT, kanun_model.HEADER),
+        events=(GAINED, LOST, GAINED)),
 }
 
 COMMON = dict(
@@ -73,7 +81,7 @@ COMMON = dict(
     noise_from=None, noise_to=None, streams=None, stream_gaps=None, padded_stream=None, whole_stream=None,
     stream_step=0.0, stream_turn=0.0, events=(GAINED,), headers_predicted=0, headers_locked=0, references=1,
     stream_references=0, lock_frames=1, lock_symbols=None, saturations=False, crossed_references=0,
-    overload_beats=0, tone=None, fill_pause=0, pauses=(), waiting_pauses=0)
+    overload_beats=0, tone=None, fill_pause=0, pauses=(), waiting_pauses=0, block_stops=())
 
 
 # transmitted symbols
@@ -148,9 +156,53 @@ def shaped(symbols, times):
     return signal
 
 
+# a model that keeps where each stream end would leave its padded pair
+
+class StopTrace(kanun_model.Model):
+    def __init__(self, config, lanes):
+        super().__init__(config, lanes)
+        self.beats_taken = 0
+        self.waiting_beats = []
+        self.usable_positions = {}
+        self.padded_blocks = []
+
+    def beat(self, cycle, data):
+        super().beat(cycle, data)
+        if self.waiting is not None:
+            self.waiting_beats.append((self.beats_taken, self.symbol_index))
+        self.beats_taken += 1
+
+    def track(self, cycle, index, symbol):
+        flags = super().track(cycle, index, symbol)
+        if self.state == kanun_model.LOCKED and self.misses == 0:
+            self.usable_positions[index] = self.position
+        return flags
+
+    def pad(self, cycle):
+        super().pad(cycle)
+        within = self.layout.index[self.position]
+        if self.block is not None and within < 2:
+            self.padded_blocks.append((self.block["type"], 1 - within))
+        else:
+            self.padded_blocks.append((None, None))
+
+
+# The padded pair holds the waiting symbol and the position after it, so either can be the block's first.
+def block_stop(model, kind, first, last):
+    layout = model.layout
+    for beat, index in reversed(model.waiting_beats):
+        if not first <= beat < last:
+            continue
+        for symbol in (index, index + 1):
+            position = model.usable_positions.get(symbol)
+            if position is not None and layout.kind[position] == kind and layout.index[position] == 0:
+                return beat + 1
+    return None
+
+
 # case construction
 
-def build(name, lanes, end_shift=0, pause_at=None, **changes):
+def build(name, lanes, end_shift=0, pause_at=None, stream_ends=(), **changes):
     case = dict(COMMON)
     case.update(CASES[name])
     case.update(changes)
@@ -189,6 +241,8 @@ def build(name, lanes, end_shift=0, pause_at=None, **changes):
         shifted = case["padded_stream"] if case["padded_stream"] is not None else case["whole_stream"]
         if shifted is not None:
             bounds[shifted + 1] -= end_shift
+        for stream, end in enumerate(stream_ends):
+            bounds[stream + 1] = end
         stream_sample = bounds[1] * lanes
     if stream_step or case["stream_turn"]:
         later = index >= stream_sample
@@ -245,7 +299,7 @@ def build(name, lanes, end_shift=0, pause_at=None, **changes):
     config = configure(case, sps, lanes)
     truth = dict(case=case, lanes=lanes, sample_rate=sample_rate, sps=sps, transmitted=transmitted,
                  start=start, frame_length=frame_length, samples=samples, stream_step=stream_step,
-                 stream_sample=stream_sample, pause_at=pause_at, pause_starts=pause_starts)
+                 stream_sample=stream_sample, pause_at=pause_at, pause_starts=pause_starts, bounds=bounds)
     return config, records, truth
 
 
@@ -327,10 +381,10 @@ def padded(model, stream):
     return model.pads > 0 and last["symbols"][1] == (0, 0)
 
 
-def simulate(name, lanes, end_shift=0, pause_at=None):
-    config, records, truth = build(name, lanes, end_shift, pause_at)
+def simulate(name, lanes, end_shift=0, pause_at=None, stream_ends=()):
+    config, records, truth = build(name, lanes, end_shift, pause_at, stream_ends)
     began = time.time()
-    model = kanun_model.Model(config, lanes)
+    model = StopTrace(config, lanes)
     model.run(records)
     truth["seconds"] = time.time() - began
     return config, records, truth, model
@@ -349,6 +403,15 @@ def prepare(name, lanes=kanun_model.LANES):
     while truth["case"]["whole_stream"] is not None and padded(model, truth["case"]["whole_stream"]):
         end_shift += 1
         config, records, truth, model = simulate(name, lanes, end_shift)
+
+    # Streams are placed one after another, because each padded symbol moves the frame positions after it.
+    stream_ends = []
+    for stream, kind in enumerate(truth["case"]["block_stops"]):
+        end = block_stop(model, kind, truth["bounds"][stream], truth["bounds"][stream + 1])
+        if end is None:
+            break
+        stream_ends.append(end)
+        config, records, truth, model = simulate(name, lanes, stream_ends=stream_ends)
 
     # pause after the beat that completes pair DELAY_PAIRS
     if truth["case"]["fill_pause"] and len(model.pairs) > config.delay_pairs:
@@ -441,6 +504,12 @@ def figures(name, model, truth, records):
     if waiting:
         lines.append("pauses at cycles %s, a symbol waiting at %d" % (truth["pause_starts"], sum(waiting)))
 
+    # stream ends that leave the first symbol of a block in the padded pair
+    if case["block_stops"]:
+        names = {kanun_model.HEADER: "header", kanun_model.PILOT: "pilot", None: "no"}
+        lines.append("streams end after beats %s, padded pairs start %s" % (truth["bounds"][1:], ", ".join(
+            "%s block at pair symbol %s" % (names[kind], first) for kind, first in model.padded_blocks)))
+
     # conditions the case exists for
     problems = []
     if tuple(kind for kind, _ in model.events) != case["events"]:
@@ -465,8 +534,10 @@ def figures(name, model, truth, records):
         spacing = following["anchor"] - record["anchor"]
         if following["m"] > 0 and spacing != spacings[following["kind"]]:
             problems.append("references %d and %d not adjacent" % (record["m"], following["m"]))
-    if model.late_references or model.drain_dropped_blocks:
+    if model.late_references or model.drain_dropped_blocks != len(case["block_stops"]):
         problems.append("references late or dropped by a drain")
+    if case["block_stops"] and tuple(kind for kind, _ in model.padded_blocks) != tuple(case["block_stops"]):
+        problems.append("padded pairs at block starts")
     if case["padded_stream"] is not None and not padded(model, case["padded_stream"]):
         problems.append("padding")
     if case["lock_symbols"] is not None and tuple(index & 1 for index in model.event_symbols) != case["lock_symbols"]:

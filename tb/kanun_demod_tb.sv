@@ -1668,6 +1668,16 @@ module kanun_demod_tb;
     expect_stream_ended("after the pauses at DRAIN_TIMEOUT");
   endtask
 
+  // Both streams of this case end with the first symbol of a reference block in the padded pair, a pilot block and
+  // then a PLHEADER. The pilot loop then wakes after the lanes gate has closed for want of beats, which only the
+  // gate assertions of the RTL show. The case also runs alone as +test=padded_block.
+  task automatic run_padded_block();
+    part_name = "padded_block";
+    use_case("padded_block");
+    run_case(1'b1);
+    part_name = "";
+  endtask
+
   // The lowrate case has 24 samples a symbol, so a lone beat forms one symbol at most, and its stream leaves one
   // padded pair at most. A stream whose beats formed no symbol wrote no pair, so its end must not start a drain.
   task automatic run_lowrate();
@@ -2248,7 +2258,10 @@ module kanun_demod_tb;
     case (test_name)
       "workload": run_workload();
       "lowrate": run_lowrate();
-      "drain": run_drain();
+      "drain": begin
+        run_drain();
+        run_padded_block();
+      end
       "idle": run_idle();
       "resets": run_resets();
       "apb": run_apb();
