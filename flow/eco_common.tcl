@@ -432,11 +432,24 @@ proc legalize_changed {block before} {
             lappend locked $inst
         }
     }
+    # a root gate or enable flop that repair sized is legalized too, as in the global route stage
+    set firm {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]
+            && (![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName])} {
+            $inst setPlacementStatus PLACED
+            lappend firm $inst
+        }
+    }
     set_placement_padding -masters $tie_cell -left 1 -right 1
     # repeaters that repair drops on a net's route across a macro lie far from the nearest row
     detailed_placement -max_displacement $legalize_displacement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
+    }
+    foreach inst $firm {
+        $inst setPlacementStatus FIRM
     }
 }
 

@@ -25,8 +25,21 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters $tie_cell -left 1 -right 1
+# The root gates and their enable flops are FIRM from the clock-tree stage, and repair can size one of
+# them onto a neighbour (final-10: loops_gate_enable, sized up onto a tap cell, failed the placement
+# check after the antenna repair). They are legalized with the other cells and held again after.
+set firm_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+        lappend firm_cells $inst
+    }
+}
 # repeaters that repair drops on a net's route across a macro lie far from the nearest row
 detailed_placement -max_displacement $legalize_displacement
+foreach inst $firm_cells {
+    $inst setPlacementStatus FIRM
+}
 tee -variable route_log [list global_route -congestion_report_file $report_dir/congestion_repair.rpt -allow_congestion -verbose]
 
 # antennas
