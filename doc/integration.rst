@@ -9,11 +9,12 @@ run whose database and hand-off views (``make handoff``) gave them.
 
 The block is not signed off. The views and figures below come from release 1.0 (commit 7b4f7ff) and
 its release run, final-6. The open items of that run are listed in the README and in the sign-off
-pending list, and they apply to every view below. The current RTL, the second freeze at commit 00635af,
-behaves as the interface document now describes: a pause inside a stream inserts no symbol, a load cut by
-either reset is taken whole or not at all, and ``STATUS`` follows the Resets rules from the first cycle of
-each clk reset. Its layout run, final-9, is routed but has not yet reached the final database, so no view
-of the current RTL exists, and a view of release 1.0 does not show these changes.
+pending list, and they apply to every view below. The current RTL, the second freeze at commit 00635af
+with the lanes-gate change of commit 739604a, behaves as the interface document now describes: a pause
+inside a stream inserts no symbol, a load cut by either reset is taken whole or not at all, and
+``STATUS`` follows the Resets rules from the first cycle of each clk reset. Its layout run, final-10, is
+routed and in its ECO stages but has not yet reached the final database, so no view of the current RTL
+exists, and a view of release 1.0 does not show these changes.
 
 Views
 -----
