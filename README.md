@@ -13,29 +13,29 @@ routed run and the source of the layout figures below.
 The RTL has since been frozen a second time, at commit 00635af (`runs/rtl_freeze.rst`). It mends five
 faults of the register file's crossings and the packer, each with a test in the bench, and splits the
 FLL's frequency-error product into two registered partial products, which was the worst setup path of
-every routed run. Its layout runs are recorded in `runs/closure.rst` (sections Run final-8, Run final-8
-completed at global route, Run final-9):
+every routed run. Commit 739604a then holds the lanes gate open from a stream end until the drain, so
+that the padded pair which wakes the pilot loop after the lanes gate has closed is announced a cycle
+ahead (the bench's `drain` run ends with the case `padded_block` for it). The layout runs of this RTL are
+recorded in `runs/closure.rst` (sections Run final-8 to Run final-10):
 
-- final-8 (`make signoff THREADS=12` on a clean clone of main from an empty build folder): synthesis
-  gives 88,177 cells, the floorplan 46.1% utilization, placement -0.159 ns and the clock tree -0.215 ns
-  of setup at the aged corner. Its global route ended with 145 overflowed tracks at the mouth of the APB
-  gap and -6.298 ns on global-route parasitics. The gap held 41,000 um2 of logic, register file words and
-  the predictor's products among it, and 622 nets crossed its 220 um mouth, which has about 500 vertical
-  tracks.
-- final-9 (final-8's synthesis, commits 90f25c7 and 318c20b) holds the gap to a quarter of its rows in
-  global placement. Its first global route ends without overflow (43 tracks after the stage's repair),
-  and the detailed route converged to no marker in 17 passes and 40 minutes. Setup reads -1.634 ns
-  after the clock tree and -8.333 ns on global-route parasitics after the antenna repair, where the
-  router laid a net of the FLL's reciprocal select along 3,629 um for a 196 um box and several clock
-  nets at three to four times their pins' box. After the detour stage, extraction read -5.089 ns at the
-  aged corner, and the first ECO repair brought it to -2.682 ns on the kept parasitics.
-- The `eco` stage, which routes the repair's 10,001 changed nets, ended its route with 46 shorts, all
-  against the south history macro beside the APB gap, from seven nets routed down into the macro, six of
-  them with every pin in the channel above it; why was not traced. Its antenna round stood near 110
-  markers. The later ECO
-  stages, GDS, the hand-off views, the sign-off run and the own checks of final-9 have not run, so no
-  signed-off timing or view of the second freeze exists yet. `make signoff` goes on from the last
-  database that a build folder holds.
+- final-8 (`make signoff THREADS=12` from an empty build folder): its global route ended with 145
+  overflowed tracks at the mouth of the APB gap, which held 41,000 um2 of logic, and 622 nets crossed the
+  gap's 220 um mouth, which has about 500 vertical tracks.
+- final-9 (commits 90f25c7 and 318c20b) holds the gap to a quarter of its rows in global placement. Its
+  detailed route converged in 17 passes, but the `eco` stage ended its route with 46 shorts inside the
+  south history macro. The incremental global router of `eco_repair`, which allows congestion, had laid
+  25 nets across that macro on met1 and met2, where the macro's obstructions cover all of both layers.
+  Commit 0078f14 lays such nets again over their pins before each ECO route.
+- final-10 is the current RTL with the flow of commit c2a0aab (`make eco_repair` and then `make
+  signoff`, 12 threads, from an empty build folder). Setup at the aged corner reads -0.671 ns after placement,
+  -1.227 ns after the clock tree and -4.298 ns on global-route parasitics, where 151 tracks stayed
+  overflowed above the south row's second delay macro. The detailed route resolved them in 10 passes and
+  29 minutes. Extraction before the ECO read -4.29 ns, and `eco_repair` brought it to -2.191 ns on the
+  kept parasitics. The `eco` stage's route of the 8,922 changed nets converged in 10 passes, its antenna
+  rounds left 6 nets, and `eco_straight` routed its 47 detoured nets again. The later ECO stages, GDS,
+  the hand-off views, the sign-off run and the own checks of final-10 have not run yet, so no signed-off
+  timing or view of the current RTL exists. `make signoff` goes on from
+  the last database that a build folder holds.
 
 Release 1.0 and final-7 therefore hold every layout and sign-off figure in this README. In final-7,
 `SIGNOFF FAIL kanun_demod (not signed off): 27 passed; failed: electrical; open: slack`:
@@ -50,7 +50,7 @@ Release 1.0 and final-7 therefore hold every layout and sign-off figure in this 
 Every other sign-off check passed in final-7: DRC, LVS, equivalence, rtl, bench, coverage, mutants,
 gate-level simulation, hold, clocks, antenna, routing, power and IR, and so did the other own checks.
 Bench, coverage and mutant figures in the table come from `make bench`, `make coverage` and `make mutants`
-on commit f49815a, the current RTL and bench. `runs/signoff.csv` holds final-7's recorded figures.
+on commit b4537ce, the current RTL and bench. `runs/signoff.csv` holds final-7's recorded figures.
 
 ![routed kanun_demod](runs/final.png)
 
@@ -84,7 +84,7 @@ resume from it (`flow/route_resume.tcl`), and in final-6 `eco_reroute` resumed o
 Each row names its run. final-7 is the last routed run, of the first-freeze RTL (commit 3b81f7e,
 `runs/closure.rst`), and final-6 the release run of release 1.0 (commit 7b4f7ff, `runs/release.rst`),
 whose stages to `eco_close` final-7 kept. final-8 and final-9 are the unfinished runs of the second freeze. Bench,
-coverage and mutant figures come from `make bench`, `make coverage` and `make mutants` on commit f49815a,
+coverage and mutant figures come from `make bench`, `make coverage` and `make mutants` on commit b4537ce,
 the current RTL and bench. Run names are those of `runs/index.rst`.
 
 | target | specification | measured | run |
@@ -92,9 +92,9 @@ the current RTL and bench. Run names are those of `runs/index.rst`.
 | lane count | 3 to 5, nearest 39,000 cells at first synthesis | 3 (62,256 cells; 70,987 at four lanes) | synth-l3, synth-l4 |
 | sample throughput a lane | at least 80 MS/s | 80.0 (240 MS/s on three lanes) | final-7 `signoff` bench |
 | symbol rate a lane | at least 36.2 MBd | 36.25 (108.75 MBd) | final-7 `signoff` bench |
-| bench | every run passes, bit for bit against the model | 12 of 12 runs pass (16 of 16 items), with the runs `resets` and `pause` | `make bench`, commit f49815a |
-| coverage | 90% of lines and branches | 99.5% lines, 99.2% branches | `make coverage`, commit f49815a |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 85% (17 of 20) | `make mutants`, commit f49815a |
+| bench | every run passes, bit for bit against the model | 12 of 12 runs pass (16 of 16 items), with the runs `resets` and `pause` and the case `padded_block` at the end of `drain` | `make bench`, commit b4537ce |
+| coverage | 90% of lines and branches | 99.5% lines, 99.2% branches | `make coverage`, commit b4537ce |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 85% (17 of 20) | `make mutants`, commit b4537ce |
 | Gardner loop | at most 12 cycles | 11 (the RTL's latency; its assertion held in every bench run) | final-7 `signoff` bench |
 | reference update | at most 26 cycles | 19 (the RTL's latency; its assertion held in every bench run) | final-7 `signoff` bench |
 | synthesized size | 1.5 times the planned 78,000 cells | 88,177 cells at the floorplan of the second freeze; 86,867 (83,512 without buffers and ties) for the first | final-8 floorplan; final-7 `signoff` size |
@@ -110,7 +110,7 @@ the current RTL and bench. Run names are those of `runs/index.rst`.
 | trunk on met3/met4 at double width | clean report | **miss**: 64 segments off the rule in 15 trunk nets (final-6 69, final-3i 79, 12 before the ECO) | final-7 `make trunk-report` |
 | outline | die at most 3,150,000 um2, ratio 1.45 to 1.55 | 2,165.68 x 1,445.52 um, 3,130,534 um2, 1.498 | final-7 `signoff` placement |
 | starting utilization | 46% (cells and taps over free rows), within 2.5 points (specification, Floorplan) | 46.1% at the floorplan of the second freeze (45.3% for the first); 57.1% at the end of final-7 (76.0% with the macros over the core) | final-8; final-7 |
-| global route | no overflow | met by the first route of the second freeze; **miss** after the stage's repair: 43 (final-8 without the gap's blockage: 145; final-6: 29) | final-9; final-8; final-6 |
+| global route | no overflow | **miss**: 53 after the first route and 151 after the stage's repair, all resolved by the detailed route (final-9: none after the first route, 43 after the repair; final-8 without the gap's blockage: 145; final-6: 29) | final-10; final-9; final-8; final-6 |
 | routing | no marker, no open or short | 0 markers after the route stage and after each ECO stage's route; the routing check passes (3,592,941 um of wire) | final-7 `signoff` routing |
 | antenna | no violation | none | final-7 `signoff` antenna |
 | LVS | clean | clean (219,787 instances, 93,652 nets, 224 ports; the SRAMs as black boxes) | final-7 `signoff` lvs |
@@ -162,13 +162,13 @@ What stands open:
   the take and the copy and checks that the configuration in use is the written one or the reset one,
   which is the closest it comes. The structure (capture, three-cycle check, commit) is named in the
   crossing entry of the sign-off configuration.
-- **Global route of the second freeze**: final-9's first route has no overflow, since a partial blockage
-  holds the APB gap to a quarter of its rows in global placement; padding the register file (ignored by
-  the global placer) and keeping back routing capacity over the mouth (203 after the first route) had not
-  relieved final-8's 145 tracks. The stage's repair and second route still leave 43, which the detailed
-  route resolved, and on global-route parasitics setup reads -8.3 ns, from nets and clock nets that the
-  router lays at three to four times their box; whether the detour stages after the detailed route take
-  that back is not yet known.
+- **Global route of the second freeze**: a partial blockage holds the APB gap to a quarter of its rows in
+  global placement, which took final-8's 145 overflowed tracks at the gap's mouth to none after final-9's
+  first route. The register file then stands above the south row's second delay macro, west of the gap,
+  and in final-10 the first route left 53 tracks there and the stage's repair and second route 151. The
+  detailed route resolved them in 10 passes. Setup on global-route parasitics reads -4.3 ns in final-10
+  (final-9 -8.3 ns), from nets that the router lays well beyond their box. The detour stage after the
+  detailed route routes such nets again, and extraction then read -4.29 ns.
 - **Run time**: `make signoff` from an empty build folder took about nine hours of running at 14
   threads in final-6. In final-7 `eco_limits` took 2 h 21 min against 36 min, since each of its ten
   detailed routes also lays again about 1,340 wires with extended points. A stopped run continues from the last database it wrote when `make signoff` is
