@@ -12,9 +12,9 @@ its release run, final-6. The open items of that run are listed in the README an
 pending list, and they apply to every view below. The current RTL, the second freeze at commit 00635af
 with the lanes-gate change of commit 739604a, behaves as the interface document now describes: a pause
 inside a stream inserts no symbol, a load cut by either reset is taken whole or not at all, and
-``STATUS`` follows the Resets rules from the first cycle of each clk reset. Its layout run, final-10, is
-routed and in its ECO stages but has not yet reached the final database, so no view of the current RTL
-exists, and a view of release 1.0 does not show these changes.
+``STATUS`` follows the Resets rules from the first cycle of each clk reset. Its layout run, final-10,
+has reached its final database and GDS, but its hand-off views and full sign-off run are not complete,
+so no view of the current RTL is delivered, and a view of release 1.0 does not show these changes.
 
 Views
 -----

@@ -543,14 +543,16 @@ fast corner. Area is standard-cell area with taps. Records of the runs that deci
    * - final-10
      - the current RTL (the second freeze with the lanes-gate change of commit 739604a) and the flow of
        commit c2a0aab, ``make eco_repair`` and then ``make signoff`` from an empty build folder, 12 threads
-     - detailed route converged (10 passes, 29 minutes); ``eco_detour``, ``eco_repair``, ``eco`` (route
-       converged in 10 passes, 6 antenna nets left) and ``eco_straight``; ``eco_paths`` running
+     - every ECO stage, final database and GDS; the full sign-off run was still running at the stop
+       (slack open, electrical and clocks failing, 17 checks passed so far, DRC and equivalence not yet
+       reported); own checks not run
      - -0.671 (place), -1.227 (clock tree), -4.298 on global-route parasitics, -4.29 extracted before the
-       ECO, -2.191 after ``eco_repair`` on the kept parasitics, -10.51 extracted after ``eco``
+       ECO, -2.191 after ``eco_repair`` on the kept parasitics, -10.51 extracted after ``eco``, -4.789
+       (sign-off)
      - -36.12 (clock tree), -1,215.5 on global-route parasitics, -594.8 extracted before the ECO, -656.5
-       after ``eco``
+       after ``eco``, -145.2 (sign-off, 231 endpoints)
      - +0.100 (clock tree), +0.083 on global-route parasitics, +0.08 extracted after ``eco`` (ff_n40C_1v95)
      - 53 after the first route, 151 after the stage's repair
      - 0 router markers after the route stage, ``eco_detour``, ``eco`` and ``eco_straight``
-     - 704,974 (clock tree), 719,463 (detailed route), 732,319 (``eco_repair``), 733,615 (``eco``)
+     - 704,974 (clock tree), 719,463 (detailed route), 732,319 (``eco_repair``), 742,617 (``eco_limits``)
      - :doc:`closure`

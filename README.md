@@ -31,11 +31,14 @@ recorded in `runs/closure.rst` (sections Run final-8 to Run final-10):
   -1.227 ns after the clock tree and -4.298 ns on global-route parasitics, where 151 tracks stayed
   overflowed above the south row's second delay macro. The detailed route resolved them in 10 passes and
   29 minutes. Extraction before the ECO read -4.29 ns, and `eco_repair` brought it to -2.191 ns on the
-  kept parasitics. The `eco` stage's route of the 8,922 changed nets converged in 10 passes, its antenna
-  rounds left 6 nets, and `eco_straight` routed its 47 detoured nets again. The later ECO stages, GDS,
-  the hand-off views, the sign-off run and the own checks of final-10 have not run yet, so no signed-off
-  timing or view of the current RTL exists. `make signoff` goes on from
-  the last database that a build folder holds.
+  kept parasitics. The `eco` stage's route of the 8,922 changed nets converged in 10 passes, and every
+  later ECO stage, the final database and GDS followed. The full sign-off run of final-10 was still
+  running at the stop, with DRC and equivalence not yet reported: slack is open at -4.789 ns at the aged
+  corner and -3.281 ns at ss_100C_1v60 (`recip_hp[2]` to `u_fll.partial_low[24]`), electrical fails on
+  nine clock-tree pins over the slew limit and three SRAM outputs over the capacitance limit, clocks
+  fails on the port skew of clk (0.767 ns at `beat_valid`), and 17 checks pass, bench, gatesim, LVS,
+  routing and power among them. The own checks of final-10 have not run. `make signoff` goes on from the
+  last database that a build folder holds.
 
 Release 1.0 and final-7 therefore hold every layout and sign-off figure in this README. In final-7,
 `SIGNOFF FAIL kanun_demod (not signed off): 27 passed; failed: electrical; open: slack`:
