@@ -55,7 +55,9 @@ FLOW_INPUTS_eco_close := flow/eco_close.tcl flow/route_resume.tcl flow/eco_commo
 	$(FLOW_BUILD)/eco_reroute.odb
 FLOW_INPUTS_eco_limits := flow/eco_limits.tcl flow/eco_limits_clock.tcl flow/route_resume.tcl flow/eco_common.tcl flow/extract.tcl \
 	flow/net_names.tcl $(FLOW_TIMING) $(FLOW_BUILD)/eco_close.odb
-FLOW_INPUTS_final := flow/final.tcl $(FLOW_TIMING) $(FLOW_BUILD)/eco_limits.odb
+FLOW_INPUTS_eco_trim := flow/eco_trim.tcl flow/route_resume.tcl flow/eco_common.tcl flow/extract.tcl \
+	flow/net_names.tcl $(FLOW_TIMING) $(FLOW_BUILD)/eco_limits.odb
+FLOW_INPUTS_final := flow/final.tcl $(FLOW_TIMING) $(FLOW_BUILD)/eco_trim.odb
 FLOW_INPUTS_gds := $(FLOW_BUILD)/final.odb
 
 # Each stage hashes flow/settings.tcl up to the end of its own section, so that a setting of a later
@@ -83,6 +85,7 @@ FLOW_SETTING_eco_finish = settings $(call flow_settings,routing)
 FLOW_SETTING_eco_reroute = settings $(call flow_settings,routing)
 FLOW_SETTING_eco_close = settings $(call flow_settings,routing)
 FLOW_SETTING_eco_limits = settings $(call flow_settings,routing)
+FLOW_SETTING_eco_trim = settings $(call flow_settings,routing)
 FLOW_SETTING_final = settings $(call flow_settings,finishing)
 
 # A stage reruns when the content of its inputs changes. Each stamp holds their hashes and is only
@@ -111,7 +114,8 @@ $(FLOW_STAMPS)/eco_finish.sum: | $(FLOW_BUILD)/eco_paths.odb
 $(FLOW_STAMPS)/eco_reroute.sum: | $(FLOW_BUILD)/eco_finish.odb
 $(FLOW_STAMPS)/eco_close.sum: | $(FLOW_BUILD)/eco_reroute.odb
 $(FLOW_STAMPS)/eco_limits.sum: | $(FLOW_BUILD)/eco_close.odb
-$(FLOW_STAMPS)/final.sum: | $(FLOW_BUILD)/eco_limits.odb
+$(FLOW_STAMPS)/eco_trim.sum: | $(FLOW_BUILD)/eco_limits.odb
+$(FLOW_STAMPS)/final.sum: | $(FLOW_BUILD)/eco_trim.odb
 $(FLOW_STAMPS)/gds.sum: | $(FLOW_BUILD)/final.odb
 
 # stages
@@ -164,6 +168,7 @@ eco_finish: $(FLOW_BUILD)/eco_finish.odb
 eco_reroute: $(FLOW_BUILD)/eco_reroute.odb
 eco_close: $(FLOW_BUILD)/eco_close.odb
 eco_limits: $(FLOW_BUILD)/eco_limits.odb
+eco_trim: $(FLOW_BUILD)/eco_trim.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
@@ -209,4 +214,4 @@ check-aging-fails:
 
 FORCE:
 
-.PHONY: views synth floorplan pdn scan global_place stitch place cts global_route route eco_detour eco_repair eco eco_straight eco_paths eco_finish eco_reroute eco_close eco_limits final gds flow-ci check-floorplan check-floorplan-fails check-aging-fails FORCE
+.PHONY: views synth floorplan pdn scan global_place stitch place cts global_route route eco_detour eco_repair eco eco_straight eco_paths eco_finish eco_reroute eco_close eco_limits eco_trim final gds flow-ci check-floorplan check-floorplan-fails check-aging-fails FORCE

@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/report.tcl
 set_thread_count $threads
 
-read_db $build_dir/eco_limits.odb
+read_db $build_dir/eco_trim.odb
 source flow/timing.tcl
 set ::clock_tree_built 1
 read_sdc constraints/kanun_demod_flow.sdc

@@ -1,0 +1,518 @@
+# ECO, tenth stage: the clock arrival at the port registers, clock nets over the slew limit and SRAM
+# outputs over their capacitance limit, on the routed database of eco_limits.
+#
+# Run final-10's sign-off found three misses that the stages before leave in place:
+# - Port registers of clk clocked early: the input stage's registers hang on the ungated branch of the
+#   tree, whose stand-in delays did not reach the gate and delays of the gated branches in that run.
+#   beat_valid was 0.767 ns before the mean of the 151 port registers at ss_100C_1v60_aged, against the
+#   0.5 ns that sign-off allows, and five more were over. The specification (Clocks, resets and modes)
+#   puts every clk register in one window.
+# - The pclk net of the second tree level, one clkbuf_16 driving eight level-one buffers spread over
+#   540 x 515 um on the trunk rule, carried 0.74 pF, so that its loads saw 1.34 ns of transition at
+#   the aged corner (limit 1.0 ns). eco_limits leaves clock nets out of its sizing.
+# - Three SRAM data outputs over the SRAM's 27.56 fF (up to 35.3 fF): in eco_limits, antenna diodes and
+#   the route of the last pass lengthened them after its first step had buffered the outputs then over.
+#
+# The stage delays early port registers by a clock buffer, gives a delayed register whose own output
+# then misses setup a buffer beside it, splits each clock net over the slew target between its driver
+# and a copy of it (same level of the tree), buffers each SRAM output over its limit beside the pin,
+# repairs hold, and routes the changed nets between the kept wires with the detour and antenna rounds of
+# the earlier stages.
+set eco_input eco_limits.odb
+source flow/eco_common.tcl
+source flow/route_resume.tcl
+resume_in_session
+
+# targets of this stage
+# Arrival at the aged corner, as the timer of this session gives it at the register's clock pin, counts
+# against the mean arrival of the port registers of the same clock, from which sign-off allows a block
+# with macros 3% of the period or 0.5 ns, whichever is more (0.5 ns for clk, 1.2 ns for pclk). Sign-off reads beat_valid 0.15 ns further from the mean than this session does (0.767
+# against 0.619 ns in final-10, where the earliest register that sign-off passed read 0.336 ns here), so
+# a register more than port_margin inside that bound before the mean is delayed, and its group aims at
+# port_aim before the mean. The aim stays near the window's edge, since each delay moves the mean: in
+# the first trial of this stage, with a window of 0.28 ns and an aim of 0.08 ns, each of its three rounds
+# found more registers before the window (51, 27, 19) and the mean rose by 0.135 ns.
+set port_margin 0.22
+set port_aim 0.15
+proc port_window {clock} {
+    global port_margin
+    set period [get_property [get_clocks $clock] period]
+    return [expr {max(0.5, 0.03 * $period) - $port_margin}]
+}
+# ports that carry no data to or from a port register: clocks, resets, scan enable and test mode
+set held_ports {clk pclk rst_n presetn scan_en test_mode}
+# delay cells tried, shortest first, for each group of early registers
+set port_delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1
+    sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
+# the transition at a delayed clock pin, at the aged corner, stays under this (about 140 ps at typical)
+set port_delay_slew 0.30
+# a delayed register whose output then has less setup slack than this drives a buffer beside it
+set q_margin 0.05
+set q_buffer sky130_fd_sc_hd__buf_8
+# a clock net whose loads see more transition than this at the aged corner is split
+set clock_slew_target 0.9
+set output_buffer sky130_fd_sc_hd__buf_4
+
+exec env EXTRACT_DB=$build_dir/eco_limits.odb EXTRACT_TAG=eco_trim_before openroad -exit -no_init \
+    flow/extract.tcl > $build_dir/logs/eco_trim_extract.log 2>@1
+read_corners eco_trim_before
+
+set before [cell_states $block]
+set dbu [$block getDbUnitsPerMicron]
+set row_boxes {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+# the nearest point to (x, y), in database units, where a cell of the given width stands in a row and
+# outside every macro (as in eco_limits)
+proc row_point {x y width} {
+    global row_boxes macro_boxes
+    set best ""
+    foreach row $row_boxes {
+        lassign $row x0 y0 x1 y1
+        set cx [expr {min(max($x, $x0), $x1 - $width)}]
+        set inside 0
+        foreach macro $macro_boxes {
+            lassign $macro m0 n0 m1 n1
+            if {$cx + $width > $m0 && $cx < $m1 && $y1 > $n0 && $y0 < $n1} {
+                set inside 1
+                break
+            }
+        }
+        if {$inside} {
+            continue
+        }
+        set gap [expr {abs($x - $cx) + abs($y - $y0)}]
+        if {$best eq "" || $gap < [lindex $best 0]} {
+            set best [list $gap $cx $y0]
+        }
+    }
+    if {$best eq ""} {
+        error "eco_trim: no row point near ($x, $y)"
+    }
+    return [lrange $best 1 2]
+}
+proc microns {point} {
+    global dbu
+    return [list [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]]
+}
+proc db_net_of {block name} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    return $net
+}
+# pins over a limit at the aged corner, from the timer's report
+proc violators {kind} {
+    global slow_corner report_dir
+    set report $report_dir/eco_trim_$kind.rpt
+    report_check_types -$kind -violators -corner $slow_corner > $report
+    set pins {}
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    close $file
+    return [lsort -unique $pins]
+}
+proc db_inst_of {block name} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "eco_trim: no instance $name in the database"
+    }
+    return $inst
+}
+proc get_db_net_of_pin {pin_name} {
+    global block
+    set net [db_net_of $block [get_full_name [get_nets -of_objects [get_pins $pin_name]]]]
+    if {$net eq "NULL"} {
+        error "eco_trim: no database net on $pin_name"
+    }
+    return $net
+}
+proc clock_pin_of {cell_name} {
+    return [get_pins -quiet $cell_name/CLK]
+}
+
+# The incremental global router starts before the edits, so that it routes the nets they create.
+global_route -start_incremental
+
+# 1. port registers clocked early
+# The port registers are the endpoints of timed paths from the data inputs and the startpoints of
+# timed paths to the outputs. The paths are collected before any other query, since a timing query
+# rebuilds the paths that the list refers to.
+proc port_registers {} {
+    global held_ports
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_name $port] ni $held_ports} {
+            lappend inputs $port
+        }
+    }
+    set pins {}
+    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend pins [get_property $path endpoint]
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend pins [get_property $path startpoint]
+    }
+    set registers [dict create]
+    foreach pin $pins {
+        # a port, where a path starts or ends outside the block
+        if {[string first / [get_full_name $pin]] < 0} {
+            continue
+        }
+        set name [get_full_name [get_cells -of_objects $pin]]
+        set clock_pin [clock_pin_of $name]
+        if {$clock_pin eq ""} {
+            continue
+        }
+        set clocks [get_property $clock_pin clocks]
+        if {[llength $clocks] == 0} {
+            continue
+        }
+        dict set registers $name [get_name [lindex $clocks 0]]
+    }
+    return $registers
+}
+proc arrival_of {name} {
+    return [get_property [clock_pin_of $name] arrival_max_rise]
+}
+proc mean_arrivals {registers} {
+    set sums [dict create]
+    set counts [dict create]
+    dict for {name clock} $registers {
+        dict incr counts $clock
+        dict set sums $clock [expr {([dict exists $sums $clock] ? [dict get $sums $clock] : 0.0) + [arrival_of $name]}]
+    }
+    set means [dict create]
+    dict for {clock sum} $sums {
+        dict set means $clock [expr {$sum / [dict get $counts $clock]}]
+    }
+    return $means
+}
+proc report_port_arrivals {registers tag} {
+    set means [mean_arrivals $registers]
+    dict for {clock mean} $means {
+        set early ""
+        set late ""
+        dict for {name c} $registers {
+            if {$c ne $clock} {
+                continue
+            }
+            set offset [expr {[arrival_of $name] - $mean}]
+            if {$early eq "" || $offset < [lindex $early 1]} {
+                set early [list $name $offset]
+            }
+            if {$late eq "" || $offset > [lindex $late 1]} {
+                set late [list $name $offset]
+            }
+        }
+        puts [format "%s: clock %s, mean arrival of its port registers %.3f ns; earliest %s %+.3f, latest %s %+.3f" \
+            $tag $clock $mean [lindex $early 0] [lindex $early 1] [lindex $late 0] [lindex $late 1]]
+    }
+    return $means
+}
+
+set registers [port_registers]
+puts "port registers: [dict size $registers]"
+if {[dict size $registers] == 0} {
+    error "eco_trim: no port registers found"
+}
+set means [report_port_arrivals $registers eco_trim_before]
+
+# The delay cell of a group: the one whose average arrival over the group comes nearest the aim, with
+# the transition at the group's clock pins under port_delay_slew and no register beyond the window
+# after the mean. Nets that this stage changes are timed without their new wires until the route, so the
+# figures of the session are those of the cells and the kept wires.
+proc pick_delay {buffer_name names clock} {
+    global port_delay_cells port_delay_slew port_aim registers
+    set best ""
+    foreach cell $port_delay_cells {
+        replace_cell $buffer_name $cell
+        set mean [dict get [mean_arrivals $registers] $clock]
+        set aim [expr {$mean - $port_aim}]
+        set arrivals [lmap name $names { arrival_of $name }]
+        set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $names]}]
+        set slew [tcl::mathfunc::max {*}[lmap name $names { get_property [clock_pin_of $name] slew_max }]]
+        if {$slew > $port_delay_slew || [tcl::mathfunc::max {*}$arrivals] > $mean + [port_window $clock]} {
+            continue
+        }
+        set miss [expr {abs($arrival - $aim)}]
+        if {$best eq "" || $miss < [lindex $best 1]} {
+            set best [list $cell $miss $arrival $slew $aim]
+        }
+    }
+    if {$best eq ""} {
+        error "eco_trim: no delay cell for $buffer_name keeps its transition under $port_delay_slew ns"
+    }
+    replace_cell $buffer_name [lindex $best 0]
+    return $best
+}
+
+# Rounds: each delay moves the mean, so registers that were inside the window may fall out of it, and
+# a group already delayed takes another cell.
+set delay_groups [dict create]
+set ahead_of [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+    set means [mean_arrivals $registers]
+    set groups [dict create]
+    dict for {name clock} $registers {
+        if {[dict get $means $clock] - [arrival_of $name] > [port_window $clock]} {
+            set net [get_db_net_of_pin [get_full_name [clock_pin_of $name]]]
+            dict lappend groups [$net getName] $name
+        }
+    }
+    puts "round $round: port registers before the window: [llength [concat {*}[dict values $groups]]]"
+    if {[dict size $groups] == 0} {
+        break
+    }
+    dict for {net_name names} $groups {
+        set net [$block findNet $net_name]
+        set leaf [[$net getFirstOutput] getInst]
+        set clock [dict get $registers [lindex $names 0]]
+        if {[dict exists $delay_groups [$leaf getName]]} {
+            # the registers hang on a delay cell of an earlier round
+            set buffer_name [$leaf getName]
+            dict set delay_groups $buffer_name [lsort -unique [concat [dict get $delay_groups $buffer_name] $names]]
+            set where "again"
+        } elseif {[dict exists $ahead_of [$leaf getName]]} {
+            # their net's driver has a delay cell ahead of it
+            set buffer_name [dict get $ahead_of [$leaf getName]]
+            dict set delay_groups $buffer_name [lsort -unique [concat [dict get $delay_groups $buffer_name] $names]]
+            set where "again, ahead of [$leaf getName]"
+        } else {
+            set sinks 0
+            foreach iterm [$net getITerms] {
+                if {$iterm ne [$net getFirstOutput] && ![[[$iterm getInst] getMaster] isBlock]} {
+                    incr sinks
+                }
+            }
+            # When the early registers are most of the net's loads, the delay goes ahead of the net's
+            # driver, which then drives them as before; otherwise it drives the early registers alone.
+            set buffer_name [string map {. _ / _ [ _ ] _ \\ _ $ _} [$leaf getName]]_port_delay
+            if {4 * [llength $names] >= 3 * $sinks} {
+                set input [lindex [lmap iterm [$leaf getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }] 0]
+                set load_pins [list [$leaf getName]/[[$input getMTerm] getName]]
+                set where "ahead of [$leaf getName]"
+                set box [$leaf getBBox]
+                set point [row_point [$box xMin] [$box yMin] 0]
+            } else {
+                set load_pins [lmap name $names { get_full_name [clock_pin_of $name] }]
+                set where "on [llength $names] of the [$leaf getName] net's $sinks loads"
+                set xs 0
+                set ys 0
+                foreach name $names {
+                    lassign [[db_inst_of $block $name] getLocation] x y
+                    incr xs $x
+                    incr ys $y
+                }
+                set point [row_point [expr {$xs / [llength $names]}] [expr {$ys / [llength $names]}] 0]
+            }
+            insert_buffer -load_pins $load_pins -buffer_cell [lindex $port_delay_cells 0] -location [microns $point] \
+                -buffer_name $buffer_name -net_name ${buffer_name}_net
+            # the name that the buffer got (insert_buffer may add a number to the names given)
+            set net [get_db_net_of_pin [lindex $load_pins 0]]
+            set buffer_name [[[$net getFirstOutput] getInst] getName]
+            $net setSigType CLOCK
+            if {[string match "ahead of *" $where]} {
+                dict set ahead_of [$leaf getName] $buffer_name
+            }
+            dict set delay_groups $buffer_name $names
+        }
+        set before_arrival [tcl::mathfunc::min {*}[lmap name $names { arrival_of $name }]]
+        lassign [pick_delay $buffer_name [dict get $delay_groups $buffer_name] $clock] cell miss arrival slew aim
+        puts [format "  %s (%s) %s: earliest %.3f, now %.3f on average, aim %.3f, transition %.3f ns" \
+            $buffer_name $cell $where $before_arrival $arrival $aim $slew]
+    }
+}
+set delayed [lsort -unique [concat {*}[dict values $delay_groups]]]
+puts "port registers delayed: [llength $delayed] in [dict size $delay_groups] groups"
+set means [report_port_arrivals $registers eco_trim_delayed]
+
+# 1b. a delayed register whose output now misses setup drives a buffer beside it
+set q_buffers 0
+foreach name $delayed {
+    set q [get_pins -quiet $name/Q]
+    if {$q eq ""} {
+        continue
+    }
+    set slack [get_property $q slack_max]
+    if {$slack eq "" || $slack >= $q_margin} {
+        continue
+    }
+    set inst [db_inst_of $block $name]
+    set box [$inst getBBox]
+    set buffer_name [string map {. _ / _ [ _ ] _ \\ _ $ _} $name]_q_buffer
+    insert_buffer -net [get_full_name [get_nets -of_objects $q]] -buffer_cell $q_buffer \
+        -location [microns [row_point [$box xMax] [$box yMin] 0]] -buffer_name $buffer_name -net_name ${buffer_name}_net
+    incr q_buffers
+    puts [format "  %s/Q had %.3f ns of setup slack after the delay: it drives %s" $name $slack $buffer_name]
+}
+puts "register outputs buffered: $q_buffers"
+
+# 2. clock nets over the transition target, split between the driver and a copy of it
+# The loads are split into two groups around the two loads furthest apart, and the copy, driven from
+# the driver's input net, drives the group further from the driver. Its net takes the original's
+# non-default rule.
+proc split_loads {loads} {
+    set points [dict create]
+    foreach iterm $loads {
+        set box [$iterm getBBox]
+        dict set points $iterm [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set seeds ""
+    set far -1
+    foreach a $loads {
+        foreach b $loads {
+            lassign [dict get $points $a] ax ay
+            lassign [dict get $points $b] bx by
+            set d [expr {abs($ax - $bx) + abs($ay - $by)}]
+            if {$d > $far} {
+                set far $d
+                set seeds [list [dict get $points $a] [dict get $points $b]]
+            }
+        }
+    }
+    for {set round 0} {$round < 10} {incr round} {
+        set groups [list {} {}]
+        foreach iterm $loads {
+            lassign [dict get $points $iterm] x y
+            set distances [lmap seed $seeds { expr {abs($x - [lindex $seed 0]) + abs($y - [lindex $seed 1])} }]
+            set index [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+            lset groups $index [concat [lindex $groups $index] [list $iterm]]
+        }
+        set seeds {}
+        foreach group $groups {
+            set xs [lmap iterm $group { lindex [dict get $points $iterm] 0 }]
+            set ys [lmap iterm $group { lindex [dict get $points $iterm] 1 }]
+            lappend seeds [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        }
+    }
+    return [list $groups $seeds]
+}
+set clock_nets [dict create]
+foreach name [violators max_slew] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin slew_max] <= $clock_slew_target} {
+        continue
+    }
+    set net [db_net_of $block [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    dict set clock_nets [$net getName] $net
+}
+set split 0
+dict for {net_name net} $clock_nets {
+    set driver [$net getFirstOutput]
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set input [lindex [lmap iterm [$inst getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }] 0]
+    if {$input eq "" || [$input getNet] eq "NULL" || [$master getName] ni {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}} {
+        puts "  clock net $net_name ([$inst getName], [$master getName]) is not driven by a clock buffer: left"
+        continue
+    }
+    set loads [lmap iterm [$net getITerms] { if {$iterm ne $driver} { set iterm } else { continue } }]
+    if {[llength $loads] < 2} {
+        continue
+    }
+    lassign [split_loads $loads] parts seeds
+    set box [$inst getBBox]
+    set distances [lmap seed $seeds { expr {abs([lindex $seed 0] - [$box xMin]) + abs([lindex $seed 1] - [$box yMin])} }]
+    set index [expr {[lindex $distances 0] > [lindex $distances 1] ? 0 : 1}]
+    set moved [lindex $parts $index]
+    set copy_name [$inst getName]_split
+    set copy [odb::dbInst_create $block $master $copy_name]
+    set point [row_point {*}[lindex $seeds $index] [$master getWidth]]
+    $copy setLocation {*}$point
+    $copy setPlacementStatus PLACED
+    [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    set copy_net [odb::dbNet_create $block ${copy_name}_net]
+    $copy_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $copy_net setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    incr split
+    puts [format "  clock net %s (%s): %d of its %d loads moved to %s at (%.0f, %.0f)" $net_name [$master getName] \
+        [llength $moved] [llength $loads] $copy_name {*}[microns $point]]
+}
+puts "clock nets split: $split"
+
+# 3. SRAM outputs over their capacitance limit drive one buffer beside the pin (as in eco_limits)
+set buffered_outputs 0
+foreach name [violators max_capacitance] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} {
+        continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set pin_box [$iterm getBBox]
+    set macro_box [$inst getBBox]
+    set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {$py - [$macro_box yMin] < [$macro_box yMax] - $py} {
+        set by [expr {[$macro_box yMin] - 3 * $dbu}]
+    } else {
+        set by [expr {[$macro_box yMax] + 3 * $dbu}]
+    }
+    set buffer_name [string map {. _ / _ [ _ ] _} $name]_trim_buffer
+    insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -buffer_cell $output_buffer \
+        -location [microns [list $px $by]] -buffer_name $buffer_name -net_name ${buffer_name}_net
+    incr buffered_outputs
+    puts "  $name drives $buffer_name beside it"
+}
+puts "SRAM outputs buffered: $buffered_outputs"
+
+# 4. hold, with the delay cells that the earlier stages keep for it
+repair_timing -hold -hold_margin $eco_hold_margin
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+# 5. route of the changed nets between the kept wires
+legalize_changed $block $before
+set touched [touched_nets $block $before]
+puts "changed nets: [dict size $touched]"
+guide_touched_nets $touched eco_trim
+eco_detailed_route $block eco_trim
+straighten_detours $block eco_trim_straight 2
+antenna_rounds $block eco_trim
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+write_stage_report eco_trim
+write_db $build_dir/eco_trim.odb
+
+# checks again on the routed result, after the database is written, since extraction orders its wires
+foreach rc {max min} {
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rc.calibre
+    write_spef $build_dir/eco_trim_after_$rc.spef
+}
+read_corners eco_trim_after
+report_port_arrivals $registers eco_trim_after
