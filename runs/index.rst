@@ -543,9 +543,10 @@ fast corner. Area is standard-cell area with taps. Records of the runs that deci
    * - final-10
      - the current RTL (the second freeze with the lanes-gate change of commit 739604a) and the flow of
        commit c2a0aab, ``make eco_repair`` and then ``make signoff`` from an empty build folder, 12 threads
-     - every ECO stage, final database and GDS; the full sign-off run was still running at the stop
-       (slack open, electrical and clocks failing, 17 checks passed so far, DRC and equivalence not yet
-       reported); own checks not run
+     - every ECO stage, final database and GDS; sign-off: 27 checks passed, electrical (nine pclk tree
+       pins over the slew limit, three SRAM outputs over the capacitance limit) and clocks (port skew of
+       clk 0.767 ns) failed, slack open; own checks: trunk report (68 segments) and the slow-corner
+       skew and insertion (1.228 and 5.062 ns aged) fail, the rest pass
      - -0.671 (place), -1.227 (clock tree), -4.298 on global-route parasitics, -4.29 extracted before the
        ECO, -2.191 after ``eco_repair`` on the kept parasitics, -10.51 extracted after ``eco``, -4.789
        (sign-off)
