@@ -42,8 +42,9 @@ proc port_window {clock} {
 # ports that carry no data to or from a port register: clocks, resets, scan enable and test mode
 set held_ports {clk pclk rst_n presetn scan_en test_mode}
 # delay cells tried, shortest first, for each group of early registers
-set port_delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1
-    sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
+set port_delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+    sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
 # the transition at a delayed clock pin, at the aged corner, stays under this (about 140 ps at typical)
 set port_delay_slew 0.30
 # a delayed register whose output then has less setup slack than this drives a buffer beside it
@@ -269,7 +270,6 @@ proc pick_delay {buffer_name names clock} {
 # Rounds: each delay moves the mean, so registers that were inside the window may fall out of it, and
 # a group already delayed takes another cell.
 set delay_groups [dict create]
-set ahead_of [dict create]
 for {set round 1} {$round <= 3} {incr round} {
     set means [mean_arrivals $registers]
     set groups [dict create]
@@ -292,48 +292,31 @@ for {set round 1} {$round <= 3} {incr round} {
             set buffer_name [$leaf getName]
             dict set delay_groups $buffer_name [lsort -unique [concat [dict get $delay_groups $buffer_name] $names]]
             set where "again"
-        } elseif {[dict exists $ahead_of [$leaf getName]]} {
-            # their net's driver has a delay cell ahead of it
-            set buffer_name [dict get $ahead_of [$leaf getName]]
-            dict set delay_groups $buffer_name [lsort -unique [concat [dict get $delay_groups $buffer_name] $names]]
-            set where "again, ahead of [$leaf getName]"
         } else {
-            set sinks 0
-            foreach iterm [$net getITerms] {
-                if {$iterm ne [$net getFirstOutput] && ![[[$iterm getInst] getMaster] isBlock]} {
-                    incr sinks
-                }
-            }
-            # When the early registers are most of the net's loads, the delay goes ahead of the net's
-            # driver, which then drives them as before; otherwise it drives the early registers alone.
+            # The delay cell drives the early registers of the net, beside them, so that only the leaf
+            # net and the cell's own net are routed again. In the first run of this stage the cells
+            # stood ahead of the leaf buffers whose loads were mostly early; the route of the changed
+            # level-two net of the ungated branch (clk_ungated_tree_level2_2_net, whose rule the global
+            # router dropped for congestion) then took its loads to 1.4 to 1.8 ns of transition and the
+            # registers below it 1.2 ns late, with hold misses of 0.54 ns at the aged corner.
+            set sinks [expr {[llength [$net getITerms]] - 1}]
             set buffer_name [string map {. _ / _ [ _ ] _ \\ _ $ _} [$leaf getName]]_port_delay
-            if {4 * [llength $names] >= 3 * $sinks} {
-                set input [lindex [lmap iterm [$leaf getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }] 0]
-                set load_pins [list [$leaf getName]/[[$input getMTerm] getName]]
-                set where "ahead of [$leaf getName]"
-                set box [$leaf getBBox]
-                set point [row_point [$box xMin] [$box yMin] 0]
-            } else {
-                set load_pins [lmap name $names { get_full_name [clock_pin_of $name] }]
-                set where "on [llength $names] of the [$leaf getName] net's $sinks loads"
-                set xs 0
-                set ys 0
-                foreach name $names {
-                    lassign [[db_inst_of $block $name] getLocation] x y
-                    incr xs $x
-                    incr ys $y
-                }
-                set point [row_point [expr {$xs / [llength $names]}] [expr {$ys / [llength $names]}] 0]
+            set load_pins [lmap name $names { get_full_name [clock_pin_of $name] }]
+            set where "on [llength $names] of the [$leaf getName] net's $sinks loads"
+            set xs 0
+            set ys 0
+            foreach name $names {
+                lassign [[db_inst_of $block $name] getLocation] x y
+                incr xs $x
+                incr ys $y
             }
+            set point [row_point [expr {$xs / [llength $names]}] [expr {$ys / [llength $names]}] 0]
             insert_buffer -load_pins $load_pins -buffer_cell [lindex $port_delay_cells 0] -location [microns $point] \
                 -buffer_name $buffer_name -net_name ${buffer_name}_net
             # the name that the buffer got (insert_buffer may add a number to the names given)
             set net [get_db_net_of_pin [lindex $load_pins 0]]
             set buffer_name [[[$net getFirstOutput] getInst] getName]
             $net setSigType CLOCK
-            if {[string match "ahead of *" $where]} {
-                dict set ahead_of [$leaf getName] $buffer_name
-            }
             dict set delay_groups $buffer_name $names
         }
         set before_arrival [tcl::mathfunc::min {*}[lmap name $names { arrival_of $name }]]
@@ -498,9 +481,47 @@ report_check_types -max_slew -max_capacitance -violators
 legalize_changed $block $before
 set touched [touched_nets $block $before]
 puts "changed nets: [dict size $touched]"
+# Clock nets that the stage changes keep their routed length, as in eco_limits: one that the route makes
+# more than a quarter and 20 um longer is routed again along a guide over its pins' box.
+set decoder [odb::dbWireDecoder]
+set clock_lengths [dict create]
+dict for {name net} $touched {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+        dict set clock_lengths $name [expr {[wire_length $decoder [$net getWire]] / double($dbu)}]
+    }
+}
+proc longer_clock_nets {tag} {
+    global block clock_lengths decoder dbu
+    set longer {}
+    dict for {name before} $clock_lengths {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            error "$tag: clock net $name has no wire after the route"
+        }
+        set after [expr {[wire_length $decoder [$net getWire]] / double($dbu)}]
+        set mark ""
+        if {$after > 1.25 * $before && $after > $before + 20} {
+            lappend longer $net
+            set mark " (longer)"
+        }
+        puts [format "  %s: clock net %s routed %.1f um, %.1f um before the stage%s" $tag $name $after $before $mark]
+    }
+    puts "$tag: clock nets longer than before: [llength $longer]"
+    return $longer
+}
+puts "changed clock nets with a route before the stage: [dict size $clock_lengths]"
 guide_touched_nets $touched eco_trim
 eco_detailed_route $block eco_trim
 straighten_detours $block eco_trim_straight 2
+set longer [longer_clock_nets eco_trim_clock_before]
+if {[llength $longer] > 0} {
+    foreach net $longer {
+        odb::dbWire_destroy [$net getWire]
+        pin_box_guides $net
+    }
+    eco_detailed_route $block eco_trim_clock
+    longer_clock_nets eco_trim_clock_after
+}
 antenna_rounds $block eco_trim
 # legalize_changed leaves the tie cells' padding on, and five tie cells that eco_limits moved beside
 # SRAM pins stand next to antenna diodes placed without it (DPL-0011 in the first run of this stage). The
