@@ -11,11 +11,12 @@
 #   540 x 515 um on the trunk rule, carried 0.74 pF, so that its loads saw 1.34 ns of transition at
 #   the aged corner (limit 1.0 ns). eco_limits leaves clock nets out of its sizing.
 # - Three SRAM data outputs over the SRAM's 27.56 fF (up to 35.3 fF): in eco_limits, antenna diodes and
-#   the route of the last pass lengthened them after its first step had buffered the outputs then over.
+#   the route of the last pass lengthened them after its first step had buffered the outputs then over,
+#   and its timer here does not name every output over the limit (step 3).
 #
 # The stage delays early port registers by a clock buffer, gives a delayed register whose own output
 # then misses setup a buffer beside it, splits each clock net over the slew target between its driver
-# and a copy of it (same level of the tree), buffers each SRAM output over its limit beside the pin,
+# and a copy of it (same level of the tree), buffers each SRAM output near its limit beside the pin,
 # repairs hold, and routes the changed nets between the kept wires with the detour and antenna rounds of
 # the earlier stages.
 set eco_input eco_limits.odb
@@ -443,32 +444,62 @@ dict for {net_name net} $clock_nets {
 }
 puts "clock nets split: $split"
 
-# 3. SRAM outputs over their capacitance limit drive one buffer beside the pin (as in eco_limits)
+# 3. SRAM outputs near their capacitance limit drive one buffer beside the pin
+# The SRAM views allow 27.56 fF on a data output. Final-10's sign-off found three outputs over it, and in
+# the second run of this stage, which buffered only the outputs over the limit in this session's timer,
+# sign-off found u_delay.u_ram0.u_macro/dout0[0] at 27.80 fF, the same figure as this stage's extraction,
+# which the timer's report here had not named. Every SRAM output whose net carries more than
+# sram_cap_share of the limit on the maximum extraction now takes a buffer beside its pin.
+set sram_cap_limit 0.02756
+set sram_cap_share 0.85
+proc net_capacitance {net} {
+    global report_dir
+    set report $report_dir/eco_trim_net.rpt
+    report_net -digits 5 [get_full_name $net] > $report
+    set file [open $report]
+    set text [read $file]
+    close $file
+    if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+        error "eco_trim: no capacitance in the report of net [get_full_name $net]"
+    }
+    return [expr {$high eq "" ? $low : max($low, $high)}]
+}
 set buffered_outputs 0
-foreach name [violators max_capacitance] {
-    set pin [get_pins -quiet $name]
-    if {$pin eq "" || [get_property $pin direction] ne "output"} {
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
         continue
     }
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
-        continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set name [$inst getName]/[[$iterm getMTerm] getName]
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$pin eq ""} {
+            error "eco_trim: SRAM output $name is not in the timer's netlist"
+        }
+        set capacitance [net_capacitance [get_nets -of_objects $pin]]
+        if {$capacitance <= $sram_cap_share * $sram_cap_limit} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        set macro_box [$inst getBBox]
+        set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        if {$py - [$macro_box yMin] < [$macro_box yMax] - $py} {
+            set by [expr {[$macro_box yMin] - 3 * $dbu}]
+        } else {
+            set by [expr {[$macro_box yMax] + 3 * $dbu}]
+        }
+        set buffer_name [string map {. _ / _ [ _ ] _} $name]_trim_buffer
+        insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -buffer_cell $output_buffer \
+            -location [microns [list $px $by]] -buffer_name $buffer_name -net_name ${buffer_name}_net
+        incr buffered_outputs
+        puts [format "  %s (%.2f fF) drives %s beside it" $name [expr {1000 * $capacitance}] $buffer_name]
     }
-    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    set pin_box [$iterm getBBox]
-    set macro_box [$inst getBBox]
-    set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    if {$py - [$macro_box yMin] < [$macro_box yMax] - $py} {
-        set by [expr {[$macro_box yMin] - 3 * $dbu}]
-    } else {
-        set by [expr {[$macro_box yMax] + 3 * $dbu}]
-    }
-    set buffer_name [string map {. _ / _ [ _ ] _} $name]_trim_buffer
-    insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -buffer_cell $output_buffer \
-        -location [microns [list $px $by]] -buffer_name $buffer_name -net_name ${buffer_name}_net
-    incr buffered_outputs
-    puts "  $name drives $buffer_name beside it"
 }
 puts "SRAM outputs buffered: $buffered_outputs"
 
