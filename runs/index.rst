@@ -557,3 +557,16 @@ fast corner. Area is standard-cell area with taps. Records of the runs that deci
      - 0 router markers after the route stage, ``eco_detour``, ``eco`` and ``eco_straight``
      - 704,974 (clock tree), 719,463 (detailed route), 732,319 (``eco_repair``), 742,617 (``eco_limits``)
      - :doc:`closure`
+   * - final-11
+     - final-10's build folder to ``eco_limits`` with the stage ``eco_trim`` (commit 693405c), ``make
+       signoff`` on a clone of main, 12 threads; the fourth run of the stage
+     - every stage, final database, GDS, hand-off views, sign-off and own checks; sign-off: 28 checks
+       passed, slack open (setup); own checks: trunk report (68 segments) and the slow-corner skew and
+       insertion (1.144 and 5.058 ns aged) fail, the rest pass
+     - -4.78 extracted after ``eco_trim``, -4.787 (sign-off)
+     - -144.9 (sign-off, 235 endpoints)
+     - +0.09 extracted after ``eco_trim``, +0.081 (sign-off, ff_n40C_1v95)
+     - as final-10
+     - 0 router markers after ``eco_trim``; DRC clean (sign-off)
+     - 742,995 (``eco_trim``)
+     - :doc:`closure`
