@@ -27,11 +27,12 @@ resume_in_session
 # targets of this stage
 # Arrival at the aged corner, as the timer of this session gives it at the register's clock pin, counts
 # against the mean arrival of the port registers of the same clock, from which sign-off allows a block
-# with macros 3% of the period or 0.5 ns, whichever is more (0.5 ns for clk, 1.2 ns for pclk). Sign-off reads beat_valid 0.15 ns further from the mean than this session does (0.767
-# against 0.619 ns in final-10, where the earliest register that sign-off passed read 0.336 ns here), so
+# with macros 3% of the period or 0.5 ns, whichever is more (0.5 ns for clk, 1.2 ns for pclk). Sign-off
+# reads beat_valid 0.15 ns further from the mean than this session does (0.767 against 0.619 ns in
+# final-10, where the earliest register that sign-off passed read 0.336 ns here), so
 # a register more than port_margin inside that bound before the mean is delayed, and its group aims at
 # port_aim before the mean. The aim stays near the window's edge, since each delay moves the mean: in
-# the first trial of this stage, with a window of 0.28 ns and an aim of 0.08 ns, each of its three rounds
+# the first trial of this stage, with a window of 0.22 ns and an aim of 0.08 ns, each of its three rounds
 # found more registers before the window (51, 27, 19) and the mean rose by 0.135 ns.
 set port_margin 0.22
 set port_aim 0.15

@@ -7,7 +7,8 @@ Doppler and its rate, recovers symbol timing with a Gardner loop, tracks the res
 blocks and PLHEADERs, and delivers phase-corrected 12-bit symbols in pairs at up to 108.75 MBd.
 
 **The block is not signed off.** Its last sign-off run, of layout run final-11 (flow and scripts of
-commit 693405c), ended `SIGNOFF OPEN kanun_demod (not signed off): 28 passed; open: slack`. Every check
+commit 693405c; the later commits change documents, records and a comment of `flow/eco_trim.tcl`, which
+makes `make signoff` run that stage again on a kept build folder), ended `SIGNOFF OPEN kanun_demod (not signed off): 28 passed; open: slack`. Every check
 passed except setup at the two slow corners, which stands in `signoff/pending`. Of the own checks, the
 trunk report and the clock skew and insertion at the two slow corners fail. Release 1.0 is commit 7b4f7ff
 (tag `v1.0`), with its release run final-6 in `runs/release.rst`; it does not hold the current RTL.
@@ -161,7 +162,7 @@ What stands open:
 - **Run time**: `make signoff` from an empty build folder took about nine hours of running at 14
   threads in final-6. In final-7 `eco_limits` took 2 h 21 min against 36 min, since each of its ten
   detailed routes also lays again about 1,340 wires with extended points. A stopped run continues from the last database it wrote when `make signoff` is
-  called again on the same build folder. A shorter chain of ECO stages has not been made. `eco_trim` took 18 minutes at 12 threads in final-11, and the hand-off views, sign-off run and own checks after it about 80 minutes.
+  called again on the same build folder. A shorter chain of ECO stages has not been made. `eco_trim` took 18 minutes at 12 threads in final-11, and the final database, GDS, hand-off views, sign-off run and own checks after it about 65 minutes.
 
 ## Layout of the repository
 
