@@ -252,7 +252,7 @@ Relative to the oscillator-stage cycle t of the beat whose decision produced the
    * - t+11, t+12
      - Gardner multiplies
    * - t+13
-     - E loaded
+     - E loaded, with ``E >>> TIMING_KP`` and ``E >>> TIMING_KI``
    * - t+14
      - integ and mu_step loaded
    * - t+15
@@ -509,12 +509,12 @@ Relative to cycle c0, in which the correlation term of the last symbol of block 
    * - c0+2 to c0+8
      - 14 CORDIC iterations, a_m loaded in c0+8
    * - c0+9
-     - delta_m and PHI_m loaded
+     - delta_m and PHI_m loaded; ``RECIP_kind`` loaded into the FLL's operand register
    * - c0+10
      - PHI_m written to the track history; the partial products of err with the low and high 12 bits of
-       ``RECIP_kind`` loaded
+       the operand loaded
    * - c0+11
-     - err loaded as their sum
+     - err loaded as their sum, with ``err >>> FLL_KI`` and ``err >>> FLL_KP``
    * - c0+12
      - fll_integ and delta loaded
    * - c0+13
@@ -522,7 +522,7 @@ Relative to cycle c0, in which the correlation term of the last symbol of block 
    * - c0+14
      - S0 and S1 loaded; x_m written to the track history
    * - c0+15
-     - D24 loaded
+     - D24 loaded; ``RATE_SCALE`` loaded into the predictor's operand register
    * - c0+16, c0+17
      - rate multiply
    * - c0+18
@@ -719,6 +719,16 @@ The input stage, the gate enable flops, the reset synchronizers and the clk end 
 synchronizers, the request and acknowledge state, the 16-cycle reset hold count and the status snapshot)
 are ungated, and so are the captured configuration words. Only the configuration registers of the clk
 side run on the carrier-loop clock, and they load only in the commit cycle, which ``load_pending`` opens.
+
+Where arithmetic reads a configuration word, a register beside it takes the word, or the word's shift of
+a value, one cycle before the cycle that reads it: the FLL's reciprocal operand, the FLL's and the timing
+loop's errors shifted by their gains, and the predictor's scale operand. It takes the word as it stands
+after that edge, which is the captured word in a commit cycle that takes and the configuration register
+otherwise, so the multiply or add that follows starts from a local register and its result is the same
+as if it read the configuration register itself. Every gated clock passes the commit edge, so no load
+can fall between the two cycles unseen. Assertions in ``carrier_fll``, ``gardner_loop`` and
+``doppler_predictor`` check in every bench run that each such register equals what the configuration
+registers give in the cycle that reads it.
 The drain cycle opens the back-end gate from the input stage, which marks the stream end. With no beats the
 gates close once the pipelines and the drain have finished, which sets the idle power. Assertions in the RTL check in every bench run that each gate passes every edge
 that its busy flags ask for, and that a history access, an oscillator update, a drain and a configuration

@@ -68,6 +68,17 @@ module apb_clk_side (
   output logic [15:0] rate_scale,
   output logic [9:0]  delay_pairs,
   output logic [15:0] drain_timeout,
+
+  // words that arithmetic reads in the cycle after a register takes them, as they stand after the
+  // current edge: the captured word in a take cycle, else the configuration word
+  output logic [4:0]  timing_kp_next,
+  output logic [4:0]  timing_ki_next,
+  output logic [5:0]  fll_kp_next,
+  output logic [5:0]  fll_ki_next,
+  output logic [23:0] recip_hp_next,
+  output logic [23:0] recip_pp_next,
+  output logic [23:0] recip_ph_next,
+  output logic [15:0] rate_scale_next,
   output logic        load,
   output logic        restart,
   output logic        taken_restart,
@@ -334,6 +345,15 @@ module apb_clk_side (
       taken_restart <= captured_restart;
     end
   end
+
+  assign timing_kp_next = take ? captured_timing_kp : timing_kp;
+  assign timing_ki_next = take ? captured_timing_ki : timing_ki;
+  assign fll_kp_next = take ? captured_fll_kp : fll_kp;
+  assign fll_ki_next = take ? captured_fll_ki : fll_ki;
+  assign recip_hp_next = take ? captured_recip_hp : recip_hp;
+  assign recip_pp_next = take ? captured_recip_pp : recip_pp;
+  assign recip_ph_next = take ? captured_recip_ph : recip_ph;
+  assign rate_scale_next = take ? captured_rate_scale : rate_scale;
 
   // history read
   logic history_start;

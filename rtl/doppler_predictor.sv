@@ -3,6 +3,7 @@ module doppler_predictor (
   input  logic               rst_n,
   input  logic               restart,
   input  logic        [15:0] rate_scale,
+  input  logic        [15:0] rate_scale_next,
   input  logic               block_done,
   input  logic               correction_valid,
   input  logic               correction_first,
@@ -76,11 +77,21 @@ module doppler_predictor (
   logic signed [32:0] partial_high;
   logic signed [39:0] product;
 
+  logic        [15:0] operand_scale;
+
+  // the scale is registered with the slope, as it stands after that edge, so that each multiply starts
+  // from a local register
+  always_ff @(posedge clk) begin
+    if (slope_valid) begin
+      operand_scale <= rate_scale_next;
+    end
+  end
+
   // the product is split by halves of rate_scale, so each cycle holds one 24x8 multiply or one add
   always_ff @(posedge clk) begin
     if (slope_24_valid) begin
-      partial_low <= slope_24 * $signed({1'b0, rate_scale[7:0]});
-      partial_high <= slope_24 * $signed({1'b0, rate_scale[15:8]});
+      partial_low <= slope_24 * $signed({1'b0, operand_scale[7:0]});
+      partial_high <= slope_24 * $signed({1'b0, operand_scale[15:8]});
     end
   end
 
@@ -110,6 +121,8 @@ module doppler_predictor (
   end
 
   assign busy = correction_valid || entry_write || slope_valid || slope_24_valid || product_valid || rate_valid;
+
+  scale_is_current: assert property (@(posedge clk) disable iff (!rst_n) !slope_24_valid || operand_scale == rate_scale);
 
   // block_done is high in c0+1, so the rate lands 18 cycles after c0
   rate_latency: assert property (@(posedge clk) !rate_valid || $past($past(block_done, 9), 8));

@@ -7,6 +7,8 @@ module gardner_loop #(
   input  logic [28:0]                step_nom,
   input  logic [4:0]                 timing_kp,
   input  logic [4:0]                 timing_ki,
+  input  logic [4:0]                 timing_kp_next,
+  input  logic [4:0]                 timing_ki_next,
   input  logic                       decision,
   input  logic                       interp_beat,
   input  logic [$clog2(LANES+1)-1:0] interp_count,
@@ -53,6 +55,8 @@ module gardner_loop #(
   logic signed [25:0]       error_term [SLOTS];
   logic signed [26:0]       error_sum;
   logic signed [26:0]       error_total;
+  logic signed [26:0]       error_kp;
+  logic signed [26:0]       error_ki;
 
   logic [14:11]             beat_delay;
   logic                     update;
@@ -162,8 +166,11 @@ module gardner_loop #(
     end
   end
 
+  // the error is registered shifted by the gains as they stand in the next cycle
   always_ff @(posedge clk) begin
     error_total <= error_sum;
+    error_kp <= error_sum >>> timing_kp_next;
+    error_ki <= error_sum >>> timing_ki_next;
   end
 
   // loop filter, one update for every decision
@@ -178,8 +185,8 @@ module gardner_loop #(
   end
 
   assign update = beat_delay[14];
-  assign proportional = error_total >>> timing_kp;
-  assign integral = error_total >>> timing_ki;
+  assign proportional = error_kp;
+  assign integral = error_ki;
   assign integ_next = integ + 32'(integral);
   assign step_raw = 34'(step_nom) - 34'(proportional) - 34'(integ_next);
 
@@ -223,5 +230,10 @@ module gardner_loop #(
   end
 
   assert property (@(posedge clk) decision_delay[13] == update);
+
+  // The shifted errors hold what the gains give in the cycle of an update. Only this check reads
+  // error_total, which synthesis therefore removes.
+  gains_are_current: assert property (@(posedge clk) disable iff (!rst_n)
+    !update || (error_kp == (error_total >>> timing_kp) && error_ki == (error_total >>> timing_ki)));
 
 endmodule

@@ -77,6 +77,14 @@ module kanun_demod #(
   logic [15:0] rate_scale;
   logic [9:0]  delay_pairs;
   logic [15:0] drain_timeout;
+  logic [4:0]  timing_kp_next;
+  logic [4:0]  timing_ki_next;
+  logic [5:0]  fll_kp_next;
+  logic [5:0]  fll_ki_next;
+  logic [23:0] recip_hp_next;
+  logic [23:0] recip_pp_next;
+  logic [23:0] recip_ph_next;
+  logic [15:0] rate_scale_next;
   logic        load;
   logic        restart;
   logic        load_pending;
@@ -321,6 +329,8 @@ module kanun_demod #(
     .step_nom      (step_nom),
     .timing_kp     (timing_kp),
     .timing_ki     (timing_ki),
+    .timing_kp_next (timing_kp_next),
+    .timing_ki_next (timing_ki_next),
     .decision      (beat_valid),
     .interp_beat   (interp_beat),
     .interp_count  (interp_count),
@@ -410,6 +420,8 @@ module kanun_demod #(
   logic [31:0] ref_phase;
   logic [15:0] ref_step;
   logic [1:0]  ref_kind;
+  logic        ref_load;
+  logic [1:0]  ref_kind_next;
   logic [15:0] ref_anchor;
   logic        ref_header;
   logic        ref_stream;
@@ -439,6 +451,8 @@ module kanun_demod #(
     .ref_phase        (ref_phase),
     .ref_step         (ref_step),
     .ref_kind         (ref_kind),
+    .ref_load         (ref_load),
+    .ref_kind_next    (ref_kind_next),
     .ref_anchor       (ref_anchor),
     .ref_header       (ref_header),
     .ref_stream       (ref_stream),
@@ -460,11 +474,18 @@ module kanun_demod #(
     .recip_ph         (recip_ph),
     .fll_kp           (fll_kp),
     .fll_ki           (fll_ki),
+    .recip_hp_next    (recip_hp_next),
+    .recip_pp_next    (recip_pp_next),
+    .recip_ph_next    (recip_ph_next),
+    .fll_kp_next      (fll_kp_next),
+    .fll_ki_next      (fll_ki_next),
     .block_done       (block_done),
     .ref_valid        (ref_valid),
     .ref_first        (ref_first),
     .ref_step         (ref_step),
     .ref_kind         (ref_kind),
+    .ref_load         (ref_load),
+    .ref_kind_next    (ref_kind_next),
     .correction_valid (correction_valid),
     .correction_first (correction_first),
     .correction       (correction),
@@ -476,6 +497,7 @@ module kanun_demod #(
     .rst_n            (clk_rst_n),
     .restart          (restart),
     .rate_scale       (rate_scale),
+    .rate_scale_next  (rate_scale_next),
     .block_done       (block_done),
     .correction_valid (correction_valid),
     .correction_first (correction_first),
@@ -662,6 +684,14 @@ module kanun_demod #(
     .rate_scale          (rate_scale),
     .delay_pairs         (delay_pairs),
     .drain_timeout       (drain_timeout),
+    .timing_kp_next      (timing_kp_next),
+    .timing_ki_next      (timing_ki_next),
+    .fll_kp_next         (fll_kp_next),
+    .fll_ki_next         (fll_ki_next),
+    .recip_hp_next       (recip_hp_next),
+    .recip_pp_next       (recip_pp_next),
+    .recip_ph_next       (recip_ph_next),
+    .rate_scale_next     (rate_scale_next),
     .load                (load),
     .restart             (restart),
     .load_pending        (load_pending),

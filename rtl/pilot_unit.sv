@@ -23,6 +23,8 @@ module pilot_unit (
   output logic signed [31:0] ref_phase,
   output logic signed [15:0] ref_step,
   output logic        [1:0]  ref_kind,
+  output logic               ref_load,
+  output logic        [1:0]  ref_kind_next,
   output logic        [15:0] ref_anchor,
   output logic               ref_header,
   output logic               ref_stream,
@@ -307,16 +309,23 @@ module pilot_unit (
       last_header <= block_header;
       ref_step <= angle_step;
       ref_phase <= update_first ? {16'd0, cordic_z} : ref_phase + 32'(signed'(angle_step));
-      // the first reference has no spacing, so its kind is fixed rather than taken from a stale type
-      if (last_header && !update_first) begin
-        ref_kind <= KIND_HP;
-      end else if (block_header) begin
-        ref_kind <= KIND_PH;
-      end else begin
-        ref_kind <= KIND_PP;
-      end
+      ref_kind <= ref_kind_next;
     end
   end
+
+  // the first reference has no spacing, so its kind is fixed rather than taken from a stale type
+  always_comb begin
+    if (last_header && !update_first) begin
+      ref_kind_next = KIND_HP;
+    end else if (block_header) begin
+      ref_kind_next = KIND_PH;
+    end else begin
+      ref_kind_next = KIND_PP;
+    end
+  end
+
+  // the FLL takes the kind's reciprocal at the edge that registers the reference
+  assign ref_load = angle_ready;
 
   assign correlation_word = {correlation_q[20:5], correlation_i[20:5]};
   assign ref_first = update_first;
