@@ -38,6 +38,26 @@ end in ``drain`` and ``lowrate``, so it still has 12 runs. On commit f49815a ``m
 items, ``make coverage`` gives 99.5% of lines and 99.2% of branches, and ``make mutants`` 93.3% of 30 and
 85% of 20 in control.
 
+Registers taken a cycle early
+-----------------------------
+
+After the second freeze one RTL change was made, with its reason: the layout of the second freeze (run
+final-11) missed setup by 4.787 ns at the aged corner and 3.279 ns at ss_100C_1v60, on paths that start at
+configuration words or at the pilot unit's reference kind and end in arithmetic in the same cycle
+(``recip_hp`` through the kind select into the FLL's partial products, ``timing_ki`` into ``mu_step``,
+``rate_scale`` into the predictor's partial products). Each such word is now registered beside its
+arithmetic one cycle early, from the word as it stands after that edge (the captured word in a commit
+cycle that takes): the FLL's reciprocal operand with the kind that the pilot unit registers at the same
+edge, the FLL's error and the timing loop's E each shifted by both gains, and the predictor's scale
+operand. Function, model, bench and latencies are unchanged, and assertions in ``carrier_fll``,
+``gardner_loop`` and ``doppler_predictor`` check in every bench run that each early register equals what
+the configuration words give in the cycle that reads it. Each assertion was seen to fail on a copy of
+the RTL with its register fed wrongly, in a ``make bench`` run of its own: the kind select read from the
+registered kind (``operand_is_current``), the FLL's integral term shifted by the proportional gain
+(``gains_are_current`` in ``carrier_fll``), E's proportional term shifted by the integral gain
+(``gains_are_current`` in ``gardner_loop``) and the scale's lowest bit inverted (``scale_is_current``). On
+commit 0be9296 ``make bench`` passes 16 of 16 items.
+
 Measured area
 -------------
 
