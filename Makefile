@@ -61,7 +61,9 @@ clock-checks-fail: final
 	! SKEW_DB=build/clockcheck/late_sink.odb SKEW_CORNER=ff_n40C_1v95 $(OPENROAD) scripts/clock_skew.tcl > $(FLOW_LOGS)/skew_late.log 2>&1
 	grep -F "at $$(cat build/clockcheck/late_sink.txt)" $(FLOW_LOGS)/skew_late.log | grep -q '^max arrival'
 	grep -q 'skew .* is over 0.6 ns' $(FLOW_LOGS)/skew_late.log
-	@echo "clock-checks-fail: the broken trunk and the late sink were rejected"
+	! SKEW_DB=$(FLOW_BUILD)/route.odb SKEW_CORNER=ff_n40C_1v95 $(OPENROAD) scripts/clock_skew.tcl > $(FLOW_LOGS)/skew_names.log 2>&1
+	grep -q 'name pins that the database does not have (STA-1652)' $(FLOW_LOGS)/skew_names.log
+	@echo "clock-checks-fail: the broken trunk, the late sink and the clock nets named like their buffers were rejected"
 
 outline: final
 	FLOORPLAN_DB=$(FLOW_BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl

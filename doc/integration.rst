@@ -7,10 +7,13 @@ signal routing on met1 to met4. The chip grid joins it on met5. The ports and re
 the kanun-DEMOD interface document, and the design in the kanun-DEMOD specification. Figures name the
 run whose database and hand-off views (``make handoff``) gave them.
 
-The block is not signed off. The views and figures below come from layout run final-11 of the current
-RTL (the second freeze at commit 00635af with the lanes-gate change of commit 739604a; flow and
-scripts of commit 693405c), whose sign-off run passed every check except setup at the two slow
-corners (-4.787 ns at ss_100C_1v60_aged, -3.279 ns at ss_100C_1v60). That item and the other open items
+The block is not signed off. The views and figures below come from layout run final-11 (flow and
+scripts of commit 693405c) of the RTL before commit 0be9296: the second freeze at commit 00635af with
+the lanes-gate change of commit 739604a. Its sign-off run passed every check except setup at the two
+slow corners (-4.787 ns at ss_100C_1v60_aged, -3.279 ns at ss_100C_1v60). The current RTL, commit
+0be9296, registers the configuration words that arithmetic reads a cycle early; it keeps every port,
+register, latency and function of the interface document, but its layout (run final-12) has not reached
+its views, so the timing of these views is not yet that of the current RTL. That item and the other open items
 are listed in the README and in the sign-off pending list, and they apply to every view below. The RTL
 behaves as the interface document describes: a pause inside a stream inserts no symbol, a load cut by
 either reset is taken whole or not at all, and ``STATUS`` follows the Resets rules from the first cycle

@@ -570,3 +570,28 @@ fast corner. Area is standard-cell area with taps. Records of the runs that deci
      - 0 router markers after ``eco_trim``; DRC clean (sign-off)
      - 742,995 (``eco_trim``)
      - :doc:`closure`
+   * - final-12 trial, register file blockage
+     - the current RTL (commit 0be9296) with a 35% partial blockage over the register file's corner of
+       the channel in global placement only (not committed), 7 threads, from the first trial's synthesis
+     - first route of the global route stage, stopped after 31 minutes in its overflow iterations, with
+       four clock nets' rules given up
+     - -0.036 (place), +0.209 (clock tree)
+     - -0.04 (place), 0.00 (clock tree)
+     - +0.099 (clock tree)
+     - not reached
+     - not routed
+     - not read
+     - :doc:`closure`
+   * - final-12
+     - the current RTL (commit 0be9296) and the flow of commit 0e94769 (unchanged since 693405c), from an
+       empty build folder: 6 threads to placement, 7 for the clock tree and global route, 12 for the
+       detailed route, 14 for ``make signoff`` from ``eco_detour`` on
+     - detailed route converged (44 passes); ``eco_detour`` running when these records were written
+     - -0.036 (place), -0.004 (clock tree), -5.256 on global-route parasitics, -0.693 (route stage
+       report, placement-estimated wires)
+     - -0.04 (place), 0.00 (clock tree), -979.6 on global-route parasitics
+     - +0.100 (clock tree), -0.240 on global-route parasitics (before any later hold repair)
+     - 100 after the first route, 57 after the stage's repair
+     - 0 router markers after the route stage; 92 antenna nets left to the ECO stages
+     - 715,325 (clock tree), 731,470 (global route)
+     - :doc:`closure`

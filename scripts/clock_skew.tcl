@@ -132,7 +132,13 @@ if {$parasitics eq "extracted"} {
     file mkdir build/clockcheck
     set spef build/clockcheck/[file rootname [file tail $database]]_$corner.spef
     write_spef $spef
-    read_spef $spef
+    # A net named like an instance reads back as that instance's pins (STA-1652) and loses its
+    # parasitics, which makes the tree look fast, so such a reading stops the check.
+    tee -quiet -variable spef_log [list read_spef $spef]
+    set dropped [regexp -all {STA-1652} $spef_log]
+    if {$dropped} {
+        stop "$dropped SPEF nodes of $spef name pins that the database does not have (STA-1652), so their nets lost their parasitics"
+    }
     set parasitics_source "extracted with [file tail $rules] into $spef"
 } else {
     source $platform_dir/setRC.tcl

@@ -6,40 +6,43 @@ ss Liberty aged by 8%). It takes three complex 8-bit samples a cycle (240 MS/s),
 Doppler and its rate, recovers symbol timing with a Gardner loop, tracks the residual phase on the pilot
 blocks and PLHEADERs, and delivers phase-corrected 12-bit symbols in pairs at up to 108.75 MBd.
 
-**The block is not signed off.** Its last sign-off run, of layout run final-11 (flow and scripts of
-commit 693405c; the later commits change documents, records and a comment of `flow/eco_trim.tcl`, which
-makes `make signoff` run that stage again on a kept build folder), ended `SIGNOFF OPEN kanun_demod (not signed off): 28 passed; open: slack`. Every check
-passed except setup at the two slow corners, which stands in `signoff/pending`. Of the own checks, the
-trunk report and the clock skew and insertion at the two slow corners fail. Release 1.0 is commit 7b4f7ff
-(tag `v1.0`), with its release run final-6 in `runs/release.rst`; it does not hold the current RTL.
+**The block is not signed off.** The current RTL is that of commit 0be9296: the second freeze (commit
+00635af) with the lanes-gate change of commit 739604a, and with each configuration word that arithmetic
+reads registered beside it a cycle early, from the word as it stands after that edge
+(`runs/rtl_freeze.rst`, section Registers taken a cycle early). Function, model, bench and latencies are
+unchanged by it. Its layout run, final-12, was started from an empty build folder with the flow of commit
+0e94769 (stage scripts unchanged since commit 693405c) and had reached its first ECO stage, `eco_detour`, when these figures were taken
+(`runs/closure.rst`, section Run final-12); it has no sign-off run yet. The last sign-off run, of layout
+run final-11 on the RTL before commit 0be9296 (flow and scripts of commit 693405c), ended `SIGNOFF OPEN
+kanun_demod (not signed off): 28 passed; open: slack`. Every check passed except setup at the two slow
+corners, which stands in `signoff/pending`; of its own checks the trunk report and the clock skew and
+insertion at the two slow corners failed. Release 1.0 is commit 7b4f7ff (tag `v1.0`), with its release
+run final-6 in `runs/release.rst`; it holds the RTL of the first freeze.
 
-The RTL was frozen a second time at commit 00635af (`runs/rtl_freeze.rst`). That freeze mends five
-faults of the register file's crossings and the packer, each with a test in the bench, and splits the
-FLL's frequency-error product into two registered partial products. Commit 739604a then holds the lanes
-gate open from a stream end until the drain, so that the padded pair which wakes the pilot loop after
-the lanes gate has closed is announced a cycle ahead (the bench's `drain` run ends with the case
-`padded_block` for it). The layout runs of this RTL are recorded in `runs/closure.rst` (sections Run
-final-8 to Run final-11):
+The layout runs of the second freeze are recorded in `runs/closure.rst` (sections Run final-8 to Run
+final-12):
 
 - final-8 and final-9 stopped on the global route at the APB gap and on shorts inside a history macro;
   the flow now holds the gap to a quarter of its rows and lays nets that cross a macro again over their
   pins (commits 90f25c7, 318c20b and 0078f14).
-- final-10 (flow of commit c2a0aab, `make signoff THREADS=12` from an empty build folder) reached every
-  ECO stage, the GDS and a full sign-off run: 27 checks passed, slack was open at -4.789 ns, and
-  electrical and clocks failed. Nine loads of the pclk net of the second tree level saw up to 1.336 ns
-  of transition, three SRAM outputs carried up to 35.34 fF against 27.56, and `beat_valid` took its
-  clock 0.767 ns before the mean of the clk port registers (limit 0.5 ns).
-- final-11 is final-10's build folder to `eco_limits` with the new ECO stage `eco_trim` and everything
-  after it (`make signoff THREADS=12`). The stage gives 51 early input-stage registers delay cells beside
-  them, a buffer to `beat_valid`'s output, a copy of the pclk level-two buffer for two of its eight
-  loads, and a buffer beside each of 14 SRAM outputs over 85% of their limit. Electrical and clocks then
-  pass, and setup is unchanged at -4.787 ns.
+- final-10 and final-11 laid out the RTL before commit 0be9296 (final-11 is final-10's build folder with
+  the ECO stage `eco_trim`). final-11 missed setup by 4.787 ns at the aged corner and 3.279 ns at
+  ss_100C_1v60, on paths from configuration words and the pilot unit's reference kind into arithmetic in
+  the same cycle, against final-7's -1.515 and -0.250 ns on the RTL of the first freeze, and its clock
+  skew (1.144 ns aged) and trunk report (68 segments) were worse than final-7's (0.905 ns, 64).
+- final-12 lays out the current RTL: placement reads -0.036 ns at the aged corner and the clock tree -0.004
+  ns (final-10: -0.671 and -1.227 ns), and no path near failing starts at a configuration word any more.
+  The global route left 100 overflowed tracks after its first route and 57 after its repair (final-10:
+  53 and 151), still where the register file stands, and read -5.256 ns on its own parasitics, worst in
+  the output derotator's select fanout. The detailed route converged to no marker in 44 passes. On the
+  routed database before the ECO stages the trunk report reads 16 segments off the rule and the
+  extracted clock skew 1.116 ns at the aged corner (insertion 5.335 ns). A flow change for the register
+  file's corner (a partial blockage there) made the global route worse and was dropped.
 
-Every layout and sign-off figure in this README comes from final-11, its own checks and the hand-off
-views of the same build folder, unless a row names another run. Bench, coverage and mutant figures in the
-table come from `make bench`, `make coverage` and `make mutants` on commit b4537ce, the current RTL and
-bench, and the sign-off run of final-11 repeated them (16 of 16 items, 99.5% and 99.2%, 93.3% and 85%).
-`runs/signoff.csv` holds final-11's recorded figures.
+Sign-off figures in this README come from final-11, its own checks and the hand-off views of the same
+build folder, and so describe the RTL before commit 0be9296, unless a row names final-12. Bench,
+coverage and mutant figures come from `make bench`, `make coverage` and `make mutants` on the current
+RTL (commits 0be9296 and 0e94769). `runs/signoff.csv` holds final-11's recorded figures.
 
 ![routed kanun_demod](runs/final.png)
 
@@ -47,8 +50,9 @@ The picture shows the routed metal of final-11's GDS with fill (met1 blue, met2 
 red) on its 2.166 x 1.446 mm die. Four delay-line macros and two history macros stand in rows on the
 north and south edges. The logic fills the channel between the rows, in data-flow order from the lanes
 in the west to the output derotator in the east. The register file stands above the south row's second delay
-macro, west of the widened gap next to the APB pins. The congestion left by the global router of
-final-10, which final-11 shares, is `runs/congestion_final10.png`.
+macro, west of the widened gap next to the APB pins, in final-12 as in final-11
+(`runs/place_final12.png`). The congestion that final-12's first global route left is
+`runs/congestion_final12.png` (38 gcells), and that of final-10, which final-11 shares, `runs/congestion_final10.png`.
 
 The RTL was first frozen at commit 48093b4, with registered clock-gate enables and the SRAMs deselected
 during scan shift, and again at commit 00635af (`runs/rtl_freeze.rst`). The flow runs synthesis, floorplan, power grid, scan, placement,
@@ -71,35 +75,37 @@ resume from it (`flow/route_resume.tcl`), and in final-6 `eco_reroute` resumed o
 
 ## Targets and results
 
-Each row names its run. final-11 is the layout run of the current RTL (`runs/closure.rst`): final-10's
-stages to `eco_limits` (flow of commit c2a0aab) and `eco_trim` with everything after it (commit 693405c).
-Bench, coverage and mutant figures come from `make bench`, `make coverage` and `make mutants` on commit
-b4537ce, the current RTL and bench. Run names are those of `runs/index.rst`.
+Each row names its run. final-11 is the last layout run with a sign-off run (`runs/closure.rst`):
+final-10's stages to `eco_limits` (flow of commit c2a0aab) and `eco_trim` with everything after it
+(commit 693405c), on the RTL before commit 0be9296. final-12, the layout run of the current RTL, has
+figures up to its detailed route. Bench, coverage and mutant figures come from `make bench` on commit
+0be9296 and from `make coverage` and `make mutants` (one `signoff run --only coverage,mutants -j 1`) on
+commit 0e94769, the current RTL and bench. Run names are those of `runs/index.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lane count | 3 to 5, nearest 39,000 cells at first synthesis | 3 (62,256 cells; 70,987 at four lanes) | synth-l3, synth-l4 |
 | sample throughput a lane | at least 80 MS/s | 80.0 (240 MS/s on three lanes) | final-11 `signoff` bench |
 | symbol rate a lane | at least 36.2 MBd | 36.25 (108.75 MBd) | final-11 `signoff` bench |
-| bench | every run passes, bit for bit against the model | 12 of 12 runs pass (16 of 16 items), with the runs `resets` and `pause` and the case `padded_block` at the end of `drain` | `make bench`, commit b4537ce; final-11 `signoff` |
-| coverage | 90% of lines and branches | 99.5% lines, 99.2% branches | `make coverage`, commit b4537ce; final-11 `signoff` |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 85% (17 of 20) | `make mutants`, commit b4537ce; final-11 `signoff` |
-| Gardner loop | at most 12 cycles | 11 (the RTL's latency; its assertion held in every bench run) | final-11 `signoff` bench |
-| reference update | at most 26 cycles | 19 (the RTL's latency; its assertion held in every bench run) | final-11 `signoff` bench |
-| synthesized size | 1.5 times the planned 78,000 cells | 88,249 cells at synthesis (84,726 without buffers and ties, at most 117,000) | final-11 `signoff` size |
+| bench | every run passes, bit for bit against the model | 12 of 12 runs pass (16 of 16 items), with the runs `resets` and `pause` and the case `padded_block` at the end of `drain`; the four assertions of the registers taken a cycle early hold in every run | `make bench`, commit 0be9296; CI of commit 0e94769 |
+| coverage | 90% of lines and branches | 99.5% lines (1,670 of 1,678), 99.3% branches (802 of 808) | `signoff run --only coverage,mutants`, commit 0e94769 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 85% (17 of 20) | `signoff run --only coverage,mutants`, commit 0e94769 |
+| Gardner loop | at most 12 cycles | 11 (the RTL's latency; its assertion held in every bench run) | `make bench`, commit 0be9296 |
+| reference update | at most 26 cycles | 19 (the RTL's latency; its assertion held in every bench run) | `make bench`, commit 0be9296 |
+| synthesized size | 1.5 times the planned 78,000 cells | 92,662 cells at synthesis, 7,506 flip-flops (at most 117,000; final-11's RTL: 88,249 and 7,385) | final-12 synthesis; final-11 `signoff` size |
 | final netlist to RTL | proved | passes (7 of 7; 6,624 of 7,387 registers' next states proved, the rest compared in 64 random runs of 20,000 cycles with no difference) | final-11 `signoff` rtl |
 | equivalence, function | pass | pass (6 of 6, scan_en and test_mode at 0; 7,387 of 7,387 registers' next states proved against the synthesized netlist) | final-11 `signoff` equiv |
-| setup, func, ss_100C_1v60_aged | WNS at least 0 | **open**: -4.787 ns (235 of 15,004 endpoints, TNS -144.9 ns), worst `recip_hp[2]` to `u_fll.partial_low[24]`; -3.279 ns at ss_100C_1v60; the best figure of any run is final-7's -1.515 ns, on the RTL of the first freeze | final-11 `signoff`; final-7 |
+| setup, func, ss_100C_1v60_aged | WNS at least 0 | **open**: current RTL: -0.036 ns at placement, -0.004 ns after the clock tree, -5.256 ns on global-route parasitics, no routed extraction yet; RTL before commit 0be9296: -4.787 ns (235 of 15,004 endpoints, TNS -144.9 ns), worst `recip_hp[2]` to `u_fll.partial_low[24]`, -3.279 ns at ss_100C_1v60; the best sign-off figure of any run is final-7's -1.515 ns, on the RTL of the first freeze | final-12 stage reports; final-11 `signoff`; final-7 |
 | hold, every corner | at least 0 | met at every corner and mode, worst +0.081 ns (ff_n40C_1v95); removal, recovery and output hold too | final-11 `signoff` |
 | transition, capacitance, fanout | 1.0 ns data, 0.5 ns clocks, 16 | met at every corner and mode: no pin over, worst slew 0.844 ns (an SRAM address pin, aged corner), worst capacitance 24.81 of 27.56 fF (an SRAM output); final-10 before `eco_trim`: 9 slew pins and 3 capacitance pins | final-11 `signoff`; final-10 |
 | clock transition at the registers, tt_025C_1v80 | at most 150 ps | 141.2 ps | final-11 `signoff` clocks |
-| clock skew within clk | at most 0.6 ns | **miss** at the slow corners: 1.144 aged, 1.041 ss; 0.541 tt, 0.324 ff (extracted) | final-11 `make clock-skew` |
-| insertion delay | at most 3.5 ns | **miss** at the slow corners: 5.058 aged, 4.609 ss; 2.529 tt, 1.643 ff (extracted) | final-11 `make clock-skew` |
+| clock skew within clk | at most 0.6 ns | **miss** at the slow corners: 1.144 aged, 1.041 ss; 0.541 tt, 0.324 ff (extracted); current RTL before its ECO stages: 1.116 aged, 1.028 ss | final-11 `make clock-skew`; final-12 `route.odb` (nets renamed as in the ECO stages) |
+| insertion delay | at most 3.5 ns | **miss** at the slow corners: 5.058 aged, 4.609 ss; 2.529 tt, 1.643 ff (extracted); current RTL before its ECO stages: 5.335 aged, 4.873 ss | final-11 `make clock-skew`; final-12 `route.odb` |
 | port skew of clk | at most 0.5 ns | 0.387 ns at the aged corner (final-10 before `eco_trim`: 0.767); pclk 0.618 ns of 1.2 | final-11 `signoff` clocks |
-| trunk on met3/met4 at double width | clean report | **miss**: 68 segments off the rule in 14 trunk nets (final-7 64) | final-11 `make trunk-report` |
+| trunk on met3/met4 at double width | clean report | **miss**: 68 segments off the rule in 14 trunk nets (final-7 64); current RTL before its ECO stages: 16 | final-11 `make trunk-report`; final-12 `route.odb` |
 | outline | die at most 3,150,000 um2, ratio 1.45 to 1.55 | 2,165.68 x 1,445.52 um, 3,130,534 um2, 1.498 | final-11 `signoff` goals |
-| starting utilization | 46% (cells and taps over free rows), within 2.5 points (specification, Floorplan) | 46.1% at the floorplan; 58.0% at the end (76.4% with the macros over the core) | final-10 floorplan; final-11 |
-| global route | no overflow | **miss**: 53 after the first route and 151 after the stage's repair, all resolved by the detailed route (final-9: none after the first route, 43 after the repair; final-8 without the gap's blockage: 145) | final-10 (final-11 shares its route); final-9; final-8 |
+| starting utilization | 46% (cells and taps over free rows), within 2.5 points (specification, Floorplan) | 47.2% at the floorplan (final-10: 46.1%); 58.0% at the end of final-11 (76.4% with the macros over the core) | final-12 floorplan; final-11 |
+| global route | no overflow | **miss**: current RTL 100 after the first route and 57 after the stage's repair, all resolved by the detailed route in 44 passes (final-10: 53 and 151, 10 passes; final-9: none after the first route, 43 after the repair; final-8 without the gap's blockage: 145) | final-12; final-10 (final-11 shares its route); final-9; final-8 |
 | routing | no marker, no open or short | 0 markers after the route stage and after each ECO stage's route; the routing check passes (3,587,865 um of wire, 93,551 signal nets) | final-11 `signoff` routing |
 | antenna | no violation | none | final-11 `signoff` antenna |
 | LVS | clean | clean (220,077 instances, 95,167 nets, 224 ports; the SRAMs as black boxes) | final-11 `signoff` lvs |
@@ -115,8 +121,10 @@ b4537ce, the current RTL and bench. Run names are those of `runs/index.rst`.
 
 What stands open:
 
-- **Setup** at the slow corners: -4.787 ns at the aged corner and -3.279 ns at ss_100C_1v60 in final-11,
-  on the current RTL. The best figure of any run is final-7's -1.515 ns (-0.250 ns at ss_100C_1v60), on the
+- **Setup** at the slow corners: the current RTL has no routed figure yet; its layout final-12 reads
+  -0.036 ns at placement, -0.004 ns after the clock tree and -5.256 ns on global-route parasitics. The
+  last sign-off figure, -4.787 ns at the aged corner and -3.279 ns at ss_100C_1v60 in final-11, is of the
+  RTL before commit 0be9296. The best figure of any run is final-7's -1.515 ns (-0.250 ns at ss_100C_1v60), on the
   RTL of the first freeze (final-6a -1.898 ns, final-3i -1.87 ns, release 1.0 -2.209 ns).
   - Seven different attempts with records in `runs/closure.rst` missed it:
     - the route stage's own repair (final-3r);
@@ -126,8 +134,9 @@ What stands open:
     - sizing only on the kept parasitics (final-3j);
     - clock nets kept to their routed length, and the electrical repairs made on routed wires in passes (final-6a, final-7);
     - in the RTL of the second freeze, the FLL's 16 x 25 product formed as two registered 16 x 12 partial products with the same latency and model (final-10, final-11).
+  - An eighth, the configuration words registered beside their arithmetic a cycle early (commit 0be9296, final-12), is being laid out; it took placement from -0.671 to -0.036 ns and the clock tree from -1.227 to -0.004 ns against final-10.
   - What limits it is the ECO's route and the depth of the multiplies. Each repair on the routed parasitics is lost again when the changed nets are routed through the crowded channel: in final-10 `eco_repair` reached -2.191 ns on the kept parasitics, and the extraction after the route of the 8,922 changed nets read -10.51 ns.
-  - The worst path of the second freeze runs from the reciprocal register `recip_hp` through the `ref_kind` select into the partial products, in the same cycle. The failing endpoints (final-10's 231 read by unit in `runs/closure.rst`) spread over the FLL, `mu_step` of the timing loop, the lane interpolators, the pilot unit's stages and the predictor's products, so no single path limits it.
+  - In final-11 the worst path ran from the reciprocal register `recip_hp` through the `ref_kind` select into the partial products, in the same cycle, and the failing endpoints (final-10's 231 read by unit in `runs/closure.rst`) spread over the FLL, `mu_step` of the timing loop, the lane interpolators, the pilot unit's stages and the predictor's products. In the current RTL no configuration word or `ref_kind` reaches arithmetic in the cycle that reads it; on final-12's global-route parasitics the worst paths are the output derotator's `head_slot` select, fanned out through a chain of six clkbuf_4, the predictor's sums, the pilot unit's stages and the lane derotators.
 - **Electrical limits** pass in final-11 at every corner and mode. final-10 had nine pclk tree pins
   over the slew limit and three SRAM outputs over the capacitance limit, which `eco_trim` mends (a copy
   of the pclk level-two buffer, a buffer beside each SRAM output over 85% of its limit).
@@ -136,7 +145,9 @@ What stands open:
 - **Clock tree.** Skew and insertion at the two slow corners miss their targets.
   - Insertion at the aged corner has missed 3.5 ns in all seven trees tried (`runs/clock_tree.rst`, `runs/closure.rst`).
   - A clkbuf_16 stage takes about 0.3 ns there, even lightly loaded, and the path needs an input buffer, the trunk, a gate and four levels.
-- **Trunk report**: 68 segments off the rule in final-11 (final-7 64, final-6 69, final-3i 79, 12 before the ECO).
+  - The current RTL's routed tree before its ECO stages (final-12) reads 1.116 ns of skew at the aged corner, as final-11 did after its ECO stages; the lanes group alone spreads over 0.83 ns. The RTL change does not touch the tree, and no tree change was made for it.
+  - The skew check (`make clock-skew`) stops when its SPEF reading drops nodes (STA-1652), since a database whose clock nets share their buffers' names otherwise read 0.364 ns (final-12's `route.odb`); `make clock-checks-fail` holds that database as a failing case.
+- **Trunk report**: 68 segments off the rule in final-11 (final-7 64, final-6 69, final-3i 79, 12 before the ECO; final-12 16 before the ECO).
   The ECO's detailed routes lay trunk nets again with met1 and met2 jogs.
   - Guides cut to met3 and met4 did not keep the router on them (trial trunk-a).
   - A route of the trunk nets with met3 and met4 as the only routing layers did not converge in the time it had (trial trunk-b).
@@ -154,15 +165,21 @@ What stands open:
   crossing entry of the sign-off configuration.
 - **Global route of the second freeze**: a partial blockage holds the APB gap to a quarter of its rows in
   global placement, which took final-8's 145 overflowed tracks at the gap's mouth to none after final-9's
-  first route. The register file then stands above the south row's second delay macro, west of the gap,
-  and in final-10 the first route left 53 tracks there and the stage's repair and second route 151. The
-  detailed route resolved them in 10 passes. Setup on global-route parasitics reads -4.3 ns in final-10
-  (final-9 -8.3 ns), from nets that the router lays well beyond their box. The detour stage after the
-  detailed route routes such nets again, and extraction then read -4.29 ns.
+  first route. The register file then stands above the south row's second delay macro, west of the gap.
+  With the current RTL (final-12) the first route leaves 100 tracks there and the stage's repair and
+  second route 57 (final-10: 53 and 151), which the detailed route resolves in 44 passes and about 2 h 35
+  min (final-10: 10 passes, 29 minutes). A second partial blockage at 35% over that corner of the channel
+  in global placement made the first route worse (still iterating after 31 minutes, four clock nets'
+  rules given up) and was dropped; padding the register file's cells in global placement did not move
+  them. Setup on global-route parasitics reads -5.256 ns in final-12 (final-10 -4.3 ns, final-9 -8.3 ns),
+  from nets that the router lays well beyond their box; the detour stage after the detailed route routes
+  such nets again.
 - **Run time**: `make signoff` from an empty build folder took about nine hours of running at 14
   threads in final-6. In final-7 `eco_limits` took 2 h 21 min against 36 min, since each of its ten
   detailed routes also lays again about 1,340 wires with extended points. A stopped run continues from the last database it wrote when `make signoff` is
-  called again on the same build folder. A shorter chain of ECO stages has not been made. `eco_trim` took 18 minutes at 12 threads in final-11, and the final database, GDS, hand-off views, sign-off run and own checks after it about 65 minutes.
+  called again on the same build folder. A shorter chain of ECO stages has not been made. final-12 took 3 h 45 min
+  from synthesis to the end of its detailed route, with the trials of `runs/closure.rst` running beside
+  it. `eco_trim` took 18 minutes at 12 threads in final-11, and the final database, GDS, hand-off views, sign-off run and own checks after it about 65 minutes.
 
 ## Layout of the repository
 
