@@ -63,7 +63,11 @@ clock-checks-fail: final
 	grep -q 'skew .* is over 0.6 ns' $(FLOW_LOGS)/skew_late.log
 	! SKEW_DB=$(FLOW_BUILD)/route.odb SKEW_CORNER=ff_n40C_1v95 $(OPENROAD) scripts/clock_skew.tcl > $(FLOW_LOGS)/skew_names.log 2>&1
 	grep -q 'name pins that the database does not have (STA-1652)' $(FLOW_LOGS)/skew_names.log
-	@echo "clock-checks-fail: the broken trunk, the late sink and the clock nets named like their buffers were rejected"
+	SKEW_DB=$(FLOW_BUILD)/final.odb $(OPENROAD) tests/cases/weak_clock_buffer.tcl > $(FLOW_LOGS)/weak_clock_buffer.log 2>&1
+	! SKEW_DB=build/clockcheck/weak_clock_buffer.odb SKEW_CORNER=ff_n40C_1v95 $(OPENROAD) scripts/clock_skew.tcl > $(FLOW_LOGS)/skew_weak.log 2>&1
+	grep -q 'clock transition .* is over 0.5 ns' $(FLOW_LOGS)/skew_weak.log
+	sed -n 's/^transition  *[0-9.]* ns at \([^ ]*\) .*/\1/p' $(FLOW_LOGS)/skew_weak.log | grep -qxFf build/clockcheck/weak_clock_buffer.txt
+	@echo "clock-checks-fail: the broken trunk, the late sink, the clock nets named like their buffers and the weak clock buffer were rejected"
 
 outline: final
 	FLOORPLAN_DB=$(FLOW_BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/report.tcl
+source flow/clock_slews.tcl
 set_thread_count $threads
 
 read_db $build_dir/place.odb
@@ -256,6 +257,117 @@ puts "trunk: [llength $trunk_sinks] chains of $stages stages, longest [format %.
 set pclk_net [$block findNet pclk_buffered]
 build_tree pclk_tree $pclk_net [sink_pins $pclk_net]
 
+# light tree nets
+# The clusters bound count and diameter only, and the long upper nets broke the 0.5 ns clock path limit.
+# So each tree net over clock_tree_slew on the placement estimate at the aged corner is split in two, the
+# far half on a copy of its buffer driven from the same net. The next round reads the net above.
+proc tree_net_slew {net} {
+    set worst 0.0
+    set worst_pin ""
+    foreach iterm [sink_pins $net] {
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$pin eq ""} {
+            error "cts: no timer pin for $name"
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin $name
+        }
+    }
+    return [list $worst $worst_pin]
+}
+proc next_tree_name {prefix} {
+    global block
+    set index 0
+    while {[$block findInst $prefix$index] ne "NULL" || [$block findNet $prefix$index] ne "NULL"} {
+        incr index
+    }
+    return $prefix$index
+}
+set tree_splits 0
+for {set round 1} {1} {incr round} {
+    set_placement_padding -masters $tie_cell -left 1 -right 1
+    detailed_placement
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set over {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(.*_tree_level)([0-9]+)_[0-9]+$} [$inst getName] -> stem level]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [llength [sink_pins $net]] < 2} {
+            continue
+        }
+        lassign [tree_net_slew $net] slew pin
+        if {$slew > $clock_tree_slew} {
+            lappend over [list $inst $stem $level $slew $pin]
+        }
+    }
+    puts [format "tree split round %d: %d tree nets over %.2f ns at the aged corner" $round [llength $over] $clock_tree_slew]
+    if {![llength $over]} {
+        break
+    }
+    if {$round > $clock_tree_split_rounds} {
+        error "cts: [llength $over] tree nets still over $clock_tree_slew ns after $clock_tree_split_rounds rounds of splits"
+    }
+    foreach item $over {
+        lassign $item inst stem level slew pin
+        set net [[$inst findITerm X] getNet]
+        set loads [sink_pins $net]
+        set items [lmap iterm $loads {concat [pin_location $iterm] [list $iterm]}]
+        set halves [split_clusters $items [expr {([llength $items] + 1) / 2}] 1e12]
+        set copy_name [next_tree_name ${stem}${level}_]
+        set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
+        set copy_net [odb::dbNet_create $block $copy_name]
+        [$copy findITerm A] connect [[$inst findITerm A] getNet]
+        [$copy findITerm X] connect $copy_net
+        foreach item [lindex $halves 1] {
+            set iterm [lindex $item 2]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        if {$level > 0} {
+            $copy_net setSigType CLOCK
+            lappend branch_nets [list $copy_net $level]
+        }
+        lassign [centroid [lmap item [lindex $halves 0] {lindex $item 2}]] x0 y0
+        place_near $inst $x0 $y0
+        lassign [centroid [lmap item [lindex $halves 1] {lindex $item 2}]] x1 y1
+        place_near $copy $x1 $y1
+        incr tree_splits
+        puts [format "  %s: %.3f ns at %s, %d of its %d loads moved to %s" [$inst getName] $slew $pin \
+            [llength [lindex $halves 1]] [llength $loads] $copy_name]
+
+        # new top level
+        # a gate, the stand-in or a port buffer cannot be copied, so a split top goes below a new buffer
+        set parent [[$inst findITerm A] getNet]
+        set parent_driver [$parent getFirstOutput]
+        if {$parent_driver ne "NULL" && [regexp {_tree_level[0-9]+_[0-9]+$} [[$parent_driver getInst] getName]]} {
+            continue
+        }
+        set top_name [next_tree_name ${stem}[expr {$level + 1}]_]
+        set top [odb::dbInst_create $block [$db findMaster $clock_root_buffer] $top_name]
+        set top_net [odb::dbNet_create $block $top_name]
+        $top_net setSigType CLOCK
+        [$top findITerm A] connect $parent
+        [$top findITerm X] connect $top_net
+        foreach buffer [list $inst $copy] {
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $top_net
+        }
+        place_near $top [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+        lappend branch_nets [list $top_net [expr {$level + 1}]]
+        puts "  $top_name above [$inst getName] and $copy_name"
+    }
+}
+puts "tree nets split: $tree_splits"
+
 # balance
 # The gates that the trunk reaches early, and the stand-in, get extra stages in front of them until
 # the mean arrivals of the four groups at the aged corner lie within about half a stage.
@@ -373,5 +485,6 @@ check_placement -verbose
 
 global_connect
 estimate_parasitics -placement
+report_clock_slews "placement estimate, clock path limit" 0.5
 write_stage_report cts
 write_db $build_dir/cts.odb

@@ -52,8 +52,9 @@ set port_delay_slew 0.30
 # a delayed register whose output then has less setup slack than this drives a buffer beside it
 set q_margin 0.05
 set q_buffer sky130_fd_sc_hd__buf_8
-# a clock net whose loads see more transition than this at the aged corner is split
-set clock_slew_target 0.9
+# a clock net whose loads see more transition than this at the aged corner is split (the constraints'
+# clock path limit is 0.5 ns; the margin is for the fill and the route of the changed nets)
+set clock_slew_target 0.45
 set output_buffer sky130_fd_sc_hd__buf_4
 
 exec env EXTRACT_DB=$build_dir/eco_limits.odb EXTRACT_TAG=eco_trim_before openroad -exit -no_init \
@@ -555,17 +556,29 @@ proc split_loads {loads} {
     return [list $groups $seeds]
 }
 set clock_nets [dict create]
-foreach name [violators max_slew] {
-    set pin [get_pins -quiet $name]
-    if {$pin eq "" || [get_property $pin slew_max] <= $clock_slew_target} {
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
         continue
     }
-    set net [db_net_of $block [get_full_name [get_nets -of_objects $pin]]]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-        continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$pin eq ""} {
+            error "eco_trim: clock net load $name is not in the timer's netlist"
+        }
+        if {[get_property $pin slew_max] > $clock_slew_target} {
+            dict set clock_nets [$net getName] $net
+            break
+        }
     }
-    dict set clock_nets [$net getName] $net
 }
+puts "clock nets with a load over $clock_slew_target ns: [dict size $clock_nets]"
 set split 0
 dict for {net_name net} $clock_nets {
     set driver [$net getFirstOutput]

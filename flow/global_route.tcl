@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/report.tcl
+source flow/clock_slews.tcl
 set_thread_count $threads
 
 read_db $build_dir/cts.odb
@@ -137,6 +138,7 @@ foreach row [lrange [lsort -real -decreasing -index 1 $clock_rows] 0 19] {
 }
 close $channel
 
+report_clock_slews "global route parasitics, clock path limit" 0.5
 write_stage_report global_route
 set channel [open $report_dir/global_route.txt a]
 puts $channel "global route overflow $overflow"

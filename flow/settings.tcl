@@ -99,6 +99,10 @@ set clock_cluster_diameter 60
 set clock_branch_size 12
 set clock_trunk_stage 900
 set clock_stage_delay 0.3
+# transition at the loads of a tree net, on the placement estimate at the aged corner, above which the
+# clock tree stage splits the net (the constraints' clock path limit is 0.5 ns)
+set clock_tree_slew 0.40
+set clock_tree_split_rounds 6
 # tree levels from which branch nets take the trunk's double width and spacing
 set clock_branch_rule_level 2
 set setup_margin 0.75

@@ -19,6 +19,7 @@ if {$parasitics ni {extracted placement}} {
 }
 set skew_limit 0.6
 set insertion_limit 3.5
+set transition_limit 0.5
 
 proc stop {message} {
     puts "CLOCK SKEW CHECK FAILED: $message"
@@ -211,6 +212,65 @@ foreach entry $arrivals {
 set mean [expr {$sum / [llength $arrivals]}]
 set skew [expr {$latest - $earliest}]
 
+# transition at the clock loads
+# Every input on a net of the clk and pclk trees is read against the clock path limit, the inputs of
+# the tree's own buffers and gates as well as the registers and macros.
+set pending [list [[$block findBTerm pclk] getNet]]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $tree_nets [$net getName]]} {
+        continue
+    }
+    dict set tree_nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set inputs 0
+        set outputs {}
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal]} {
+                incr inputs
+            } elseif {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                lappend outputs [$pin getNet]
+            }
+        }
+        if {$inputs == 1 && [llength $outputs] == 1} {
+            lappend pending [lindex $outputs 0]
+        }
+    }
+}
+set transitions {}
+dict for {name net} $tree_nets {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+        }
+        if {$pin eq ""} {
+            stop "clock load $pin_name is not in the timing netlist"
+        }
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            stop "transition '$slew' at $pin_name is not a number"
+        }
+        lappend transitions [list $slew [get_full_name $pin]]
+    }
+}
+set transitions [lsort -real -decreasing -index 0 $transitions]
+set over_limit 0
+foreach entry $transitions {
+    if {[lindex $entry 0] > $transition_limit} {
+        incr over_limit
+    }
+}
+lassign [lindex $transitions 0] worst_transition worst_transition_pin
+
 # report
 puts "clock skew within clk on $database"
 puts "corner $corner, func constraints with their derates, late arrival of the rising edge"
@@ -234,6 +294,11 @@ puts [format "max arrival    %.3f ns at %s" $latest $latest_pin]
 puts [format "mean arrival   %.3f ns" $mean]
 puts [format "skew           %.3f ns (limit %.1f)" $skew $skew_limit]
 puts [format "insertion      %.3f ns (limit %.1f)" $latest $insertion_limit]
+puts [format "transition     %.3f ns at %s (limit %.1f), %d of %d clk and pclk loads over" $worst_transition \
+    $worst_transition_pin $transition_limit $over_limit [llength $transitions]]
+foreach entry [lrange $transitions 0 [expr {min($over_limit, 20) - 1}]] {
+    puts [format "  over the transition limit: %.3f ns at %s" {*}$entry]
+}
 
 set failures {}
 if {$skew > $skew_limit} {
@@ -241,6 +306,10 @@ if {$skew > $skew_limit} {
 }
 if {$latest > $insertion_limit} {
     lappend failures [format "insertion delay %.3f ns is over %.1f ns" $latest $insertion_limit]
+}
+if {$over_limit} {
+    lappend failures [format "clock transition %.3f ns at %s is over %.1f ns, %d loads over" $worst_transition \
+        $worst_transition_pin $transition_limit $over_limit]
 }
 if {[llength $failures]} {
     puts "CLOCK SKEW CHECK FAILED at $corner on $database"
