@@ -323,6 +323,12 @@ A zero cross product matches neither. A *hit* at n is ``matches(n) >= SOF_THRESH
 header index 25. Before 26 symbols have passed since reset, the cross products of the missing symbols read as
 zero, and the symbol before the first reads as zero.
 
+The top six bits cover the whole 12-bit range. The derotator's gain of 2047/256 takes an input magnitude of
+128 to a symbol magnitude of 1024, so a signal near the full scale of the input gives symbols with Q at 1024
+or more, or below -1024, in which Q[10] no longer repeats the sign bit. The run ``lockloss`` ends with the
+case ``strong``, whose input has an RMS magnitude of 127 and whose carrier phase puts the SOF symbols that end
+a pair near the Q axis, so that most of them lie beyond half scale. ``+test=strong`` runs the case alone.
+
 Lock state
 ~~~~~~~~~~
 

@@ -1,4 +1,5 @@
 import argparse
+import collections
 import math
 import multiprocessing
 import os
@@ -22,6 +23,10 @@ LOST = kanun_model.LOCK_LOST
 # carrier_error is the part of the carrier offset that NCO_FREQ leaves to the loops
 # stream_step (Hz, scaled with the lane count like the symbol rate) and stream_turn (cycles) change the
 # carrier frequency and phase at the start of the second stream
+# carrier_phase (cycles) is the carrier phase at the first sample, which stays the residual phase at the
+# frame tracker when carrier_error is zero
+# wide_sof asks every SOF that the tracker checks for that many symbols that end a pair and have Q at half
+# of the 12-bit range or more, where Q[11] and Q[10] differ
 # tone sets every sample to one constant (I, Q), which only the oscillator turns into a tone, so the
 # symbols are the same whichever beat is taken first
 # fill_pause (cycles) stops the input once DELAY_PAIRS pairs are complete
@@ -68,6 +73,10 @@ CASES = {
         symbol_rate=145e6, modulation="qpsk", frame_slots=20, symbols=16000, lead=700,
         carrier=-90e3, carrier_error=1e3, ramp=0.0, code=3131, seed=20,
         pauses=((0.4, 25), (0.48, 31), (0.56, 40), (0.64, 28), (0.72, 36), (0.8, 33)), waiting_pauses=2),
+    "strong": dict(
+        symbol_rate=72.5e6, modulation="qpsk", frame_slots=19, symbols=3900, lead=100,
+        carrier=160e3, carrier_error=0.0, carrier_phase=-0.125, ramp=0.0, code=555, seed=22, level=1.0,
+        wide_sof=6),
     "padded_block": dict(
         symbol_rate=145e6, modulation="qpsk", frame_slots=19, symbols=13700, lead=700,
         carrier=130e3, carrier_error=1e3, ramp=0.0, code=2020, seed=21, drain_timeout=64,
@@ -79,9 +88,9 @@ COMMON = dict(
     timing_offset=0.37, clock_ppm=15.0, snr_db=28.0, level=0.4, timing_kp=1, timing_ki=8, fll_kp=1, fll_ki=2,
     drain_timeout=256, delay_pairs=801, pls_code=0x4FE1B2C36D079A58, gaps=0.0, step_at=None, step_size=0.0,
     noise_from=None, noise_to=None, streams=None, stream_gaps=None, padded_stream=None, whole_stream=None,
-    stream_step=0.0, stream_turn=0.0, events=(GAINED,), headers_predicted=0, headers_locked=0, references=1,
-    stream_references=0, lock_frames=1, lock_symbols=None, saturations=False, crossed_references=0,
-    overload_beats=0, tone=None, fill_pause=0, pauses=(), waiting_pauses=0, block_stops=())
+    carrier_phase=0.0, stream_step=0.0, stream_turn=0.0, events=(GAINED,), headers_predicted=0, headers_locked=0,
+    references=1, stream_references=0, lock_frames=1, lock_symbols=None, saturations=False, crossed_references=0,
+    overload_beats=0, tone=None, fill_pause=0, pauses=(), waiting_pauses=0, block_stops=(), wide_sof=0)
 
 
 # transmitted symbols
@@ -156,7 +165,7 @@ def shaped(symbols, times):
     return signal
 
 
-# a model that keeps where each stream end would leave its padded pair
+# a model that keeps where each stream end would leave its padded pair, and how wide each checked SOF is
 
 class StopTrace(kanun_model.Model):
     def __init__(self, config, lanes):
@@ -165,6 +174,8 @@ class StopTrace(kanun_model.Model):
         self.waiting_beats = []
         self.usable_positions = {}
         self.padded_blocks = []
+        self.recent_symbols = collections.deque(maxlen=26)
+        self.wide_sof_symbols = []
 
     def beat(self, cycle, data):
         super().beat(cycle, data)
@@ -172,10 +183,17 @@ class StopTrace(kanun_model.Model):
             self.waiting_beats.append((self.beats_taken, self.symbol_index))
         self.beats_taken += 1
 
+    # The tracker holds the top bits of the symbol that ends a pair for the turn of the next pair's first
+    # symbol, so only the SOF symbols 0 to 24 that end a pair are counted.
     def track(self, cycle, index, symbol):
+        self.recent_symbols.append((index, symbol[1]))
         flags = super().track(cycle, index, symbol)
         if self.state == kanun_model.LOCKED and self.misses == 0:
             self.usable_positions[index] = self.position
+        if self.state != kanun_model.SEARCH and self.position == 25:
+            window = list(self.recent_symbols)[:25]
+            self.wide_sof_symbols.append(sum(number & 1 and not -1024 <= quadrature < 1024
+                                             for number, quadrature in window))
         return flags
 
     def pad(self, cycle):
@@ -227,7 +245,7 @@ def build(name, lanes, end_shift=0, pause_at=None, stream_ends=(), **changes):
     signal = shaped(transmitted, times)
     signal /= np.sqrt(np.mean(np.abs(signal) ** 2))
     seconds = index / sample_rate
-    phase = case["carrier"] * seconds + 0.5 * case["ramp"] * seconds ** 2
+    phase = case["carrier_phase"] + case["carrier"] * seconds + 0.5 * case["ramp"] * seconds ** 2
     if case["step_at"] is not None:
         phase += case["step_size"] * np.maximum(seconds - case["step_at"] * seconds[-1], 0)
 
@@ -510,6 +528,9 @@ def figures(name, model, truth, records):
         lines.append("streams end after beats %s, padded pairs start %s" % (truth["bounds"][1:], ", ".join(
             "%s block at pair symbol %s" % (names[kind], first) for kind, first in model.padded_blocks)))
 
+    if case["wide_sof"]:
+        lines.append("symbols ending a pair with Q at half scale or more, by checked SOF %s" % model.wide_sof_symbols)
+
     # conditions the case exists for
     problems = []
     if tuple(kind for kind, _ in model.events) != case["events"]:
@@ -546,6 +567,8 @@ def figures(name, model, truth, records):
         kinds = {(lane, part, negative) for lane in range(lanes) for part in (0, 1) for negative in (False, True)}
         if not kinds <= set(model.farrow_saturations) or not model.output_saturations:
             problems.append("saturations")
+    if case["wide_sof"] and (not model.wide_sof_symbols or min(model.wide_sof_symbols) < case["wide_sof"]):
+        problems.append("SOF symbols at half scale")
     if model.crossed_references < case["crossed_references"]:
         problems.append("references across a drain")
     if sum(waiting) < case["waiting_pauses"]:

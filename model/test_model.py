@@ -73,19 +73,20 @@ def locked_model(**values):
 def test_sof_detection_any_carrier_phase():
     generator = random.Random(3)
     header = gen_cases.header_symbols(0)[:26]
-    for degrees in range(0, 360, 15):
-        rotation = complex(math.cos(math.radians(degrees)), math.sin(math.radians(degrees)))
-        model = kanun_model.Model(kanun_model.Config(lock_cfg=0x00030119))
-        symbols = [complex(generator.choice((-1, 1)), generator.choice((-1, 1))) / math.sqrt(2)
-                   for _ in range(40)]
-        symbols += list(header)
-        states = []
-        for index, value in enumerate(symbols):
-            value *= 400 * rotation
-            model.track(0, index, (int(value.real), int(value.imag)))
-            states.append(model.state)
-        assert states.index(kanun_model.VERIFY) == 40 + 25, degrees
-        assert model.position == 25, degrees
+    for magnitude in (400, 1440):
+        for degrees in range(0, 360, 15):
+            rotation = complex(math.cos(math.radians(degrees)), math.sin(math.radians(degrees)))
+            model = kanun_model.Model(kanun_model.Config(lock_cfg=0x00030119))
+            symbols = [complex(generator.choice((-1, 1)), generator.choice((-1, 1))) / math.sqrt(2)
+                       for _ in range(40)]
+            symbols += list(header)
+            states = []
+            for index, value in enumerate(symbols):
+                value *= magnitude * rotation
+                model.track(0, index, (int(value.real), int(value.imag)))
+                states.append(model.state)
+            assert states.index(kanun_model.VERIFY) == 40 + 25, (magnitude, degrees)
+            assert model.position == 25, (magnitude, degrees)
 
 
 def test_blocks_need_zero_misses():

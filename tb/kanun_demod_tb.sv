@@ -1678,6 +1678,15 @@ module kanun_demod_tb;
     part_name = "";
   endtask
 
+  // The strong case comes in at full scale, so most symbols that end a pair in each SOF have Q at half the 12-bit range
+  // or more, where bit 10 no longer repeats the sign. The case also runs alone as +test=strong.
+  task automatic run_strong();
+    part_name = "strong";
+    use_case("strong");
+    run_case(1'b1);
+    part_name = "";
+  endtask
+
   // The lowrate case has 24 samples a symbol, so a lone beat forms one symbol at most, and its stream leaves one
   // padded pair at most. A stream whose beats formed no symbol wrote no pair, so its end must not start a drain.
   task automatic run_lowrate();
@@ -2263,6 +2272,10 @@ module kanun_demod_tb;
         run_padded_block();
       end
       "idle": run_idle();
+      "lockloss": begin
+        run_case(1'b1);
+        run_strong();
+      end
       "resets": run_resets();
       "apb": run_apb();
       "gap": run_gap();
