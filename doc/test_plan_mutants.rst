@@ -38,6 +38,12 @@ Survivors answered by a run
      - ``lowrate``
      - after the case, six streams of one beat each leave at most one pair each, and ``STATUS`` then
        shows neither ``OUTPUT_ACTIVE`` nor ``DRAINING``
+   * - not in the list
+     - ``previous_top`` in ``frame_tracker`` loaded from ``pair_symbols[47:41]``, which keeps Q[10:5] of
+       the symbol that ends a pair
+     - ``lockloss``, case ``strong``
+     - the output beats, lock interrupt, ``STATUS`` and history reads match the model bit for bit while
+       most SOF symbols that end a pair have Q at half scale or more
 
 Mutant 18 marks the stream end one cycle late, in the second cycle at or above ``DRAIN_TIMEOUT``. After a
 longer pause this only moves the drain by one cycle, which the drain window of every run allows. A pause of
@@ -62,6 +68,15 @@ stream whose beats form no symbol shows it. The lowrate case runs at 24 samples 
 samples forms one symbol at most and most beats form none. Its run ends with six streams of one beat, each
 followed by more than ``DRAIN_TIMEOUT`` idle cycles, and each may leave only the padded pair of a symbol
 that it formed.
+
+The fault in ``previous_top`` doubles the term of the previous symbol's Q and keeps its sign while Q stays
+within half of the 12-bit range, which leaves every exact quarter turn as it was. Only symbols at half scale
+or more, where Q[10] no longer repeats the sign bit, turn the cross product over. The case ``strong`` comes
+in at full scale with a carrier phase that puts the SOF symbols that end a pair near the Q axis. With the
+fault its SOF match counts fall from 25 to 15, 18 and 17 against a threshold of 22, and the block never
+locks. The case does not reach the I half of the same register: a load of ``pair_symbols[34:29]`` in
+place of ``[35:30]`` would still pass the bench, and a second case with the carrier phase turned the other
+way would be needed for it.
 
 Mutants that no run can tell apart
 ----------------------------------
