@@ -74,8 +74,9 @@ within half of the 12-bit range, which leaves every exact quarter turn as it was
 or more, where Q[10] no longer repeats the sign bit, turn the cross product over. The case ``strong`` comes
 in at full scale with a carrier phase that puts the SOF symbols that end a pair near the Q axis. With the
 fault its SOF match counts fall from 25 to 15, 18 and 17 against a threshold of 22, and the block never
-locks. The case does not reach the I half of the same register: a load of ``pair_symbols[34:29]`` in
-place of ``[35:30]`` would still pass the bench, and a second case with the carrier phase turned the other
+locks. The case is not built for the I half of the same register. With its carrier phase the SOF symbols
+that end a pair lie near the Q axis, so a load of ``pair_symbols[34:29]`` in place of ``[35:30]`` is not
+expected to show, and no run of that fault was made. A second case with the carrier phase turned the other
 way would be needed for it.
 
 Mutants that no run can tell apart
