@@ -789,6 +789,64 @@ if {[llength $longer] > 0} {
 # cannot break the tie cell's npc.2 spacing, which is what the padding is for; the padding is taken off
 # before the antenna rounds and their checks, as in eco_limits.
 set_placement_padding -masters $tie_cell -left 0 -right 0
+
+# 6. macro pins over an antenna ratio on the routed wires
+# repair_antennas crashed (signal 11 in RepairAntennas::setDiodeLoc) on a diode for an SRAM input that
+# this stage's route had left over the side-area ratio. As in eco_limits, such a pin takes a buffer
+# beside it, so that the long wire ends on the buffer's input, and both nets are routed again along
+# guides over their pins before the antenna rounds.
+set antenna_report $report_dir/eco_trim_antenna_macro.rpt
+check_antennas -report_file $antenna_report
+set macro_pins [dict create]
+set file [open $antenna_report]
+set pin_name ""
+while {[gets $file line] >= 0} {
+    if {[regexp {^\s*Net:} $line]} {
+        set pin_name ""
+    } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> pin_name]} {
+    } elseif {[string match *VIOLATED* $line] && $pin_name ne ""} {
+        dict set macro_pins $pin_name 1
+    }
+}
+close $file
+set before_antenna [cell_states $block]
+set antenna_nets [dict create]
+foreach pin_name [dict keys $macro_pins] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        error "eco_trim: antenna pin $pin_name of $antenna_report is not in the design"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$iterm getBBox]
+    set macro_box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set y [expr {$y - [$macro_box yMin] < [$macro_box yMax] - $y ? [$macro_box yMin] - 3 * $dbu : [$macro_box yMax] + 3 * $dbu}]
+    set net [$iterm getNet]
+    set buffer_name [string map {. _ / _ [ _ ] _} $pin_name]_antenna_buffer
+    insert_buffer -buffer_cell $output_buffer -load_pins [list $pin_name] -location [microns [list $x $y]] \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+    dict set antenna_nets [$net getName] $net
+    set buffer_net [$iterm getNet]
+    dict set antenna_nets [$buffer_net getName] $buffer_net
+    puts "  antenna: macro pin $pin_name on [$net getName] takes [[[$buffer_net getFirstOutput] getInst] getName] beside it"
+}
+puts "macro pins over an antenna ratio given a buffer: [expr {[dict size $antenna_nets] / 2}]"
+if {[dict size $antenna_nets]} {
+    legalize_changed $block $before_antenna
+    set_placement_padding -masters $tie_cell -left 0 -right 0
+    dict for {name net} $antenna_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        pin_box_guides $net
+    }
+    eco_detailed_route $block eco_trim_antenna_buffers
+}
 antenna_rounds $block eco_trim
 check_placement -verbose
 global_connect
