@@ -705,6 +705,71 @@ foreach name [violators max_fanout] {
 set fanout_left [violators max_fanout]
 puts "nets over the fanout limit split: $fanout_split, pins still over it: [llength $fanout_left] $fanout_left"
 
+# 3c. data nets near the transition limit
+# eco_limits leaves nets between its 0.9 ns target and the 1.0 ns limit, and this stage's route takes
+# out and lays again every wire with extended points, which lengthens some of them. So the driver of
+# each data net over the target at the aged corner takes the next size of its cell before the route.
+set data_slew_target 0.9
+set data_slew_limit 1.0
+proc next_size {master} {
+    global dont_use_cells
+    if {![regexp {^sky130_fd_sc_hd__(.+)_([0-9]+)$} $master -> base size]} {
+        return ""
+    }
+    set best ""
+    foreach cell [get_lib_cells -quiet */sky130_fd_sc_hd__${base}_*] {
+        set name [get_name $cell]
+        if {![regexp "^sky130_fd_sc_hd__${base}_(\[0-9\]+)\$" $name -> candidate] || $candidate <= $size} {
+            continue
+        }
+        set banned 0
+        foreach pattern $dont_use_cells {
+            if {[string match $pattern $name]} {
+                set banned 1
+            }
+        }
+        if {$banned} {
+            continue
+        }
+        if {$best eq "" || $candidate < [lindex $best 0]} {
+            set best [list $candidate $name]
+        }
+    }
+    return [lindex $best 1]
+}
+set_max_transition $data_slew_target [current_design]
+set near_drivers [dict create]
+foreach name [violators max_slew] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_nets -quiet -of_objects $pin] eq ""} {
+        continue
+    }
+    set net [db_net_of $block [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+        continue
+    }
+    set inst [[$net getFirstOutput] getInst]
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $tie_cell} {
+        continue
+    }
+    dict set near_drivers [$inst getName] [list $inst [$net getName] [get_property $pin slew_max]]
+}
+set_max_transition $data_slew_limit [current_design]
+set sized_drivers 0
+dict for {name entry} $near_drivers {
+    lassign $entry inst net_name slew
+    set master [[$inst getMaster] getName]
+    set larger [next_size $master]
+    if {$larger eq ""} {
+        puts [format "  %s (%s) on %s at %.3f ns has no larger size" $name $master $net_name $slew]
+        continue
+    }
+    replace_cell $name $larger
+    incr sized_drivers
+    puts [format "  %s on %s at %.3f ns: %s to %s" $name $net_name $slew $master $larger]
+}
+puts "drivers of data nets over $data_slew_target ns sized up: $sized_drivers of [dict size $near_drivers]"
+
 # 4. hold, with the delay cells that the earlier stages keep for it
 repair_timing -hold -hold_margin $eco_hold_margin
 report_tns
