@@ -5,6 +5,42 @@ if {[info exists ::env(SKEW_DB)]} {
 read_db $database
 set block [ord::get_db_block]
 
+proc centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The routed wires do not meet the smaller cell's pins, and extraction then loses the driver, so the
+# buffer's nets are drawn again as met2 branches from their drivers, each wire marked ordered.
+proc draw {net} {
+    set layer [[ord::get_db_tech] findLayer met2]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set driver [$net getFirstOutput]
+    lassign [centre $driver] x0 y0
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [centre $iterm] x1 y1
+        $encoder newPath $layer ROUTED
+        $encoder addPoint $x0 $y0
+        $encoder addITerm $driver
+        if {$x0 != $x1 && $y0 != $y1} {
+            $encoder addPoint $x0 $y1
+        }
+        if {$x0 != $x1 || $y0 != $y1} {
+            $encoder addPoint $x1 $y1
+        }
+        $encoder addITerm $iterm
+    }
+    $encoder end
+    $net setWireOrdered 1
+}
+
 # first clkbuf_16 by name below clk that drives four or more clock buffers
 set pending [list [[$block findBTerm clk] getNet]]
 set candidates {}
@@ -36,8 +72,9 @@ if {![llength $candidates]} {
 }
 set weak [lindex [lsort -index 0 $candidates] 0 1]
 
-# a unit-drive clock buffer in its place, with the routed wires kept
+# a unit-drive clock buffer in its place
 $weak swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
+draw [[$weak findITerm X] getNet]
 file mkdir build/clockcheck
 set record [open build/clockcheck/weak_clock_buffer.txt w]
 foreach iterm [[[$weak findITerm X] getNet] getITerms] {
