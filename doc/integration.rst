@@ -7,11 +7,11 @@ signal routing on met1 to met4. The chip grid joins it on met5. The ports and re
 the kanun-DEMOD interface document, and the design in the kanun-DEMOD specification. Figures name the
 run whose database and hand-off views (``make handoff``) gave them.
 
-The block is not signed off. The views and figures below come from layout run final-14 (final-13, made
-with the flow of commit 97524ed, with ``eco_trim`` of commit 5151d31) of the current RTL, commit 0be9296:
+The block is not signed off. The views and figures below come from layout run final-16 (final-15, made
+with the flow of commit 2bdeee1, with ``eco_trim`` of commit 5213763) of the current RTL, commit 0be9296:
 the second freeze at commit 00635af with the lanes-gate change of commit 739604a and the configuration
 words that arithmetic reads registered a cycle early. Its sign-off run passed every check except setup at
-the aged slow corner (-0.309 ns at ss_100C_1v60_aged; ss_100C_1v60 passes). That item and the other open items
+the aged slow corner (-0.173 ns at ss_100C_1v60_aged; ss_100C_1v60 passes). That item and the other open items
 are listed in the README and in the sign-off pending list, and they apply to every view below. The RTL
 behaves as the interface document describes: a pause inside a stream inserts no symbol, a load cut by
 either reset is taken whole or not at all, and ``STATUS`` follows the Resets rules from the first cycle
@@ -78,9 +78,8 @@ clock-to-output arcs of every output as a table over load. The models leave out 
 ``make handoff-compare`` compares a setup and a hold arc of each of eight inputs and the clock-to-output
 arc of eight outputs in every model with ``report_checks`` on the routed database at the same corner,
 with the derates and uncertainty taken out as the model writer does, and fails on a missing model or arc
-or a value it cannot read. On the routed database of run final-14 it passed on 96 arcs at four corners;
-the largest difference was 1 ps, on the clock-to-output arc of ``apb_prdata[31]`` at ss_100C_1v60_aged
-(3.331 ns in the model, 3.330 ns on the block).
+or a value it cannot read. On the routed database of run final-16 it passed on 96 arcs at four corners,
+and no arc differed by 0.5 ps or more.
 
 Placement and pins
 ------------------
@@ -137,13 +136,14 @@ output net up to the first buffer of its tree) routes on met3 and met4 at twice 
 spacing, and ``make trunk-report`` lists every trunk segment that is not. The chip's route from its clock
 source to the ``clk`` pin should follow the same rule.
 
-On the routed database of run final-14 (extracted, ``make clock-skew``) the insertion delay is 4.93 ns at
-ss_100C_1v60_aged, 4.49 ns at ss_100C_1v60, 2.48 ns at tt_025C_1v80 and 1.64 ns at ff_n40C_1v95, against
+On the routed database of run final-16 (extracted, ``make clock-skew``) the insertion delay is 5.04 ns at
+ss_100C_1v60_aged, 4.59 ns at ss_100C_1v60, 2.55 ns at tt_025C_1v80 and 1.69 ns at ff_n40C_1v95, against
 the specification's cap of 3.5 ns, which the two slow corners miss; the skew among the clk registers is
-0.84, 0.76, 0.39 and 0.25 ns at the same corners (target 0.6 ns). The port skew check of the sign-off
-run of final-14 passes for both clocks; the last ECO stage's own reading at the aged corner puts the
-port registers of clk from 0.29 ns before to 0.33 ns after their mean arrival, and those of pclk from
-0.41 ns before to 0.14 ns after theirs. Port budgets count from the mean
+0.81, 0.73, 0.41 and 0.27 ns at the same corners (target 0.6 ns). No clk or pclk load inside the block
+sees more than 0.43 ns of transition at any corner, against the constraints' clock path limit of 0.5 ns.
+The port skew check of the sign-off run of final-16 passes for both clocks; the last ECO stage's own
+reading at the aged corner puts the port registers of clk from 0.24 ns before to 0.35 ns after their
+mean arrival, and those of pclk from 0.47 ns before to 0.45 ns after theirs. Port budgets count from the mean
 arrival at the block's registers, so the chip top must balance its other sinks of each clock to that
 latency. The Liberty models carry the latency inside their arcs.
 
@@ -254,8 +254,8 @@ under the met4 obstruction.
 
 The specification allows a static drop of 2% of 1.8 V on each rail. The chip grid's drop up to the met5
 pins and the block's own drop from them add, so the chip grid may use the 2% less the block's figure. The
-block's drop was 0.89 mV (0.05%) on the worse rail (VGND; VPWR 0.49 mV) in the sign-off run of final-14,
-static, fed over all its met5 pins, at the workload's power of that run (111.6 mW at tt_025C_1v80, the
+block's drop was 0.89 mV (0.05%) on the worse rail (VGND; VPWR 0.50 mV) in the sign-off run of final-16,
+static, fed over all its met5 pins, at the workload's power of that run (112.0 mW at tt_025C_1v80, the
 SRAMs at what their Liberty states).
 
 Abstract
@@ -278,7 +278,7 @@ and symbols flow. Idle is the window of the ``idle`` run with no valid samples a
 clock gates have closed, so the trunk, the gates, the ungated registers and leakage count. The SRAMs'
 power is their Liberty's.
 
-On the routed database of run final-14 (``make power-report``, nom parasitics from ``make handoff``):
+On the routed database of run final-16 (``make power-report``, nom parasitics from ``make handoff``):
 
 .. list-table::
    :header-rows: 1
@@ -286,24 +286,24 @@ On the routed database of run final-14 (``make power-report``, nom parasitics fr
    * - part
      - full load (mW)
      - idle (mW)
-   * - clock tree (1,098 buffers, inverters and gates)
-     - 18.98
-     - 2.86
+   * - clock tree (1,117 buffers, inverters and gates)
+     - 19.40
+     - 2.95
    * - other standard cells
-     - 64.34
+     - 64.38
      - 2.51
    * - standard cells, leakage included
-     - 83.32
-     - 5.38
+     - 83.78
+     - 5.47
    * - SRAMs, from their Liberty
      - 12.00
      - 0.09
    * - total
-     - 95.31
-     - 5.47
+     - 95.78
+     - 5.56
 
-Idle standard-cell power is 6.45% of the full-load figure. The sign-off run's own power check, which
-takes its activity from its own run of the bench, read 111.6 mW in all; the two sets of figures have not
+Idle standard-cell power is 6.52% of the full-load figure. The sign-off run's own power check, which
+takes its activity from its own run of the bench, read 112.0 mW in all; the two sets of figures have not
 been reconciled. The specification's figures for the SRAMs are 4 mW for each 512x32 macro and 3 mW for
 each 256x32 macro, 22 mW for the six.
 

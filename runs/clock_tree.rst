@@ -96,3 +96,39 @@ gates to keep nets light; the insertion target stays open.
 A placement region for the 522 pclk registers in the south row's widened gap was tried at global
 placement. The placer diverged (GPL-0305, the region read -23% utilization), so the pclk registers are
 placed freely and get their own cluster tree (three levels).
+
+Transition of the upper tree nets
+---------------------------------
+
+The clock path limit of the constraints is 0.5 ns of transition at every corner. The clusters bound only
+the count and the diameter of each net, and the level-two nets of the gated trees span up to 960 um with
+ten or eleven loads. On the routed wires of a layout of commit a5a0cc7, whose flow made final-14, 65 clock
+loads were over the limit at the aged corner and 48 at ss_100C_1v60, the worst at ``u_gate_back_u_cell_tree_level1_14/A`` (0.839 ns). The placement estimate
+of the clock tree stage reads the same figure on the same kind of net (0.840 ns at
+``u_gate_back_u_cell_tree_level1_23/A`` on the placement of final-15).
+
+The stage now reads, after the trees are built, the worst transition at the loads of each tree net on the
+placement estimate at the aged corner. A net over 0.40 ns is split along the longer side of its loads,
+and the far half moves to a copy of its buffer at the same level, driven from the same net. A top buffer
+hangs on a gate, the stand-in or a port buffer, which is not copied, so a split top buffer and its copy
+get a new buffer above them. The rounds repeat until no tree net is over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement of final-15
+     - tree nets over 0.40 ns
+     - worst clock load (ns)
+     - levels below the back gate
+   * - clusters only
+     - 11
+     - 0.840
+     - 4
+   * - after three rounds (15 splits, 5 new top buffers)
+     - 0
+     - 0.379 (0.378 on the global routes)
+     - 6
+
+The back gate's tree is the deepest, since its top nets cross the back end's part of the channel. Its
+group's mean arrival was 4.732 ns on the estimate after the split, with two extra stages for the lanes gate
+and three each for the loops gate and the stand-in.

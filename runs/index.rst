@@ -642,3 +642,33 @@ fast corner. Area is standard-cell area with taps. Records of the runs that deci
      - 0 router markers after ``eco_trim``; DRC clean (sign-off)
      - 709,061 (sign-off cell area)
      - :doc:`closure`
+   * - final-15
+     - the current RTL (commit 0be9296) from an empty build folder, the flow of commit b1a0393 (tree nets
+       over 0.40 ns split in the clock tree stage, ``eco_trim`` splitting clock nets over 0.45 ns) with the
+       macro-pin antenna step of commit 2bdeee1 in ``eco_trim``; 14 threads (5 for global placement and
+       global route)
+     - every stage, final database, GDS, hand-off views and sign-off (own checks stopped; skew and
+       transition read by hand at the slow corners); sign-off: 27 checks passed, electrical failed (one
+       SRAM input at 1.021 ns), slack open (setup); no clock load over 0.5 ns
+     - +0.039 (place), -1.182 on global-route parasitics, -0.172 (sign-off)
+     - -248.7 on global-route parasitics, -0.346 (sign-off, 4 endpoints)
+     - +0.073 (sign-off, ff_n40C_1v95)
+     - 0 after either route of the global route stage
+     - 0 router markers after the route stage and every ECO stage; DRC clean (sign-off)
+     - 709,673 (sign-off cell area)
+     - :doc:`closure`
+   * - final-16
+     - final-15's build folder to ``eco_limits`` with ``eco_trim`` of commit 5213763 (the driver of each data
+       net over 0.9 ns sized up before the stage's route) and everything after it, ``make signoff
+       THREADS=14`` on a clone of main
+     - every stage after ``eco_limits``, final database, GDS, hand-off views, sign-off and own checks;
+       sign-off: 27 checks passed, slack open (setup); own checks: trunk report (23 segments) and the
+       slow-corner skew and insertion (0.812 and 5.043 ns aged) miss, the clock transition (worst
+       0.427 ns) and the rest pass
+     - -0.173 (sign-off)
+     - -0.342 (sign-off, 4 endpoints)
+     - +0.074 (sign-off, ff_n40C_1v95)
+     - as final-15
+     - 0 router markers after ``eco_trim``; DRC clean (sign-off)
+     - 709,676 (sign-off cell area)
+     - :doc:`closure`
